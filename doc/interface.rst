@@ -1,0 +1,341 @@
+Interface
+=========
+
+This manual gives what is seen at the board's ports and registers. The
+timing inside the device is in the design manual.
+
+Ports
+-----
+
+Every differential pair is one port of the top level (``board_top``). The
+port name is the true pin, and the complement takes the pair's other pin.
+Pins and banks are given in the pin plan below. Links 0 and 1 sit in banks
+7 and 6 on the left side, link 2 in bank 2 on the right side, and the
+output link, the bunch clock and the trigger inputs in bank 3 on the right
+side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Standard
+     - Function
+   * - ``bunch_clk``
+     - in
+     - 1
+     - LVDS
+     - 40 MHz bunch clock, on the lower-right PLL input
+   * - ``l1a``
+     - in
+     - 1
+     - LVDS
+     - level-1 accept, one crossing high per accept
+   * - ``bcr``
+     - in
+     - 1
+     - LVDS
+     - bunch counter reset, one crossing high per orbit
+   * - ``fe_bit_clk[n]``
+     - in
+     - 3
+     - LVDS
+     - bit clock of link n, 280 MHz, centred in the data eye
+   * - ``fe_frame[n]``
+     - in
+     - 3
+     - LVDS
+     - frame lane of link n
+   * - ``fe_lane[8n+m]``
+     - in
+     - 24
+     - LVDS
+     - lane m of link n, channel 8n+m
+   * - ``ol_lane[k]``
+     - out
+     - 4
+     - LVDS
+     - output lane k, tower k
+   * - ``ol_frame``
+     - out
+     - 1
+     - LVDS
+     - output frame lane
+   * - ``ol_clk``
+     - out
+     - 1
+     - LVDS
+     - forwarded output clock, 240 MHz
+   * - ``ref_osc``
+     - in
+     - 1
+     - LVCMOS33
+     - 25 MHz local oscillator
+   * - ``rgmii_rx_clk``, ``rgmii_rx_ctl``, ``rgmii_rxd[3:0]``
+     - in
+     - 6
+     - LVCMOS33
+     - RGMII receive
+   * - ``rgmii_tx_clk``, ``rgmii_tx_ctl``, ``rgmii_txd[3:0]``
+     - out
+     - 6
+     - LVCMOS33
+     - RGMII transmit
+   * - ``phy_mdc``, ``phy_mdio``, ``phy_reset_n``
+     - out, inout, out
+     - 3
+     - LVCMOS33
+     - PHY management and reset
+   * - ``sd_clk``, ``sd_cke``, ``sd_cs_n``, ``sd_ras_n``, ``sd_cas_n``, ``sd_we_n``
+     - out
+     - 6
+     - LVCMOS33
+     - SDRAM clock and command
+   * - ``sd_ba[1:0]``, ``sd_a[12:0]``, ``sd_dqm[1:0]``
+     - out
+     - 17
+     - LVCMOS33
+     - SDRAM bank, address and byte masks
+   * - ``sd_dq[15:0]``
+     - inout
+     - 16
+     - LVCMOS33
+     - SDRAM data
+   * - ``flash_cs_n``, ``flash_mosi``, ``flash_miso``
+     - out, out, in
+     - 3
+     - LVCMOS33
+     - configuration flash, clocked through ``USRMCLK``
+   * - ``reboot_n``
+     - out
+     - 1
+     - LVCMOS33
+     - to PROGRAMN, low reloads the device
+   * - ``led[3:0]``
+     - out
+     - 4
+     - LVCMOS33
+     - status: local PLL locked, bunch PLL locked, links aligned, clock lost
+
+Front-end link
+--------------
+
+Each link carries one word per crossing on each of its eight lanes at
+560 Mb/s. A word is 14 bits, sent most significant bit first: the gain in
+bits 13 and 12 and the ADC code in bits 11 to 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gain bits
+     - Gain
+   * - 00
+     - high
+   * - 01
+     - medium
+   * - 10
+     - low
+   * - 11
+     - illegal, counted as a lane error
+
+The bit clock runs at 280 MHz with its edges centred in the data bits, and
+both edges carry data. The frame lane is high for the first seven bits of
+every word and low for the last seven, so its rising edge marks the first
+bit of a word. The lanes of one link may be skewed against the frame lane
+by up to half a bit (0.89 ns), which training removes.
+
+The front end sends one word per lane for every crossing and never pauses.
+Training needs only the frame lane. A link is aligned when the frame word
+has matched for 64 crossings in a row, and it drops alignment after 4 frame
+errors within 64 crossings.
+
+Latency
+-------
+
+Crossing j at the pins is the interval between the j-th and (j+1)-th
+rising edges of ``bunch_clk`` at its pin. A window ends with the sample
+whose last bit arrives at the pins in crossing j. The first bit of that
+window's tower word leaves the output pins in crossing j+16, on every
+power-up and relock. The output word boundary keeps one fixed offset from
+the bunch clock edge.
+
+Output link
+-----------
+
+The output link sends one 12-bit word per crossing on each of its five
+lanes at 480 Mb/s, most significant bit first, with all lanes' word
+boundaries aligned. The forwarded clock ``ol_clk`` runs at 240 MHz with
+its rising edge at the start of every even bit.
+
+Lane k carries tower k as an unsigned 12-bit value. The frame lane carries
+the frame word.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 11:9
+     - header
+     - always 110
+   * - 8
+     - bcr
+     - BCR was high in the input crossing of this word
+   * - 7
+     - clock lost
+     - the bunch clock is lost, towers are zero
+   * - 6
+     - busy
+     - event derandomizer full (zero until the event builder exists)
+   * - 5
+     - link error
+     - a link is not aligned, or a sample of this crossing had a frame or
+       gain-code error
+   * - 4:1
+     - tower flag k
+     - tower k saturated, or one of its windows holds a clipped sample
+   * - 0
+     - parity
+     - makes the number of ones in the 12 bits even
+
+During a bunch-clock loss the frame word is 110 0 1 0 0 0000 and its
+parity bit, and the towers are zero.
+
+Registers
+---------
+
+Registers are 32 bits wide at word addresses of 20 bits. Unused bits read
+as zero. A read of an unmapped address, or of a unit held in reset, returns
+an error. Every register below sits in the ``core_clk`` domain. Configuration
+registers are cleared only at power-up, status registers and counters also
+by the loss reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Contents
+   * - 0x00000
+     - ``BOARD_ID``
+     - RO
+     - 0x4C410001
+   * - 0x00001
+     - ``BOARD_STATUS``
+     - RO
+     - bit 0 local PLL locked, 1 bunch PLL locked, 2 Ethernet PLL locked,
+       3 clock lost, 4 all links aligned, 5 output clock on local PLL
+   * - 0x00002
+     - ``LOSS_COUNT``
+     - RO
+     - clock-loss events since power-up
+   * - 0x00003
+     - ``SCRATCH``
+     - RW
+     - free
+   * - 0x00004
+     - ``ORBIT_LENGTH``
+     - RW
+     - crossings per orbit, bits 11:0, 3564 at power-up
+   * - 0x00005
+     - ``BCID_OFFSET``
+     - RW
+     - bits 11:0, see bank selection
+   * - 0x00006
+     - ``TRIGGER_PHASE``
+     - RW
+     - bits 1:0, the crossing phase at which ``bcr`` and ``l1a`` are
+       sampled, 1 at power-up
+   * - 0x00100 + 0x80·n
+     - ``LINK_CTRL``
+     - RW
+     - bit 0 retrain (reads zero), 1 calibrated phase valid, 2 clear counters
+       (reads zero)
+   * - 0x00101 + 0x80·n
+     - ``LINK_STATUS``
+     - RO
+     - bit 0 aligned, bits 12:8 frame-lane delay tap, bits 20:16 measured
+       arrival phase, bits 26:24 read delay in crossings
+   * - 0x00102 + 0x80·n
+     - ``LINK_CAL_PHASE``
+     - RW
+     - calibrated arrival phase, bits 4:0
+   * - 0x00108 + 0x80·n + m
+     - ``LANE_OFFSET``
+     - RW
+     - signed delay offset of lane m against the frame lane, bits 6:0
+   * - 0x00110 + 0x80·n
+     - ``FRAME_ERRORS``
+     - RO
+     - frame-word mismatches, saturating at 65,535
+   * - 0x00118 + 0x80·n + m
+     - ``LANE_ERRORS``
+     - RO
+     - illegal gain codes on lane m, saturating at 65,535
+   * - 0x01000 + 4·c + g
+     - ``PEDESTAL``
+     - RW
+     - pedestal of channel c at gain g, bits 11:0
+   * - 0x01100 + g
+     - ``SHIFT_A``
+     - RW
+     - right shift of the amplitude sum at peak gain g, bits 4:0
+   * - 0x01104 + g
+     - ``SHIFT_P``
+     - RW
+     - right shift of the pedestal sum at peak gain g, bits 4:0
+   * - 0x01110
+     - ``COEF_STAGE_A``
+     - RW
+     - amplitude weight for the next coefficient write, bits 17:0
+   * - 0x01111
+     - ``COEF_STAGE_P``
+     - RW
+     - pedestal weight for the next coefficient write, bits 17:0
+   * - 0x01200
+     - ``BANK_REQUEST``
+     - RW
+     - bit 0, the bank that the next swap selects
+   * - 0x01201
+     - ``BANK_ACTIVE``
+     - RO
+     - bit 0, the bank of the newest window
+   * - 0x01202
+     - ``SWAP_COUNT``
+     - RO
+     - swaps since power-up
+   * - 0x01300
+     - ``TOWER_SHIFT``
+     - RW
+     - right shift of the tower sums, bits 3:0
+   * - 0x02000 + b
+     - ``PATTERN``
+     - RW
+     - crossing b of the orbit, bit 0 filled, bits 2:1 train class
+   * - 0x10000 + e·0x1000 + i·0x200 + a
+     - ``COEF``
+     - WO
+     - writes the two staged weights into entry a of the coefficient RAM
+       of engine e, sample position i
+
+A coefficient entry holds the amplitude weight in bits 35:18 and the
+pedestal weight in bits 17:0, both signed. Its address a is {bank, train
+position (2 bits, zero in this release), slot (2 bits), peak gain (2 bits),
+own gain (2 bits)}, bank being bit 8. Engine e serves channels 3e, 3e+1 and
+3e+2 in slots 0, 1 and 2. Sample position 0 is the oldest sample of the
+window and 5 the newest. A write reaches the RAM through the same port that
+the weight loader uses.
+
+Register frames
+---------------
+
+Until the UDP register protocol is built, registers are written by raw
+Ethernet frames on the RGMII receive port. Such a frame has the EtherType
+0x88B5 and any addresses. Its payload is a sequence of records, each an
+address and a data word of 32 bits, big-endian. The records execute in
+order and only if the frame check sequence is good. A frame holds at most
+64 records, and a longer one is dropped whole. Registers cannot be read
+back over Ethernet yet.

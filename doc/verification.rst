@@ -1,0 +1,38 @@
+Verification
+============
+
+Test vectors
+------------
+
+The model writes each case into a folder of text files. Numbers are
+hexadecimal without a prefix, and fields are separated by single spaces.
+
+``meta.txt``
+   One ``key=value`` per line: ``crossings`` (lines in ``input.txt``),
+   ``orbit`` (the orbit length written to ``ORBIT_LENGTH``) and ``seed``.
+
+``regs.txt``
+   Register writes made before link traffic starts, one ``ADDR DATA`` per
+   line, in order.
+
+``events.txt``
+   Register writes made during traffic, one ``CROSSING ADDR DATA`` per
+   line. The write is issued while input crossing ``CROSSING`` is driven,
+   and a case is built so that its result does not depend on a delay of a
+   few crossings.
+
+``input.txt``
+   One line per input crossing j, from 0: ``BCR L1A W0 ... W23``, where
+   ``Wc`` is the 14-bit word of channel c. Before crossing 0 every lane
+   repeats its word of crossing 0 and ``bcr`` and ``l1a`` stay low, so the
+   window of every crossing is defined.
+
+``towers.txt``
+   One line per input crossing j: ``FRAME T0 T1 T2 T3``, the 12-bit words
+   expected at the output pins with their first bit in crossing j+16.
+
+``channels.txt``
+   One line per input crossing j and channel c: ``j c A P PEAKGAIN BANK
+   FLAGS``, with A and P as two's complement in 5 and 4 hex digits and
+   FLAGS bit 0 clipped and bit 1 error. It is written for debugging and is
+   not compared at the pins.
