@@ -191,11 +191,12 @@ the frame word.
      - event derandomizer full (zero until the event builder exists)
    * - 5
      - link error
-     - a link is not aligned, or a sample of this crossing had a frame or
-       gain-code error
+     - a link is not aligned, or one of the 24 windows of this word is in
+       error (see the design manual)
    * - 4:1
-     - tower flag k
-     - tower k saturated, or one of its windows holds a clipped sample
+     - tower flags
+     - bit 1+k is set when tower k saturated or one of its windows holds a
+       clipped sample
    * - 0
      - parity
      - makes the number of ones in the 12 bits even

@@ -1,6 +1,8 @@
 module calo_core
   import board_pkg::*;
-(
+#(
+  parameter int OUT_TRIM_CYCLES = 14
+) (
   input  logic                      core_clk,
   input  logic                      rst_cfg,
   input  logic                      rst_loss,
@@ -31,4 +33,167 @@ module calo_core
   output logic                      bus_hit,
   output logic [31:0]               bus_rdata
 );
+
+  // Cycles from phase 0 of the crossing in which a window's newest words
+  // are presented: engine results of slot 1, tower words, serializer load.
+  localparam int SIDE_CYCLES   = 12;
+  localparam int TOWER_CYCLES  = 19;
+  localparam int LOAD_PHASE    = (TOWER_CYCLES + OUT_TRIM_CYCLES) % SLOTS;
+
+  // registers
+  logic [BCID_W-1:0]                        orbit_length, bcid_offset;
+  logic [1:0]                               trigger_phase;
+  logic [NUM_CHANNELS-1:0][2:0][CODE_W-1:0] pedestal;
+  logic [2:0][4:0]                          shift_a, shift_p;
+  logic                                     bank_request, bank_active;
+  logic [3:0]                               tower_shift;
+  logic [31:0]                              swap_count;
+  logic                                     pattern_en, pattern_we;
+  logic [BCID_W-1:0]                        pattern_addr;
+  logic [2:0]                               pattern_wdata, pattern_rdata;
+  logic                                     coef_we;
+  logic [2:0]                               coef_engine, coef_pos;
+  logic [COEF_ADDR_W-1:0]                   coef_entry;
+  logic [2*COEF_W-1:0]                      coef_data;
+
+  core_regs u_regs (
+    .clk(core_clk), .rst_cfg,
+    .bus_valid, .bus_write, .bus_addr, .bus_wdata, .bus_hit, .bus_rdata,
+    .orbit_length, .bcid_offset, .trigger_phase, .pedestal, .shift_a, .shift_p,
+    .bank_request, .tower_shift, .bank_active, .swap_count,
+    .pattern_en, .pattern_we, .pattern_addr, .pattern_wdata, .pattern_rdata,
+    .coef_we, .coef_engine, .coef_pos, .coef_entry, .coef_data
+  );
+
+  // bank selection
+  logic                   bcr_link;
+  logic [NUM_ENGINES-1:0] bank_tag;
+
+  bank_select u_bank (
+    .clk(core_clk), .rst_cfg, .rst_loss, .xphase, .bcr_pad, .l1a_pad,
+    .trigger_phase, .orbit_length, .bcid_offset, .bank_request,
+    .pattern_en, .pattern_we, .pattern_addr, .pattern_wdata, .pattern_rdata,
+    .bcr_link, .bank_tag, .bank_active, .swap_count
+  );
+
+  // normalizer
+  logic [NUM_ENGINES-1:0]                           sel_valid;
+  logic [NUM_ENGINES-1:0][1:0]                      sel_slot, sel_peak_gain, sel_flags;
+  logic [NUM_ENGINES-1:0][WINDOW-1:0][1:0]          sel_gain;
+  logic [NUM_ENGINES-1:0][WINDOW-1:0][SAMPLE_W-1:0] sel_sample;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [NUM_ENGINES-1:0][2:0]                      sel_peak_pos;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic                                             xing_bcr, xing_link_error, xing_unaligned;
+
+  normalizer u_norm (
+    .clk(core_clk), .rst(rst_loss), .xphase,
+    .link_word, .link_gain_error, .link_frame_error, .link_aligned, .bcr(bcr_link),
+    .pedestal,
+    .sel_valid, .sel_slot, .sel_peak_gain, .sel_gain, .sel_sample, .sel_flags, .sel_peak_pos,
+    .xing_bcr, .xing_link_error, .xing_unaligned
+  );
+
+  // filter engines
+  localparam int STREAM_W = AMP_W + 1;
+
+  logic [NUM_ENGINES-1:0][STREAM_W-1:0] stream;
+  logic                                 stream_valid;
+  logic [1:0]                           stream_slot;
+
+  for (genvar e = 0; e < NUM_ENGINES; e++) begin : g_engine
+    logic                   engine_we;
+    logic [2:0]             engine_pos;
+    logic [COEF_ADDR_W-1:0] engine_entry;
+    logic [2*COEF_W-1:0]    engine_data;
+
+    always_ff @(posedge core_clk) begin
+      engine_we    <= coef_we && (coef_engine == 3'(e));
+      engine_pos   <= coef_pos;
+      engine_entry <= coef_entry;
+      engine_data  <= coef_data;
+    end
+
+    logic [AMP_W-1:0]        amp;
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic                    amp_valid, amp_bank;
+    logic [1:0]              amp_slot, amp_flags;
+    logic [1:0]              amp_peak_gain;
+    logic [PED_W-1:0]        ped;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    wiener_engine u_engine (
+      .clk(core_clk), .rst(rst_loss),
+      .in_valid(sel_valid[e]), .in_slot(sel_slot[e]), .in_bank(bank_tag[e]),
+      .in_peak_gain(sel_peak_gain[e]), .in_gain(sel_gain[e]), .in_sample(sel_sample[e]),
+      .in_flags(sel_flags[e]),
+      .shift_a, .shift_p,
+      .coef_we(engine_we), .coef_pos(engine_pos), .coef_entry(engine_entry),
+      .coef_data(engine_data),
+      .out_valid(amp_valid), .out_slot(amp_slot), .out_bank(amp_bank),
+      .out_peak_gain(amp_peak_gain), .out_flags(amp_flags), .out_amp(amp), .out_ped(ped)
+    );
+
+    assign stream[e] = {amp, amp_flags[0]};
+
+    // the engines run in lock step, engine 0 gives valid and slot
+    if (e == 0) begin : g_lead
+      assign stream_valid = amp_valid;
+      assign stream_slot  = amp_slot;
+    end
+  end
+
+  // crossing status follows the slot-0 results
+  logic [SIDE_CYCLES-1:0][2:0] side_pipe;
+
+  always_ff @(posedge core_clk) begin
+    if (rst_loss)
+      side_pipe <= {SIDE_CYCLES{3'b011}};
+    else
+      side_pipe <= {side_pipe[SIDE_CYCLES-2:0], {xing_bcr, xing_link_error, xing_unaligned}};
+  end
+
+  // delay line, slack for the clipped-pulse merge
+  logic [NUM_ENGINES-1:0][STREAM_W-1:0] stream_late;
+  logic                                 valid_late;
+  logic [1:0]                           slot_late;
+  logic [2:0]                           side_late;
+
+  core_delay #(
+    .WIDTH(NUM_ENGINES * STREAM_W + 6),
+    .CYCLES(OUT_TRIM_CYCLES)
+  ) u_delay (
+    .clk(core_clk), .rst(rst_loss),
+    .din({stream, stream_valid, stream_slot, side_pipe[SIDE_CYCLES-1]}),
+    .dout({stream_late, valid_late, slot_late, side_late})
+  );
+
+  // tower sums
+  logic [NUM_ENGINES-1:0]               late_clipped;
+  logic [NUM_ENGINES-1:0][AMP_W-1:0]    late_amp;
+
+  always_comb
+    for (int e = 0; e < NUM_ENGINES; e++)
+      {late_amp[e], late_clipped[e]} = stream_late[e];
+
+  logic [NUM_TOWERS-1:0][TOWER_W-1:0] tower;
+  logic [NUM_TOWERS-1:0]              tower_flag;
+  logic                               frame_bcr, frame_link_error;
+
+  tower_sum u_tower (
+    .clk(core_clk), .rst(rst_loss),
+    .amp_valid(valid_late), .amp_slot(slot_late), .amp(late_amp), .amp_clipped(late_clipped),
+    .xing_bcr(side_late[2]), .xing_link_error(side_late[1]), .xing_unaligned(side_late[0]),
+    .tower_shift, .tower, .tower_flag, .frame_bcr, .frame_link_error
+  );
+
+  // output link
+  out_link #(
+    .LOAD_PHASE(LOAD_PHASE)
+  ) u_out (
+    .clk(core_clk), .eclk, .xphase, .clock_lost,
+    .tower, .tower_flag, .frame_bcr, .frame_link_error,
+    .ol_lane, .ol_frame, .ol_clk
+  );
+
 endmodule

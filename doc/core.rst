@@ -1,0 +1,363 @@
+Core data path
+==============
+
+The core (``calo_core``) turns the link words of the 24 channels into
+tower words at the output pins, entirely in ``core_clk`` (120 MHz, three
+cycles per crossing). Its arithmetic is the one given in the design
+manual under "Arithmetic of the data path". The units are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Instance
+     - Function
+   * - ``core_regs``
+     - ``u_regs``
+     - core registers, pattern RAM port, weight-loader port
+   * - ``bank_select``
+     - ``u_bank``
+     - BCR and L1A sampling, bunch counter, pattern RAM, swap rule, tag tree
+   * - ``normalizer``
+     - ``u_norm``
+     - clip and error detection, pedestals, windows, channel select, peak
+   * - ``wiener_engine``
+     - ``g_engine[e].u_engine``
+     - six coefficient RAMs, 12 multipliers, adder trees, shift, saturation
+   * - ``core_delay``
+     - ``u_delay``
+     - delay line before the tower merge
+   * - ``tower_sum``
+     - ``u_tower``
+     - tower sums, shift, clamp, tower flags
+   * - ``out_link``
+     - ``u_out``
+     - frame word, serializers, forwarded clock
+
+Pipeline
+--------
+
+Cycle C0 below is phase 0 of core crossing j+4, the first cycle in which
+the link words of input crossing j are presented. At the end of C0 every
+channel is normalized and shifted into its six-sample window. Each engine
+then takes one of its three channels per cycle, the one whose slot equals
+``xphase``. Slot 1 is therefore selected in C0+1, slot 2 in C0+2 and
+slot 0 in C0+3, and the results leave in the same order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cycles
+     - Window j valid from
+   * - normalize, window shift
+     - 1
+     - C0+1
+   * - channel select, peak gain
+     - 1
+     - C0+2 (slot 1) to C0+4 (slot 0)
+   * - coefficient address register
+     - 1
+     -
+   * - RAM read
+     - 1
+     -
+   * - RAM output register
+     - 1
+     -
+   * - multiplier input register
+     - 1
+     -
+   * - multiplier output register
+     - 1
+     -
+   * - adder tree with the rounding term
+     - 3
+     -
+   * - shift
+     - 1
+     -
+   * - saturation
+     - 1
+     - C0+12 (slot 1) to C0+14 (slot 0)
+   * - delay line
+     - ``OUT_TRIM_CYCLES``, nominal 14
+     - C0+26 to C0+28
+   * - tower pair sum and slot accumulation
+     - 2 after slot 0
+     - C0+30
+   * - round, shift, clamp and frame fields
+     - 3
+     - C0+33
+   * - serializer load and first quarter register
+     - 1
+     - C0+34
+   * - ODDRX2F capture and output (assumed)
+     - 2
+     - first bit at C0+36
+
+With the nominal ``OUT_TRIM_CYCLES`` of 14 the first bit of the tower word
+of window j leaves the serializer at C0+36, the start of core crossing
+j+16. Together with the four crossings of the link receiver this meets the
+latency contract of the design manual. The integrator sets
+``OUT_TRIM_CYCLES`` at the top level so that the total is exactly 16
+crossings at the pins. The serializer loads its words in the cycle with
+``xphase`` equal to (19 + ``OUT_TRIM_CYCLES``) mod 3, so the word boundary
+moves with the trim. A trim of 0 or 1 replaces the delay line RAM with
+a wire or a register, and a trim above 16 makes the line deeper. Only the
+nominal trim has been simulated to the pins.
+
+The ODDRX2F latency is an assumed figure: data taken at a rising SCLK edge
+leaves from the next rising SCLK edge, D0 first, with one bit per ECLK
+edge. The model in ``sim/ecp5/ODDRX2F.v`` implements exactly this. Pad
+delays are not included.
+
+Against the architecture's budget the engines deliver the last slot two
+cycles later and the tower stage needs six cycles instead of three, so the
+delay line is 14 cycles (4⅔ crossings) rather than 18. The template fit
+therefore has 4 ``core_clk`` cycles less slack before the merge than the
+architecture assumed.
+
+Normalizer
+----------
+
+Each link word is split into gain (bits 13:12) and code (bits 11:0). A
+sample is in error when its gain code is 11 or its lane reports a gain
+error. An error sample enters the window as 0 with gain high, and a legal
+sample as the code minus ``PEDESTAL`` of its channel and gain (13 bits,
+signed). A sample is clipped when its gain is low and its code is 4095.
+
+The window flags are ORs over the six positions: clipped over the clipped
+samples, and error over the error samples and the frame errors of the
+channel's link. After a loss reset the windows are refilled for six
+crossings before their results are marked valid.
+
+The peak gain is the largest gain code among the legal samples, which is
+the lowest gain, and is high when every sample is in error. Because the
+tie rules of the design manual select among samples of one gain, they do
+not change the peak gain. The peak position is still computed by those
+rules and leaves the normalizer two cycles after the window
+(``sel_peak_pos``). It has no reader yet, so synthesis removes it until the
+event path uses it.
+
+Filter engine
+-------------
+
+Engine e serves channels 3e to 3e+2. Its six coefficient RAMs (512 × 36,
+one DP16KD each) are read at {bank, 00, slot, peak gain, own gain}. Each
+RAM has its own address register, fed from the select stage, so the late
+peak gain and bank bit drive only one register level inside the engine.
+The A and P weights then pass through a fabric output register and a
+multiplier input register, and the 12 products through an output
+register. The rounding term of the selected ``SHIFT_A`` or ``SHIFT_P``
+enters the adder tree as a seventh addend, so rounding costs no extra
+stage. Sums are 35 bits wide and cannot overflow.
+
+Yosys maps the RAM without its output register (REGMODE NOREG) and the
+multiplier as combinational, so these registers are fabric flip-flops next
+to the blocks. The multiplier itself, 3.07 ns, is then the critical path
+of the engine.
+
+The weight-loader port (write enable, engine, position, entry, 36-bit
+entry) is registered once in ``core_regs`` and once per engine, so an
+entry changes two cycles after the ``COEF`` write that commits it. Until
+the weight loader exists the port carries only register writes.
+
+Bank selection
+--------------
+
+``bcr_pad`` and ``l1a_pad`` are sampled in the cycle whose ``xphase``
+equals ``TRIGGER_PHASE``. The value sampled in core crossing c is taken to
+be the pad state of input crossing c. A ``TRIGGER_PHASE`` of 3 never
+samples. The L1A sample has no reader yet.
+
+The bunch counter runs two crossings ahead of the link words. It is zero
+in the crossing whose BCR was sampled and wraps after ``ORBIT_LENGTH`` - 1
+(an ``ORBIT_LENGTH`` of 0 counts 4096). The reference crossing
+r = (BCID - 3 - ``BCID_OFFSET``) mod ``ORBIT_LENGTH`` is exact for every
+``BCID_OFFSET`` below ``ORBIT_LENGTH`` with an orbit of at least 3
+crossings. ``PATTERN`` is read at r in phase 0, and in phase 1 of the same
+crossing the swap rule is applied. When ``BANK_REQUEST`` differs from the
+active bank, the reference crossing is empty and that of the previous
+window was filled, the active bank takes the request and ``SWAP_COUNT``
+counts. ``BANK_ACTIVE`` shows the bank of the newest window, about one
+crossing before that window reaches the engines.
+
+The active bank reaches the 48 RAM address registers through a tree of
+one root, two branch and eight leaf registers, one leaf per engine. The
+copies are marked keep so that synthesis does not merge them. Each leaf
+holds the tag of window j in exactly the three cycles in which the engine
+forms the addresses of window j, so the tag travels with the window and a
+swap never splits one window between banks. Both halves stay in every
+RAM, so the swap itself needs no write.
+
+Tower sums and output link
+--------------------------
+
+The delay line holds the A results, the clipped flags, valid and slot of
+the lead engine, and the per-crossing status (BCR, link error, unaligned).
+It is a LUT-RAM circular buffer whose output is forced to zero until it
+has been refilled after a loss reset.
+
+For each tower the two engines' results of one slot are added, and the
+three slots are accumulated in the order 1, 2, 0. The sum is rounded,
+shifted by ``TOWER_SHIFT``, clamped to 0 to 4095 and flagged when it
+exceeds 4095 or a window of the tower is clipped. The link error bit of
+window j is set when any link was unaligned in crossing j, a link had a
+frame error in crossing j, or a sample of crossing j had a gain error.
+While any link is unaligned the towers and tower flags of that window are
+zero.
+
+The output link loads the four towers and the frame word once per
+crossing and sends them most significant bit first, four bits per
+``core_clk`` cycle, through one ODDRX2F per lane (SCLK ``core_clk``, ECLK
+``eclk``). ``ol_clk`` is an ODDRX2F with the constant pattern 1, 0, 1, 0,
+so its rising edge falls at the start of every even bit. The serializers
+have no reset, and ``clock_lost`` is applied at the load. While it is
+asserted the frame word is 0xC81 and the towers are zero, even when the
+pipelines are held in the loss reset. During a loss reset without
+``clock_lost`` the towers are zero and the link error bit is set.
+
+Registers
+---------
+
+Every register below takes ``rst_cfg`` only. The pipelines, the bunch
+counter and the swap history take ``rst_loss``. The active bank and
+``SWAP_COUNT`` are kept through a loss.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Reset
+     - Notes
+   * - 0x00004
+     - ``ORBIT_LENGTH``
+     - 3564
+     - 0 counts 4096
+   * - 0x00005
+     - ``BCID_OFFSET``
+     - 0
+     - must be below ``ORBIT_LENGTH``
+   * - 0x00006
+     - ``TRIGGER_PHASE``
+     - 1
+     - 3 never samples
+   * - 0x01000 + 4·c + g
+     - ``PEDESTAL``
+     - 0
+     - g = 3 and c above 23 are unmapped
+   * - 0x01100 + g, 0x01104 + g
+     - ``SHIFT_A``, ``SHIFT_P``
+     - 0
+     - g = 3 is unmapped
+   * - 0x01110, 0x01111
+     - ``COEF_STAGE_A``, ``COEF_STAGE_P``
+     - 0
+     - read back
+   * - 0x01200
+     - ``BANK_REQUEST``
+     - 0
+     -
+   * - 0x01201
+     - ``BANK_ACTIVE``
+     - 0
+     - writes are ignored
+   * - 0x01202
+     - ``SWAP_COUNT``
+     - 0
+     - 32 bits, wraps, writes are ignored
+   * - 0x01300
+     - ``TOWER_SHIFT``
+     - 0
+     -
+   * - 0x02000 + b
+     - ``PATTERN``
+     - not cleared
+     - block RAM, zero after configuration
+   * - 0x10000 + ...
+     - ``COEF``
+     - not cleared
+     - reads return zero, position 6 and 7 are unmapped
+
+``PATTERN`` and the coefficient RAMs are block RAM, which comes up zero
+after configuration but is not cleared by ``rst_cfg``. A ``PATTERN`` read
+returns the RAM output in the cycle after the request, like every other
+register.
+
+Resources
+---------
+
+The counts below come from Yosys ``synth_ecp5`` with the hierarchy kept.
+LUTs count LUT4 cells plus two per CCU2C carry cell.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - LUT4
+     - FF
+     - DP16KD
+     - MULT18X18D
+   * - ``wiener_engine`` (each of 8)
+     - 1,532
+     - 1,983
+     - 6
+     - 12
+   * - ``normalizer``
+     - 4,965
+     - 3,707
+     - 0
+     - 0
+   * - ``bank_select``
+     - 187
+     - 79
+     - 1
+     - 0
+   * - ``core_regs``
+     - 1,300
+     - 1,047
+     - 0
+     - 0
+   * - ``core_delay`` (44 TRELLIS_DPR16X4)
+     - 20
+     - 183
+     - 0
+     - 0
+   * - ``tower_sum``
+     - 1,230
+     - 576
+     - 0
+     - 0
+   * - ``out_link``
+     - 47
+     - 61
+     - 0
+     - 0
+
+The flattened core is smaller, 10,476 LUT4 (LUT RAM included), 13,970 FF,
+49 DP16KD and 48 MULT18X18D as placed, because the P sums, the peak position and the L1A sample have
+no reader yet and are removed. The event path will bring the P multipliers
+back to 96.
+
+Verification
+------------
+
+``make core-unit`` runs two self-checking testbenches under Icarus
+Verilog, each against a reference written in the testbench from the
+design manual. ``core_engine_tb`` drives one engine with random weights
+and windows under eight shift sets, plus rounding probes at every shift
+and full-scale windows that saturate both ways. It checks A, P, the side
+fields and the latency of every result. ``core_top_tb`` configures the
+whole core over the register bus and runs 520 crossings. It checks every
+channel result at the engine outputs, every peak position, and the tower
+and frame words deserialized at the pins in crossing j+16. It covers
+illegal gains, frame errors, clipped samples, equal codes for the tie
+rule, four bank requests in trains and gaps, an unaligned link, a clock
+loss with the loss reset, and register read-back.
+
+``make core-mutants`` runs both testbenches on copies of the RTL with one
+planted fault each, among them rounding, saturation, address order,
+latency, the swap rule, parity, the tie rule and frame-error handling.
+Every one must make its testbench fail.

@@ -1,0 +1,220 @@
+Design review
+=============
+
+Each row is a fault shown on the board architecture by a concrete case,
+with its fix and the test or run that covers it. DR-1 to DR-15 were found
+on the architecture before design work. DR-16 to DR-20 were found on the
+clock, link, fit and register details that followed it, and DR-21 on the
+model's fit rule. A row stays open
+until its test exists and passes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 26 9 27 24 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - DR-1
+     - Each A came out in its own peak gain's counts. With a gain ratio of
+       10, a pulse just below the high-gain switch point adds about 4,000 to
+       its tower and a slightly larger one about 400.
+     - serious
+     - The coefficient also carries the calibration c(channel, peak gain),
+       and a shift per peak gain follows the sum, so every A is in one
+       20-bit energy unit.
+     - board testbench case dr1_gain_switch, one channel swept through both
+       switch points
+     - open
+   * - DR-2
+     - A fit needs 33 to 45 products per pulse and 8 multipliers give 16 per
+       crossing, so a second clipped channel of a tower in the same crossing
+       misses the merge.
+     - serious
+     - Two loop pipelines with 32 multipliers and 14 contexts, fit weights
+       per time step, up to 6 launches per crossing, and a saturated tower
+       beyond that (see DR-18).
+     - board testbench case dr2_clip_tower, 1, 2 and 6 clipped channels of
+       one tower at N = 3 and N = 5, and 12 in one crossing
+     - open
+   * - DR-3
+     - An accept with 24 channels takes 54 crossings on 4 multipliers. At an
+       L1A latency of 100 crossings the ninth accept of a burst reads a
+       window that the 512-crossing buffer has overwritten, and nothing
+       shows it.
+     - serious
+     - Window and results are copied into the derandomizer at the accept.
+     - board testbench case dr3_accept_burst, 16 L1As in consecutive
+       crossings at an L1A latency of 493, then Poisson accepts at 200 kHz
+     - open
+   * - DR-4
+     - A late duplicate of a sector erase runs again after the next request.
+       Two hosts that start at the same sequence number share one reply
+       cache, and the second host's write never runs.
+     - serious
+     - Sessions keyed by IP address and port and opened explicitly,
+       execution only at the expected number, the last reply cached per
+       session, an out-of-sequence reply otherwise.
+     - Murphi model of the register protocol with loss, duplication,
+       reordering and two hosts, board testbench case dr4_register_faults
+     - open
+   * - DR-5
+     - A maximum-length frame in flight delays the status packet to about
+       13.4 µs after the loss.
+     - serious
+     - The MAC ends the frame with a bad FCS, sends the status packet and
+       resends the cut datagram. At most 11 sessions are open.
+     - board testbench case dr5_eth_flag, stop 100 ns into a maximum-length
+       frame and a 5% frequency step, status SFD within 10 µs
+     - open
+   * - DR-6
+     - A full core reset on a loss clears the bank, registers, delay
+       offsets, trigger number and timestamp, and silences the output link.
+     - serious
+     - Two reset classes. Only pipelines, pointers and alignment take the
+       loss reset, and the frame generator runs through the loss.
+     - board testbench case dr6_loss_resume, active half 1, a 2 ms stop,
+       no register writes after it
+     - open
+   * - DR-7
+     - A link carries 112 bits per crossing and three reads of a 36-bit
+       DP16KD port give 108.
+     - serious
+     - The link FIFO is in LUT RAM.
+     - unit test link_rx_tb, board testbench case dr7_full_rate with
+       distinct codes on every lane
+     - open
+   * - DR-8
+     - If ECLKBRIDGECS cannot switch between the PLLs, the output link stops
+       and cannot carry the flag.
+     - serious
+     - The first place and route proves the switch. The alternative is DCSC
+       on the primary network with an ODDRX1F serializer.
+     - first full place and route, board testbench case dr8_clock_stop
+     - open
+   * - DR-9
+     - The results latency buffer alone needs more block RAM than its whole
+       unit was given.
+     - moderate
+     - Memory re-derived per unit in the budgets manual, 158 of 208 DP16KD
+       with 27 for the results buffer.
+     - DP16KD count per unit from synthesis against the budgets manual
+     - open
+   * - DR-10
+     - The bank tag was set at the window end, so the last bunches of a
+       train were filtered with the new bin.
+     - moderate
+     - The tag belongs to the reference crossing, and the swap starts at the
+       first window whose reference crossing is empty.
+     - board testbench case dr10_forced_bin, one bank tag per train
+     - open
+   * - DR-11
+     - One 16-bit word per captured sample leaves 2 spare bits, too few to
+       place the sample in the orbit.
+     - moderate
+     - A timestamp record every 512 samples, and the freeze records the last
+       address and its crossing.
+     - board testbench case dr11_capture, full rate with a bank load and
+       host reads
+     - open
+   * - DR-12
+     - An update that loads but hangs never reboots. A boot record cleared
+       only with bunch clock and host drops a good update started without
+       them.
+     - moderate
+     - The update carries boot address 0 and a ``ref_clk`` watchdog, and
+       healthy needs neither bunch clock nor host.
+     - board testbench case dr12_boot with the SPI flash model
+     - open
+   * - DR-13
+     - A bin forced just after a swap overwrites the old half's b, g and g′
+       while queued accepts still use it.
+     - moderate
+     - The loader writes a half only when no window in the latency buffers
+       or the derandomizer carries its tag.
+     - board testbench case dr13_swap_accepts
+     - open
+   * - DR-14
+     - ``sdram_clk`` is four cycles of the nominal crossing but not locked to
+       the bunch clock.
+     - decision
+     - None needed. Refresh and the weight library then survive a loss of
+       the bunch clock.
+     - clock-crossing list of the release place and route, every
+       ``sdram_clk`` crossing through a dual-clock FIFO
+     - open
+   * - DR-15
+     - Sampled at 25 MHz, 35, 40 and 60 MHz all alias to 10 MHz, so the
+       monitor cannot check frequency.
+     - moderate
+     - A divide-by-8 prescaler on the bunch-clock pad, its periods timed in
+       ``sdram_clk``.
+     - board testbench case dr15_monitor, 35, 39.5, 40.5 and 60 MHz and a
+       1.2 µs gap
+     - open
+   * - DR-16
+     - No bunch PLL output marks where a crossing starts, so after a relock
+       the divided clock and crossing counter can settle half a crossing
+       from where they were, and the latency changes.
+     - serious
+     - A 40 MHz PLL output closes the feedback loop and is sampled after
+       each lock to set the CLKDIVF and crossing phases.
+     - board testbench case dr16_relock_phase, relocks from each divider
+       start phase of the PLL model, towers at exactly 16 crossings
+     - open
+   * - DR-17
+     - A link whose words arrive near a crossing boundary can be measured
+       one crossing apart at two relocks, and its latency moves by a whole
+       crossing.
+     - serious
+     - A calibrated arrival phase per link is kept in configuration, and the
+       measured phase is unwrapped to the value nearest to it.
+     - unit test link_rx_tb, board testbench case dr17_arrival_edge with
+       the arrival at a crossing boundary and repeated relocks
+     - open
+   * - DR-18
+     - A fit holds its context for about 11 crossings. Channels 0 to 5 clip
+       in crossing n and take all six contexts, channel 6 clips in n+1, and
+       no context is free before its deadline.
+     - serious
+     - Two loop pipelines of 7 contexts with 32 multipliers, a launch rule
+       and selection order, a deferred queue, and defined tower and event
+       results when every slot is busy (budgets manual, Template fit).
+     - board testbench case dr18_fit_overlap, 6 clipped in n and 1 in n+1
+       at N = 3, then 6 and 6 in consecutive crossings, against the model
+     - open
+   * - DR-19
+     - A register access to a link whose clock has stopped never completes,
+       and the register bus hangs.
+     - serious
+     - A link-clock monitor on a running clock holds the link domain in
+       reset, and the access is answered with an error. The link's
+       registers live in ``core_clk``, so no access waits on ``link_clk``.
+     - board testbench case dr19_link_clock_stop, access in mid-traffic and
+       in the first cycle after the link's reset ends
+     - open
+   * - DR-20
+     - A delayed copy of a session-open request resets the expected
+       sequence number, and an old command executes twice.
+     - serious
+     - The board chooses a session ID, returns it in each open reply and
+       requires it in every request.
+     - Murphi model of the register protocol with a delayed open, board
+       testbench case dr20_stale_open
+     - open
+   * - DR-21
+     - The model fits the whole reference window, using clean samples after
+       the clipped run, because its pulse has one rising-edge sample. The
+       fit then starts at the window's end and has 16 cycles against the 18
+       that three dependent iterations need, so the tower misses its
+       deadline.
+     - serious
+     - The fit is built to the requirements' leading-edge rule, which leaves
+       20 cycles. The model's fit and pulse shape must follow that rule and
+       still meet the 2% clipped-pulse result.
+     - model statistics run with leading-edge fits, then board testbench
+       case dr18_fit_overlap
+     - open

@@ -1,0 +1,49 @@
+CLOCKS_UNIT := $(BUILD)/clocks/unit
+CLOCKS_SRC  := $(addprefix sim/ecp5/,EHXPLLL.v ECLKBRIDGECS.v ECLKSYNCB.v CLKDIVF.v DCCA.v) \
+               rtl/board_pkg.sv $(sort $(wildcard rtl/clocks/*.sv))
+MONITOR_SRC := rtl/clocks/sync_level.sv rtl/clocks/clock_monitor.sv
+REGS_SRC    := sim/ecp5/IDDRX1F.v rtl/board_pkg.sv rtl/clocks/sync_level.sv $(sort $(wildcard rtl/regs/*.sv))
+PLL_SHORT   := +pll_lock_us=20
+
+# $(1) run, $(2) testbench, $(3) sources, $(4) compile options, $(5) run
+# options, $(6) pass or fault. A fault run carries a planted error and must
+# end in FAIL.
+define clocks_run
+CLOCKS_OK += $(CLOCKS_UNIT)/$(1).ok
+
+$(CLOCKS_UNIT)/$(1).ok: $(3) tb/unit/$(2).sv mk/clocks.mk
+	@mkdir -p $(CLOCKS_UNIT)
+	@rm -f $$@
+	iverilog -g2012 $(4) -o $(CLOCKS_UNIT)/$(1).vvp -s $(2) $(3) tb/unit/$(2).sv
+	@rm -f $(CLOCKS_UNIT)/$(1).rc $(CLOCKS_UNIT)/$(1).log
+	-cd $(CLOCKS_UNIT) && { timeout 300 vvp -n $(1).vvp $(5) > $(1).log 2>&1; echo $$$$? > $(1).rc; }
+	@rc=$$$$(cat $(CLOCKS_UNIT)/$(1).rc 2>/dev/null || echo missing); log=$(CLOCKS_UNIT)/$(1).log; \
+	if [ "$(6)" = fault ]; then \
+	  if [ "$$$$rc" != 0 ] && [ "$$$$rc" != missing ] && grep -q '^FAIL' $$$$log; then echo "$(1): planted fault caught"; \
+	  else echo "$(1): planted fault not caught"; tail -5 $$$$log; exit 1; fi; \
+	else \
+	  if [ "$$$$rc" = 0 ] && grep -q '^PASS' $$$$log && ! grep -q 'FAIL' $$$$log; then grep '^PASS' $$$$log; \
+	  else echo "$(1): FAIL"; grep -m 10 'FAIL' $$$$log; tail -3 $$$$log; exit 1; fi; \
+	fi
+	@touch $$@
+endef
+
+$(eval $(call clocks_run,align,clock_align_tb,$(CLOCKS_SRC),,$(PLL_SHORT),pass))
+$(eval $(call clocks_run,align_seed2,clock_align_tb,$(CLOCKS_SRC),,$(PLL_SHORT) +seed=2 +pll_seed=2 +clkdivf_seed=14,pass))
+$(eval $(call clocks_run,align_bad_feedback,clock_align_tb,$(CLOCKS_SRC),-DBAD_FEEDBACK,$(PLL_SHORT),fault))
+$(eval $(call clocks_run,align_no_slip,clock_align_tb,$(CLOCKS_SRC),-DNO_SLIP,$(PLL_SHORT),fault))
+$(eval $(call clocks_run,monitor,clock_monitor_tb,$(MONITOR_SRC),,,pass))
+$(eval $(call clocks_run,monitor_wide_window,clock_monitor_tb,$(MONITOR_SRC),-Pclock_monitor_tb.WINDOW_MAX=450,,fault))
+$(eval $(call clocks_run,monitor_long_gap,clock_monitor_tb,$(MONITOR_SRC),-Pclock_monitor_tb.LOSS_GAP=400,,fault))
+$(eval $(call clocks_run,relock,clock_relock_tb,$(CLOCKS_SRC),,$(PLL_SHORT),pass))
+$(eval $(call clocks_run,relock_short_wait,clock_relock_tb,$(CLOCKS_SRC),-Pclock_relock_tb.RELOCK_WAIT=100,$(PLL_SHORT),fault))
+$(eval $(call clocks_run,frame,reg_frame_tb,$(REGS_SRC),,,pass))
+$(eval $(call clocks_run,frame_bad_limit,reg_frame_tb,$(REGS_SRC),-DBAD_LIMIT,,fault))
+$(eval $(call clocks_run,board,reg_board_tb,rtl/board_pkg.sv rtl/regs/board_regs.sv,,,pass))
+$(eval $(call clocks_run,board_bad_reset,reg_board_tb,rtl/board_pkg.sv rtl/regs/board_regs.sv,-DBAD_RESET,,fault))
+
+TEST_TARGETS += clocks-unit
+
+.PHONY: clocks-unit
+clocks-unit: $(CLOCKS_OK)
+	@echo "clocks-unit: $(words $(CLOCKS_OK)) runs as expected"

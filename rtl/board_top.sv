@@ -1,0 +1,273 @@
+module board_top
+  import board_pkg::*;
+#(
+  parameter int RELOCK_WAIT     = 25_000,
+  parameter int ARRIVAL_OFFSET  = 20,
+  parameter int OUT_TRIM_CYCLES = 14
+) (
+  // bunch clock and trigger
+  input  logic                    bunch_clk,
+  input  logic                    l1a,
+  input  logic                    bcr,
+
+  // front-end links
+  input  logic [NUM_LINKS-1:0]    fe_bit_clk,
+  input  logic [NUM_LINKS-1:0]    fe_frame,
+  input  logic [NUM_CHANNELS-1:0] fe_lane,
+
+  // output link
+  output logic [NUM_TOWERS-1:0]   ol_lane,
+  output logic                    ol_frame,
+  output logic                    ol_clk,
+
+  input  logic                    ref_osc,
+
+  // Ethernet PHY
+  input  logic                    rgmii_rx_clk,
+  input  logic                    rgmii_rx_ctl,
+  input  logic [3:0]              rgmii_rxd,
+  output logic                    rgmii_tx_clk,
+  output logic                    rgmii_tx_ctl,
+  output logic [3:0]              rgmii_txd,
+  output logic                    phy_mdc,
+  inout  wire                     phy_mdio,
+  output logic                    phy_reset_n,
+
+  // SDRAM
+  output logic                    sd_clk,
+  output logic                    sd_cke,
+  output logic                    sd_cs_n,
+  output logic                    sd_ras_n,
+  output logic                    sd_cas_n,
+  output logic                    sd_we_n,
+  output logic [1:0]              sd_ba,
+  output logic [12:0]             sd_a,
+  output logic [1:0]              sd_dqm,
+  inout  wire  [15:0]             sd_dq,
+
+  // configuration flash and boot
+  output logic                    flash_cs_n,
+  output logic                    flash_mosi,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic                    flash_miso,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic                    reboot_n,
+
+  output logic [3:0]              led
+);
+
+  // clocks and resets
+  logic        eclk;
+  logic        core_clk;
+  logic        eth_clk;
+  logic        eth_clk90;
+  logic        rst_cfg;
+  logic        rst_loss;
+  logic [1:0]  xphase;
+  logic        clock_lost;
+  logic [5:0]  status;
+  logic [31:0] loss_count;
+  logic        eth_rst;
+  logic        link_hold;
+  logic        links_aligned;
+
+  // for the template fit, SDRAM controller and boot control, not built yet
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic        fit_clk;
+  logic        fit_rst;
+  logic        fit_phase;
+  logic        sdram_clk;
+  logic        sdram_rst;
+  logic        ref_clk;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  clock_reset #(
+    .RELOCK_WAIT (RELOCK_WAIT)
+  ) u_clocks (
+    .bunch_clk_pad (bunch_clk),
+    .ref_osc_pad   (ref_osc),
+    .links_aligned (links_aligned),
+    .eclk          (eclk),
+    .core_clk      (core_clk),
+    .fit_clk       (fit_clk),
+    .sdram_clk     (sdram_clk),
+    .eth_clk       (eth_clk),
+    .eth_clk90     (eth_clk90),
+    .ref_clk       (ref_clk),
+    .rst_cfg       (rst_cfg),
+    .rst_loss      (rst_loss),
+    .xphase        (xphase),
+    .clock_lost    (clock_lost),
+    .status        (status),
+    .loss_count    (loss_count),
+    .fit_rst       (fit_rst),
+    .fit_phase     (fit_phase),
+    .sdram_rst     (sdram_rst),
+    .eth_rst       (eth_rst),
+    .link_hold     (link_hold)
+  );
+
+  // register bus
+  logic                  bus_valid;
+  logic                  bus_write;
+  logic [REG_ADDR_W-1:0] bus_addr;
+  logic [31:0]           bus_wdata;
+  logic                  bus_hit;
+  logic [31:0]           bus_rdata;
+  logic [NUM_LINKS-1:0]  link_hit;
+  logic [NUM_LINKS-1:0][31:0] link_rdata;
+  logic                  core_hit;
+  logic [31:0]           core_rdata;
+  logic                  board_hit;
+  logic [31:0]           board_rdata;
+
+  reg_master u_regs (
+    .rgmii_rx_clk (rgmii_rx_clk),
+    .rgmii_rx_ctl (rgmii_rx_ctl),
+    .rgmii_rxd    (rgmii_rxd),
+    .eth_clk      (eth_clk),
+    .eth_rst      (eth_rst),
+    .core_clk     (core_clk),
+    .core_rst     (rst_cfg),
+    .bus_valid    (bus_valid),
+    .bus_write    (bus_write),
+    .bus_addr     (bus_addr),
+    .bus_wdata    (bus_wdata),
+    .bus_hit      (bus_hit),
+    .bus_rdata    (bus_rdata)
+  );
+
+  board_regs u_board_regs (
+    .core_clk   (core_clk),
+    .rst_cfg    (rst_cfg),
+    .status     (status),
+    .loss_count (loss_count),
+    .bus_valid  (bus_valid),
+    .bus_write  (bus_write),
+    .bus_addr   (bus_addr),
+    .bus_wdata  (bus_wdata),
+    .bus_hit    (board_hit),
+    .bus_rdata  (board_rdata)
+  );
+
+  always_comb begin
+    bus_hit   = board_hit | core_hit;
+    bus_rdata = board_rdata | core_rdata;
+    for (int n = 0; n < NUM_LINKS; n++) begin
+      bus_hit   = bus_hit | link_hit[n];
+      bus_rdata = bus_rdata | link_rdata[n];
+    end
+  end
+
+  // front-end links
+  logic [NUM_LINKS-1:0][LANES-1:0][WORD_W-1:0] link_word;
+  logic [NUM_LINKS-1:0][LANES-1:0]             link_gain_error;
+  logic [NUM_LINKS-1:0]                        link_frame_error;
+  logic [NUM_LINKS-1:0]                        link_aligned;
+
+  for (genvar n = 0; n < NUM_LINKS; n++) begin : g_link
+    link_rx #(
+      .LINK           (n),
+      .ARRIVAL_OFFSET (ARRIVAL_OFFSET)
+    ) u_link (
+      .bit_clk_pad (fe_bit_clk[n]),
+      .frame_pad   (fe_frame[n]),
+      .lane_pad    (fe_lane[LANES*n +: LANES]),
+      .link_hold   (link_hold),
+      .core_clk    (core_clk),
+      .rst_cfg     (rst_cfg),
+      .rst_loss    (rst_loss),
+      .xphase      (xphase),
+      .word        (link_word[n]),
+      .gain_error  (link_gain_error[n]),
+      .frame_error (link_frame_error[n]),
+      .aligned     (link_aligned[n]),
+      .bus_valid   (bus_valid),
+      .bus_write   (bus_write),
+      .bus_addr    (bus_addr),
+      .bus_wdata   (bus_wdata),
+      .bus_hit     (link_hit[n]),
+      .bus_rdata   (link_rdata[n])
+    );
+  end
+
+  assign links_aligned = &link_aligned;
+
+  // filter, towers and output link
+  calo_core #(
+    .OUT_TRIM_CYCLES (OUT_TRIM_CYCLES)
+  ) u_core (
+    .core_clk         (core_clk),
+    .rst_cfg          (rst_cfg),
+    .rst_loss         (rst_loss),
+    .xphase           (xphase),
+    .clock_lost       (clock_lost),
+    .link_word        (link_word),
+    .link_gain_error  (link_gain_error),
+    .link_frame_error (link_frame_error),
+    .link_aligned     (link_aligned),
+    .bcr_pad          (bcr),
+    .l1a_pad          (l1a),
+    .eclk             (eclk),
+    .ol_lane          (ol_lane),
+    .ol_frame         (ol_frame),
+    .ol_clk           (ol_clk),
+    .bus_valid        (bus_valid),
+    .bus_write        (bus_write),
+    .bus_addr         (bus_addr),
+    .bus_wdata        (bus_wdata),
+    .bus_hit          (core_hit),
+    .bus_rdata        (core_rdata)
+  );
+
+  // RGMII transmit idle, with its clock forwarded 90 degrees late
+  ODDRX1F u_tx_clk (
+    .SCLK (eth_clk90),
+    .RST  (1'b0),
+    .D0   (1'b1),
+    .D1   (1'b0),
+    .Q    (rgmii_tx_clk)
+  );
+
+  assign rgmii_tx_ctl = 1'b0;
+  assign rgmii_txd    = 4'h0;
+
+  always_ff @(posedge eth_clk)
+    phy_reset_n <= !eth_rst;
+
+  // A constant 'z on an inout is read as X by the synthesis front end, so the
+  // idle buses are written as tristate buffers with their enables tied low.
+  logic phy_mdio_enable;
+  logic sd_dq_enable;
+
+  assign phy_mdio_enable = 1'b0;
+  assign sd_dq_enable    = 1'b0;
+
+  assign phy_mdc  = 1'b0;
+  assign phy_mdio = phy_mdio_enable ? 1'b0 : 1'bz;
+
+  // SDRAM held inactive
+  assign sd_clk   = 1'b0;
+  assign sd_cke   = 1'b0;
+  assign sd_cs_n  = 1'b1;
+  assign sd_ras_n = 1'b1;
+  assign sd_cas_n = 1'b1;
+  assign sd_we_n  = 1'b1;
+  assign sd_ba    = 2'b00;
+  assign sd_a     = 13'h0000;
+  assign sd_dqm   = 2'b11;
+  assign sd_dq    = sd_dq_enable ? 16'h0000 : 16'hzzzz;
+
+  // flash reached later through the configuration clock pin
+  USRMCLK u_flash_clk (
+    .USRMCLKI  (1'b0),
+    .USRMCLKTS (1'b1)
+  );
+
+  assign flash_cs_n = 1'b1;
+  assign flash_mosi = 1'b0;
+  assign reboot_n   = 1'b1;
+
+  assign led = {status[3], status[4], status[1], status[0]};
+
+endmodule

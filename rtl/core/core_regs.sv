@@ -1,0 +1,190 @@
+module core_regs
+  import board_pkg::*;
+(
+  input  logic                                       clk,
+  input  logic                                       rst_cfg,
+
+  input  logic                                       bus_valid,
+  input  logic                                       bus_write,
+  input  logic [REG_ADDR_W-1:0]                      bus_addr,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [31:0]                                bus_wdata,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic                                       bus_hit,
+  output logic [31:0]                                bus_rdata,
+
+  output logic [BCID_W-1:0]                          orbit_length,
+  output logic [BCID_W-1:0]                          bcid_offset,
+  output logic [1:0]                                 trigger_phase,
+  output logic [NUM_CHANNELS-1:0][2:0][CODE_W-1:0]   pedestal,
+  output logic [2:0][4:0]                            shift_a,
+  output logic [2:0][4:0]                            shift_p,
+  output logic                                       bank_request,
+  output logic [3:0]                                 tower_shift,
+
+  input  logic                                       bank_active,
+  input  logic [31:0]                                swap_count,
+
+  output logic                                       pattern_en,
+  output logic                                       pattern_we,
+  output logic [BCID_W-1:0]                          pattern_addr,
+  output logic [2:0]                                 pattern_wdata,
+  input  logic [2:0]                                 pattern_rdata,
+
+  // weight-loader port
+  output logic                                       coef_we,
+  output logic [2:0]                                 coef_engine,
+  output logic [2:0]                                 coef_pos,
+  output logic [COEF_ADDR_W-1:0]                     coef_entry,
+  output logic [2*COEF_W-1:0]                        coef_data
+);
+
+  localparam logic [REG_ADDR_W-1:0] ADDR_ORBIT_LENGTH  = 20'h00004;
+  localparam logic [REG_ADDR_W-1:0] ADDR_BCID_OFFSET   = 20'h00005;
+  localparam logic [REG_ADDR_W-1:0] ADDR_TRIGGER_PHASE = 20'h00006;
+  localparam logic [REG_ADDR_W-1:0] ADDR_COEF_STAGE_A  = REG_ENGINE_BASE + 20'h10;
+  localparam logic [REG_ADDR_W-1:0] ADDR_COEF_STAGE_P  = REG_ENGINE_BASE + 20'h11;
+  localparam logic [REG_ADDR_W-1:0] ADDR_BANK_REQUEST  = REG_BANK_BASE;
+  localparam logic [REG_ADDR_W-1:0] ADDR_BANK_ACTIVE   = REG_BANK_BASE + 20'h1;
+  localparam logic [REG_ADDR_W-1:0] ADDR_SWAP_COUNT    = REG_BANK_BASE + 20'h2;
+  localparam logic [REG_ADDR_W-1:0] ADDR_TOWER_SHIFT   = REG_TOWER_BASE;
+
+  logic [COEF_W-1:0] stage_a, stage_p;
+
+  // decode
+  logic [4:0] ped_channel;
+  logic [1:0] ped_gain, shift_gain;
+  logic       hit_ped, hit_shift_a, hit_shift_p, hit_pattern, hit_coef, hit_fixed;
+  logic [31:0] fixed_data;
+
+  assign ped_channel = bus_addr[6:2];
+  assign ped_gain    = bus_addr[1:0];
+  assign shift_gain  = bus_addr[1:0];
+  assign hit_ped     = (bus_addr[REG_ADDR_W-1:7] == REG_PED_BASE[REG_ADDR_W-1:7]) &&
+                       (ped_channel < 5'(NUM_CHANNELS)) && (ped_gain != 2'd3);
+  assign hit_shift_a = (bus_addr[REG_ADDR_W-1:2] == REG_ENGINE_BASE[REG_ADDR_W-1:2]) &&
+                       (shift_gain != 2'd3);
+  assign hit_shift_p = (bus_addr[REG_ADDR_W-1:2] == (REG_ENGINE_BASE[REG_ADDR_W-1:2] + 1'b1)) &&
+                       (shift_gain != 2'd3);
+  assign hit_pattern = (bus_addr[REG_ADDR_W-1:BCID_W] == REG_PATTERN_BASE[REG_ADDR_W-1:BCID_W]);
+  assign hit_coef    = (bus_addr[REG_ADDR_W-1:15] == REG_COEF_BASE[REG_ADDR_W-1:15]) &&
+                       (bus_addr[11:9] < 3'(WINDOW));
+
+  always_comb begin
+    hit_fixed  = 1'b1;
+    fixed_data = '0;
+    case (bus_addr)
+      ADDR_ORBIT_LENGTH:  fixed_data = 32'(orbit_length);
+      ADDR_BCID_OFFSET:   fixed_data = 32'(bcid_offset);
+      ADDR_TRIGGER_PHASE: fixed_data = 32'(trigger_phase);
+      ADDR_COEF_STAGE_A:  fixed_data = 32'(stage_a);
+      ADDR_COEF_STAGE_P:  fixed_data = 32'(stage_p);
+      ADDR_BANK_REQUEST:  fixed_data = 32'(bank_request);
+      ADDR_BANK_ACTIVE:   fixed_data = 32'(bank_active);
+      ADDR_SWAP_COUNT:    fixed_data = swap_count;
+      ADDR_TOWER_SHIFT:   fixed_data = 32'(tower_shift);
+      default:            hit_fixed  = 1'b0;
+    endcase
+  end
+
+  // writes
+  always_ff @(posedge clk) begin
+    if (rst_cfg) begin
+      orbit_length  <= BCID_W'(3564);
+      bcid_offset   <= '0;
+      trigger_phase <= 2'd1;
+      shift_a       <= '0;
+      shift_p       <= '0;
+      stage_a       <= '0;
+      stage_p       <= '0;
+      bank_request  <= 1'b0;
+      tower_shift   <= '0;
+    end else if (bus_valid && bus_write) begin
+      case (bus_addr)
+        ADDR_ORBIT_LENGTH:  orbit_length  <= bus_wdata[BCID_W-1:0];
+        ADDR_BCID_OFFSET:   bcid_offset   <= bus_wdata[BCID_W-1:0];
+        ADDR_TRIGGER_PHASE: trigger_phase <= bus_wdata[1:0];
+        ADDR_COEF_STAGE_A:  stage_a       <= bus_wdata[COEF_W-1:0];
+        ADDR_COEF_STAGE_P:  stage_p       <= bus_wdata[COEF_W-1:0];
+        ADDR_BANK_REQUEST:  bank_request  <= bus_wdata[0];
+        ADDR_TOWER_SHIFT:   tower_shift   <= bus_wdata[3:0];
+        default: ;
+      endcase
+      for (int g = 0; g < 3; g++) begin
+        if (hit_shift_a && shift_gain == 2'(g))
+          shift_a[g] <= bus_wdata[4:0];
+        if (hit_shift_p && shift_gain == 2'(g))
+          shift_p[g] <= bus_wdata[4:0];
+      end
+    end
+  end
+
+  for (genvar c = 0; c < NUM_CHANNELS; c++) begin : g_ped
+    for (genvar g = 0; g < 3; g++) begin : g_gain
+      always_ff @(posedge clk)
+        if (rst_cfg)
+          pedestal[c][g] <= '0;
+        else if (bus_valid && bus_write && hit_ped && ped_channel == 5'(c) && ped_gain == 2'(g))
+          pedestal[c][g] <= bus_wdata[CODE_W-1:0];
+    end
+  end
+
+  // Coefficient writes are registered once here and once per engine
+  // before the rams, so an entry changes two cycles after its bus write.
+  always_ff @(posedge clk) begin
+    if (rst_cfg)
+      coef_we <= 1'b0;
+    else
+      coef_we <= bus_valid && bus_write && hit_coef;
+    coef_engine <= bus_addr[14:12];
+    coef_pos    <= bus_addr[11:9];
+    coef_entry  <= bus_addr[COEF_ADDR_W-1:0];
+    coef_data   <= {stage_a, stage_p};
+  end
+
+  // pattern ram port
+  assign pattern_en    = bus_valid && hit_pattern;
+  assign pattern_we    = bus_write;
+  assign pattern_addr  = bus_addr[BCID_W-1:0];
+  assign pattern_wdata = bus_wdata[2:0];
+
+  // read data
+  // pedestal table padded to a power-of-two stride for the read mux
+  logic [4*NUM_CHANNELS-1:0][15:0] pedestal_table;
+  logic        hit_q, pattern_q;
+
+  for (genvar c = 0; c < NUM_CHANNELS; c++) begin : g_table
+    for (genvar g = 0; g < 4; g++) begin : g_gain
+      if (g < 3) begin : g_used
+        assign pedestal_table[4*c+g] = 16'(pedestal[c][g]);
+      end else begin : g_spare
+        assign pedestal_table[4*c+g] = '0;
+      end
+    end
+  end
+
+  logic [31:0] rdata_q;
+
+  always_ff @(posedge clk) begin
+    if (rst_cfg) begin
+      hit_q     <= 1'b0;
+      pattern_q <= 1'b0;
+      rdata_q   <= '0;
+    end else begin
+      hit_q     <= bus_valid && (hit_fixed || hit_ped || hit_shift_a || hit_shift_p ||
+                                 hit_pattern || hit_coef);
+      pattern_q <= bus_valid && !bus_write && hit_pattern;
+      rdata_q   <= '0;
+      if (bus_valid && !bus_write) begin
+        if (hit_fixed)   rdata_q <= fixed_data;
+        if (hit_ped)     rdata_q <= 32'(pedestal_table[{ped_channel, ped_gain}]);
+        if (hit_shift_a) rdata_q <= 32'(shift_a[shift_gain]);
+        if (hit_shift_p) rdata_q <= 32'(shift_p[shift_gain]);
+      end
+    end
+  end
+
+  assign bus_hit   = hit_q;
+  assign bus_rdata = rdata_q | (pattern_q ? 32'(pattern_rdata) : 32'b0);
+
+endmodule
