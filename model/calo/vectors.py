@@ -1,0 +1,137 @@
+import argparse
+import os
+import sys
+
+import numpy as np
+
+from . import cases, datapath
+from .frontend import Calibration, CHANNELS
+
+
+def _hex(value, digits=0):
+    return f"{int(value):0{digits}x}"
+
+
+def build(case, calibration=None):
+    calibration = calibration or Calibration()
+    cases.check_events(case)
+    coefficients = cases.bank_coefficients(case, calibration)
+    writes = cases.register_writes(case, calibration, coefficients)
+    events = cases.event_writes(case)
+    words, bcr, l1a, pulses = cases.stimulus(case, calibration)
+    result = simulate(writes, events, words, bcr)
+    return {
+        "case": case, "writes": writes, "events": events, "words": words, "bcr": bcr, "l1a": l1a,
+        "pulses": pulses, "result": result, "coefficients": coefficients, "calibration": calibration,
+    }
+
+
+def simulate(writes, events, words, bcr):
+    regs = datapath.RegisterFile()
+    for address, data in writes:
+        regs.write(address, data)
+    return datapath.run(words, bcr, regs, events)
+
+
+def write(vectors, folder):
+    os.makedirs(folder, exist_ok=True)
+    case = vectors["case"]
+    result = vectors["result"]
+    words = vectors["words"]
+    crossings = words.shape[0]
+
+    with open(os.path.join(folder, "regs.txt"), "w") as out:
+        out.writelines(f"{_hex(a, 5)} {_hex(d, 8)}\n" for a, d in vectors["writes"])
+
+    with open(os.path.join(folder, "events.txt"), "w") as out:
+        out.writelines(f"{_hex(j)} {_hex(a, 5)} {_hex(d, 8)}\n" for j, a, d in vectors["events"])
+
+    with open(os.path.join(folder, "input.txt"), "w") as out:
+        for j in range(crossings):
+            lanes = " ".join(_hex(w, 4) for w in words[j])
+            out.write(f"{vectors['bcr'][j]:x} {vectors['l1a'][j]:x} {lanes}\n")
+
+    with open(os.path.join(folder, "towers.txt"), "w") as out:
+        for j in range(crossings):
+            towers = " ".join(_hex(t, 3) for t in result["towers"][j])
+            out.write(f"{_hex(result['frame'][j], 3)} {towers}\n")
+
+    with open(os.path.join(folder, "channels.txt"), "w") as out:
+        for j in range(crossings):
+            for c in range(CHANNELS):
+                flags = int(result["clipped"][j, c]) | (int(result["error"][j, c]) << 1)
+                out.write(f"{_hex(j)} {_hex(c)} {_hex(result['A'][j, c] & 0xFFFFF, 5)} {_hex(result['P'][j, c] & 0xFFFF, 4)} "
+                          f"{result['peak_gain'][j, c]:x} {result['bank'][j, c]:x} {flags:x}\n")
+
+    # meta.txt goes last and marks a complete folder for make
+    with open(os.path.join(folder, "meta.txt"), "w") as out:
+        out.write(f"crossings={_hex(crossings)}\norbit={_hex(case['orbit'])}\nseed={_hex(case['seed'])}\n")
+
+
+def _parse(path, fields=None):
+    rows = []
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            parts = line.split()
+            if fields is not None and len(parts) != fields:
+                raise ValueError(f"{path}:{number}: expected {fields} fields, got {len(parts)}")
+            rows.append([int(p, 16) for p in parts])
+    return rows
+
+
+def read(folder):
+    meta = {}
+    with open(os.path.join(folder, "meta.txt")) as handle:
+        for line in handle:
+            key, value = line.strip().split("=")
+            meta[key] = int(value, 16)
+    writes = [tuple(r) for r in _parse(os.path.join(folder, "regs.txt"), 2)]
+    events = [tuple(r) for r in _parse(os.path.join(folder, "events.txt"), 3)]
+    lines = np.array(_parse(os.path.join(folder, "input.txt"), 2 + CHANNELS), dtype=np.int64).reshape(-1, 2 + CHANNELS)
+    towers = np.array(_parse(os.path.join(folder, "towers.txt"), 5), dtype=np.int64).reshape(-1, 5)
+    channels = np.array(_parse(os.path.join(folder, "channels.txt"), 7), dtype=np.int64).reshape(-1, 7)
+    if not (len(lines) == len(towers) == meta["crossings"] and len(channels) == CHANNELS * meta["crossings"]):
+        raise ValueError(f"{folder}: line counts do not match meta.txt")
+    return {"meta": meta, "writes": writes, "events": events, "bcr": lines[:, 0], "l1a": lines[:, 1],
+            "words": lines[:, 2:], "towers": towers, "channels": channels}
+
+
+def check(folder):
+    """rerun the data path from the written registers and input, compare with the written outputs"""
+    vectors = read(folder)
+    result = simulate(vectors["writes"], vectors["events"], vectors["words"], vectors["bcr"])
+    expected = np.column_stack([result["frame"], result["towers"]])
+    mismatches = int((expected != vectors["towers"]).any(axis=1).sum())
+    channel_rows = np.column_stack([
+        np.repeat(np.arange(len(result["frame"])), CHANNELS), np.tile(np.arange(CHANNELS), len(result["frame"])),
+        (result["A"] & 0xFFFFF).ravel(), (result["P"] & 0xFFFF).ravel(), result["peak_gain"].ravel(),
+        result["bank"].ravel(), (result["clipped"] | (result["error"] << 1)).ravel(),
+    ])
+    mismatches += int((channel_rows != vectors["channels"]).any(axis=1).sum())
+    return mismatches
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(prog="python3 -m model.calo.vectors")
+    parser.add_argument("--case", help="case file")
+    parser.add_argument("--out", help="output folder")
+    parser.add_argument("--check", metavar="FOLDER", help="rerun a written folder and compare")
+    args = parser.parse_args(argv)
+    if args.check:
+        mismatches = check(args.check)
+        print(f"{args.check}: {mismatches} mismatching lines")
+        return 1 if mismatches else 0
+    if not (args.case and args.out):
+        parser.error("--case and --out are needed")
+    vectors = build(cases.load(args.case))
+    write(vectors, args.out)
+    result = vectors["result"]
+    print(f"{args.out}: {len(result['frame'])} crossings, {len(vectors['pulses'])} pulses, "
+          f"{int(result['clipped'].any(axis=1).sum())} crossings with a clipped window, "
+          f"{int(((result['frame'] >> 5) & 1).sum())} with a link error, "
+          f"bank swaps at windows {(np.flatnonzero(np.diff(result['bank'][:, 0])) + 1).tolist()}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
