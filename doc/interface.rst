@@ -312,6 +312,11 @@ by the loss reset.
      - ``TOWER_SHIFT``
      - RW
      - right shift of the tower sums, bits 3:0
+   * - 0x01400 + c
+     - ``PEDESTAL_MEAN``
+     - RO
+     - mean of P of channel c over the last 256 windows whose reference
+       crossing was empty, signed, bits 15:0, updated every 256 such windows
    * - 0x02000 + b
      - ``PATTERN``
      - RW
@@ -333,10 +338,33 @@ the weight loader uses.
 Register frames
 ---------------
 
-Until the UDP register protocol is built, registers are written by raw
-Ethernet frames on the RGMII receive port. Such a frame has the EtherType
-0x88B5 and any addresses. Its payload is a sequence of records, each an
-address and a data word of 32 bits, big-endian. The records execute in
-order and only if the frame check sequence is good. A frame holds at most
-64 records, and a longer one is dropped whole. Registers cannot be read
-back over Ethernet yet.
+Until the UDP register protocol is built, registers are reached by raw
+Ethernet frames on the RGMII port. A request frame has the EtherType 0x88B5
+and any addresses. Its payload is a sequence of records, each an address
+word and a data word of 32 bits, big-endian.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address word bits
+     - Meaning
+   * - 31
+     - 1 reads the register, 0 writes the data word to it
+   * - 30
+     - zero in a request, set in the reply when the record failed
+   * - 19:0
+     - register address
+
+The records execute in order and only if the frame check sequence is good.
+A frame holds at most 64 records, and a longer one is dropped whole. A
+record fails when its address is unmapped or the unit behind it is in
+reset, and the records after a failed one are not executed.
+
+Every executed request frame is answered with one reply frame, sent to the
+request's source MAC address from the board's address 02:4C:41:00:00:01
+with the same EtherType. The reply holds one record for each record of the
+request, in order, with the address word copied and bit 30 set where the
+record failed. Its data word is the value read, or for a write the data
+written. Records that were not executed are returned with bit 30 set and a
+zero data word. A request frame that arrives while the previous reply is
+still being sent is dropped.

@@ -44,6 +44,7 @@ package board_pkg;
   localparam logic [19:0] REG_ENGINE_BASE  = 20'h01100;
   localparam logic [19:0] REG_BANK_BASE    = 20'h01200;
   localparam logic [19:0] REG_TOWER_BASE   = 20'h01300;
+  localparam logic [19:0] REG_PED_MEAN_BASE = 20'h01400;
   localparam logic [19:0] REG_PATTERN_BASE = 20'h02000;
   localparam logic [19:0] REG_COEF_BASE    = 20'h10000;
 
