@@ -9,4 +9,13 @@ all: test
 
 include $(sort $(wildcard mk/*.mk))
 
-test: $(TEST_TARGETS)
+RESULTS := $(BUILD)/results
+
+# every check runs even after one fails, and a missing result counts as failed
+test:
+	@rm -rf $(RESULTS) && mkdir -p $(RESULTS)
+	@for target in $(TEST_TARGETS); do \
+	  if $(MAKE) --no-print-directory $$target; then echo pass > $(RESULTS)/$$target; \
+	  else echo fail > $(RESULTS)/$$target; fi; \
+	done
+	@$(PYTHON) flow/results.py $(RESULTS) $(TEST_TARGETS)

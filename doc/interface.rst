@@ -9,10 +9,9 @@ Ports
 
 Every differential pair is one port of the top level (``board_top``). The
 port name is the true pin, and the complement takes the pair's other pin.
-Pins and banks are given in the pin plan below. Links 0 and 1 sit in banks
-7 and 6 on the left side, link 2 in bank 2 on the right side, and the
-output link, the bunch clock and the trigger inputs in bank 3 on the right
-side.
+Pins and banks are given in the pin plan. Links 0 and 1 sit in bank 6 on
+the left side, and link 2, the output link, the bunch clock and the trigger
+inputs in bank 3 on the right side.
 
 .. list-table::
    :header-rows: 1

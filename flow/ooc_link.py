@@ -1,0 +1,2 @@
+ctx.addClock("link_clk", 187)
+ctx.addClock("core_clk", 160)
