@@ -19,23 +19,26 @@ over a drift time of 450 ns. The response is computed in closed form from
 the step and ramp responses of the shaper, and its derivative likewise, so
 the model holds no sampled shape. The shaped pulse peaks 100.3 ns after the
 current starts and is normalized to a peak of 1. Its undershoot reaches
--0.294 at 361 ns after the peak and has decayed below 10⁻⁴ of the peak 28
-crossings after it. The sum of its samples over one pulse is close to zero,
+-0.294 at 361 ns after the peak and has decayed to 2.5 × 10⁻⁴ of the peak
+28 crossings after it, where the pileup kernel ends. The sum of its samples over one pulse is close to zero,
 so pileup shifts the baseline very little.
 
 The sample of window position i is taken at ``(i - 2) · 25 ns - d`` from the
 peak of a pulse in the reference crossing that is delayed by d. An in-time
 pulse (d = 0) has its peak exactly on position 2, and its window reads
 0.368, 0.819, 1, 0.857, 0.558 and 0.258. The samples one, two and three
-crossings before the peak read 0.819, 0.368 and 0.040, and the sample four
-crossings before it falls 0.3 ns ahead of the pulse start.
+crossings before the peak read 0.819, 0.368 and 0.040. The sample four
+crossings before it is taken 0.3 ns after the current starts, where the
+pulse is still below 10⁻¹⁰.
 
 The shaping was chosen for the template fit, which may use only the clean
 samples ahead of the first clipped one. With a peaking time near 100 ns, a
-pulse whose peak sample clips still has three samples on its rise. The
-fifth order keeps the rise free of a long foot and holds the undershoot at
--0.294, so that the 1000-count pedestal keeps the undershoot of any
-unclipped low-gain pulse above code 0 (0.294 × 3095 = 911 counts). A
+pulse whose peak sample clips still has three samples on its rise. At that
+peaking time the fourth order gives an undershoot of -0.343 and the sixth
+order leaves 0.032 of the peak on the third sample before it, against
+-0.294 and 0.040 for the fifth. With -0.294 the 1000-count pedestal keeps
+the undershoot of any unclipped low-gain pulse above code 0
+(0.294 × 3095 = 911 counts). A
 CR-RC² shaper with τ = 15 ns, used before, peaks 29 ns after the start and
 leaves only one sample on the rise.
 
@@ -176,63 +179,221 @@ has ``bcr`` high in crossing 0 and at the start of every orbit, and writes
 Template fit
 ------------
 
-The template fit recovers a pulse whose peak clipped in low gain. It runs on
-the window of the pulse's reference crossing and uses every clean
-(unclipped) sample of it. The clipped samples must form one run that covers
-position 2 and leaves at least three clean samples. With this shape only
-the sample at position 1 lies on the rising edge, and the sample at
-position 0 precedes the pulse, so the falling-edge samples are needed to
-separate amplitude and time. The fit solves ``u = A·f(t) + B·f'(t)`` with
-the pedestal fixed, where u is the clean samples converted to energy units.
-It then moves the time by ``Δt = -B/A`` and repeats, three times in all. The
-amplitude of the third solution is the fitted energy.
+The template fit recovers a pulse whose peak clipped in low gain from its
+unclipped leading-edge samples. These are the N clean samples just before
+the first clipped sample c of a run (N at most 5), taken from the
+normalizer's sample history, so they can lie in crossings before the
+window. A sample is clean if it is neither clipped nor in error. A run with
+fewer than three clean samples before it is not fitted. Nothing after
+sample c enters the fit, so the fit can start when sample c leaves the
+normalizer.
 
-Each iteration looks up f, f' and the inverse normal matrix at the table
-step nearest to the current time and at the clean set. It forms
-``Σ f·u`` and ``Σ f'·u``, multiplies them by the inverse matrix, and divides
-B by A through a normalized reciprocal table and a multiply. The new time is
-the table step's time plus Δt. A pulse can arrive several nanoseconds off
-its nominal phase, and three iterations from zero do not converge that
-far. The fit therefore starts from the step whose tabulated ratio of two
-clean samples matches the measured ratio. The pair is chosen per clean
-set, as the pair whose ratio changes monotonically over ±7.8 ns. Clean set
-{0, 1, 5} has no such pair and starts from zero.
+The fit solves ``u = A·f(t) + B·f'(t)`` with the pedestal fixed, where u is
+the clean samples converted to energy and t is the time of the peak after
+sample c. It then moves the time by ``Δt = -B/A`` and repeats, three times
+in all. Each iteration reads one row of stored fit weights, the rows of
+``(FᵀF)⁻¹Fᵀ`` for the shape F = [f, f'] at the row's time and clean-sample
+count, and forms ``A = Σ w_A·u`` and ``B = Σ w_B·u``. A sample that lies
+before the pulse start has f = f' = 0 and a weight of zero, so fits with
+N = 3, 4 and 5 of an isolated pulse give the same result.
+
+Every operation is exact in integers, in this order:
+
+1. ``u_i = round(y_i · κ(c, g_i) >>> 12)``, in units of 4 energy units
+   (18 bits signed).
+2. The start row is read from the start table at the address
+   ``{g(c-2), clamp(y(c-2), 0, 4095)[11:7], clamp(y(c-1), 0, 4095)[11:8]}``
+   (11 bits), and the time register T is that row with 8 fraction bits.
+3. Each iteration takes row ``k = min((T + 128) >>> 8, 255)``. An invalid
+   row ends the fit. Otherwise
+   ``A = sat24(round(Σ m_A,i·u_i >>> e_A))`` and
+   ``B = sat28(round(Σ m_B,i·u_i >>> e_B))`` with the row's mantissas and
+   exponents. A of zero or less ends the fit.
+4. ``Δ = round(-B · R[j] >>> (17 + e - 8))``, where e is the position of the
+   leading one of A and j the 8 bits below it, and
+   ``T = clamp(k·256 + Δ, 0, 255·256)``.
+
+The third iteration's A is the fitted energy, in energy units. Its row k3
+gives the time t3, which chooses the window that receives the energy, and
+the T after the third update is t4, which goes to the event record. The
+window is r + 3, with ``r - c = min((k3 + 32) >>> 6, 3) - 1``, which is
+the crossing nearest t3 limited to c-1 to c+2.
 
 .. list-table::
    :header-rows: 1
 
    * - Quantity
      - Format
-   * - time step
-     - 25/64 ns, steps -32 to +32
-   * - time register
-     - steps with 8 fraction bits
-   * - clean samples u
-     - energy units with 2 fraction bits, from ``y · κ(c, g) >>> 8``
+   * - time row
+     - 25/64 ns, rows 0 to 255 for t = -25 ns to +74.6 ns after sample c
+   * - time register T
+     - rows with 8 fraction bits, 16 bits unsigned
    * - κ(c, g)
      - round(1024 / G(c, g)), unsigned, at most 17 bits
-   * - f table
-     - f · 2^16, 18 bits signed
-   * - f' table
-     - f' (per step) · 2^22, 18 bits signed
-   * - inverse normal matrix
-     - four 18-bit mantissas, each with its own exponent
-   * - reciprocal
-     - 256 entries, round(2^17 / (1 + (i + 0.5)/256))
-   * - start ratio
-     - ratio · 2^12 per clean set, steps -20 to +20
+   * - fit weights
+     - per clean-sample count (3 to 5) and row, two 18-bit signed mantissas
+       per sample (oldest first), and one exponent each for A and B, from 0
+       to 15
+   * - start table
+     - 2,048 entries of an 8-bit row
+   * - reciprocal R
+     - 256 entries, round(2^17 / (1 + (j + 0.5)/256))
    * - fitted energy
      - 24 bits signed, saturated to 20 bits where it replaces A
 
-A step at which fewer than two clean samples see the pulse is marked invalid
-in the table, and the fit gives up there. The entries of one inverse matrix
-span several decades between steps and clean sets, so every entry keeps its
-own exponent. With one exponent per entry position, the steps near the
-table ends dictate the scale and the well-conditioned matrices lose their
-precision.
+A row is valid when the condition number of FᵀF is below 10⁶ and both
+exponents are at least 0. Rows 0 to 165 (t up to 39.5 ns) are valid for
+every clean-sample count. Beyond that fewer than two clean samples see the
+pulse. This happens once sample c lies two crossings before the peak,
+above 2.7 times the clip energy.
+
+The start table holds, for the centre of each address cell, the row whose
+ratio of the shape at samples c-2 and c-1 matches the ratio of the two
+samples in energy, taken with the nominal gains 1, 0.1 and 0.01 and with
+sample c-1 in low gain. Only rows where sample c-1 reads above 0.05 of the
+peak are searched. The address takes raw bit fields of the operands, so
+the lookup needs no divide and can be made as the operands are captured.
+For noiseless pulses from the clip energy to 1.7 times it and delays
+within ±5 ns, the start lies within 3.2 ns of the true time. In a
+double-precision check, three iterations started 4 ns from the true time
+gave the same energy spread as three started at it. Sample c-1 is in low gain for every pulse
+up to 25 times the clip energy, because it reads at least 0.040 of the
+peak.
 
 The RTL does not contain the fit yet. The vectors therefore carry the filter
 amplitude of a clipped window, with its tower flag set.
+
+Time, quality and event records
+-------------------------------
+
+On an accept, the time, the quality sum and the event record of every
+channel are formed from the accepted window (samples y, own gains, A, peak
+gain, bank and flags). The RTL of this unit is built to these rules.
+
+The time term uses b weights, stored like a and p per channel, peak gain,
+own gain and position, as 18-bit signed values scaled by
+``2^SHIFT_B[peak gain]``:
+
+``SB = Σ b_i·y_i`` and ``B = sat28(round(SB >>> SHIFT_B[g]))``
+
+B is in energy units times 1/64 crossing. The b weights are the second row
+of the filter solution (see Filter weights), divided by 25/64 ns. The
+shifts follow the rule of the amplitude shifts and come out at 7, 6 and 4
+for high, medium and low peak gain.
+
+The time ``t = -B/A`` is formed only for A > 0, by the reciprocal of the
+template fit:
+
+``t = sat16(round(-B · R[j] >>> (17 + e - 4)))``
+
+with e and j taken from A as in the fit. t is in units of 1/1024 crossing
+(24.4 ps) and counts positive for a late pulse. It is valid if A > 0 and
+the result was not saturated. Otherwise t is 0 and not valid.
+
+The quality sum is the residual form of equation (7) of "Structure and
+operation algorithm of the data collection module of the Super c-tau
+factory electromagnetic calorimeter", section 3, in counts of each sample's
+own gain:
+
+``r_i = sat16(y_i - round(g_i·A >>> 16) - round(g'_i·B >>> 22))``
+
+``Q = min(Σ r_i², 2^32 - 1)``
+
+where ``g_i = round(f_i · G(c, g_i) · 2^16)`` and
+``g'_i = round(f'_i · 25/64 · G(c, g_i) · 2^22)`` are 18-bit signed values
+for an in-time pulse, stored per channel, own gain and position (the same
+for every peak gain). The pedestal term of equation (7) is left out,
+because the normalizer has already subtracted the stored pedestal and the
+six products it would need are not in the budget. A baseline shift
+therefore raises Q.
+
+The quality flag is set when
+
+``Q > α(c, g) + round(β(c, g) · a² >>> 24)``, with
+``a = min(|A| >>> s_g, 8191)`` and s_g = 0, 3 and 7 for high, medium and
+low peak gain.
+
+α is 24 bits and β 18 bits, both unsigned, per channel and peak gain, and
+α also per bank half. The model sets α to nine times the expected noise
+sum of six samples (electronic noise at the peak gain and the pileup of the
+half's bin), in counts of the next finer gain, because the samples beside
+a peak can be one gain finer. It sets β so that β·A² is the Q of a pulse
+whose shape departs by 1% rms.
+
+A channel is kept when A exceeds its 20-bit threshold (100 units in the
+model) or its window is clipped. A clipped window carries the fitted
+energy with the fitted and time-valid flags if the fit assigned its energy
+to this window, zero if the fit chose another window of the run, and
+524,287 if no fit result was in time. Its Q is not formed, and its time is
+t4 measured from the window's reference crossing.
+
+An event is a 16-byte header and one 8-byte record per kept channel in
+ascending channel order. Every field is big-endian.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bytes
+     - Field
+   * - 0 to 3
+     - trigger number, counting accepts from 0
+   * - 4 to 11
+     - timestamp, the input crossing count of the window's reference
+       crossing
+   * - 12 to 14
+     - channel mask, bit c for channel c (channel 0 in the last bit of
+       byte 14)
+   * - 15
+     - status
+
+.. list-table::
+   :header-rows: 1
+
+   * - Status bit
+     - Meaning
+   * - 0
+     - derandomizer overflow, the event is sent as a header with an empty
+       mask
+   * - 1
+     - bank half of the window
+   * - 2
+     - a window of the event is in error
+   * - 3
+     - a window of the event is clipped
+   * - 4
+     - a clipped window carries 524,287 because no fit result was in time
+   * - 5
+     - the bunch clock was lost since the previous event
+   * - 6, 7
+     - zero
+
+.. list-table::
+   :header-rows: 1
+
+   * - Record bits
+     - Field
+   * - 63 to 59
+     - channel
+   * - 58, 57
+     - peak gain
+   * - 56
+     - quality flag
+   * - 55
+     - clipped
+   * - 54
+     - error
+   * - 53
+     - fitted (A and t from the template fit)
+   * - 52
+     - time valid
+   * - 51 to 36
+     - t, signed, 1/1024 crossing
+   * - 35 to 16
+     - A, signed, energy units
+   * - 15 to 0
+     - Q, saturated to 65,535
+
+The record's bit 63 is the first bit of its first byte.
 
 Test vectors
 ------------
@@ -272,7 +433,8 @@ entries of each of the 48 coefficient RAMs as ``COEF_STAGE_A``,
      - 512
      - 64
      - channel 9 swept from 1,000 to 250,000 units through both switch
-       points, pulses 24 crossings apart, pileup bin 0
+       points, pulses 32 filled crossings apart so that the undershoot of
+       one has ended before the next, pileup bin 0
    * - ``dr7_full_rate``
      - 256
      - 128
@@ -302,9 +464,9 @@ Statistics
 
 ``python3 -m model.calo.stats`` judges the two results in every luminosity
 bin and exits with 1 if any judged row misses. Both results use isolated
-pulses in the reference crossing of a window, with the pileup of the bin
-from the 24 crossings before the window to its end, electronic noise and
-the front-end gain selection.
+pulses peaking on position 2 of a window, with the pileup of the bin from
+every crossing whose deposit reaches the samples, electronic noise and the
+front-end gain selection.
 
 Energy resolution. The pulses are in time, with energies log-uniform from
 10 units to 0.95 of the channel's clip energy. The fixed-point energy is the
@@ -315,19 +477,36 @@ energy minus the true energy, taken separately for each peak gain. The
 result is met when ``σ_fixed / σ_double < 1.02`` for every bin and every
 peak gain. Clipped windows are left out.
 
-Clipped pulses. The energies are uniform from the channel's clip energy to
-524,287 units (the top of the 20-bit A), and the delays are uniform within
-±5 ns. Every window with a clipped sample and at least three clean samples
-is fitted. The error is the fitted energy over the true energy, minus 1,
-and its root mean square includes any bias. The result is met when that rms
-is below 0.02 for every bin, for each clean-sample count and for all
-together, and when every such window is fitted. The same fit is also run
-from the clip energy to five times it, beyond the range of A. That range is
-shown but not judged.
+Clipped pulses. The judged energies run from the channel's clip energy to
+524,287 units. The fitted energy is reported in the 20-bit A of the towers
+and the event record, whose top is 524,287, so a pulse above that cannot
+be reported whatever the fit does, and the clip energy (290,700 to 327,400
+units) is where the fit takes over from the filter. The energies are
+uniform over that range, which is 1.60 to 1.80 times the clip energy at
+the top, and the delays are uniform within ±5 ns. Each pulse is generated
+with the samples of crossings -6 to 5 around its window. It is fitted three
+times, with the last 3, 4 and 5 clean samples before its first clipped
+sample, as if an earlier clipped run or error sample had cut the history.
+The error is the fitted energy over the true energy, minus 1, and its root
+mean square includes any bias. The result is met when that rms is below
+0.02 in every bin for each clean-sample count, and when every such pulse is
+fitted. Rows are also shown by the number of the fitted samples that lie
+on the rise (noiseless pulse at least 1% of its peak), and each of those
+rows must also stay below 0.02. The same fit is run from the clip energy to
+five times it, beyond the range of A. That range is shown but not judged,
+and its misses are listed.
+
+Within the judged range the first clipped sample is the peak sample or the
+one before it. A pulse up to about 1.22 times the clip energy (1.13 to 1.35
+with the delay) keeps three rising samples before its clip, at 0.82, 0.37
+and 0.04 of the peak. Above that it keeps two, at 0.37 and 0.04, with the
+pulse start and the baseline before them. Above 2.72 times the clip energy
+only one rising sample is left and the fit gives up.
 
 The deciding run used the default sizes (200,000 windows and 20,000
 clipped pulses per bin, seed 2024) and is recorded in
-``runs/model-statistics.md``.
+``runs/model-statistics.md``. The rms of the clipped pulses is the same for
+3, 4 and 5 clean samples, so one column stands for all three.
 
 .. list-table::
    :header-rows: 1
@@ -336,43 +515,42 @@ clipped pulses per bin, seed 2024) and is recorded in
      - σ ratio high
      - σ ratio medium
      - σ ratio low
-     - Clipped rms, 5 clean
-     - Clipped rms, 4 clean
+     - Clipped rms, 3 rising
+     - Clipped rms, 2 rising
      - Clipped rms, all
    * - 0
-     - 1.00112
-     - 1.00009
+     - 1.00056
+     - 1.00010
      - 1.00001
-     - 0.051%
-     - 0.102%
-     - 0.058%
+     - 0.067%
+     - 0.126%
+     - 0.111%
    * - 1
-     - 1.00025
-     - 1.00019
-     - 1.00001
-     - 0.050%
-     - 0.100%
-     - 0.057%
-   * - 2
-     - 1.00008
-     - 1.00001
+     - 1.00020
+     - 1.00011
      - 1.00000
-     - 0.051%
-     - 0.105%
-     - 0.059%
+     - 0.068%
+     - 0.131%
+     - 0.114%
+   * - 2
+     - 1.00007
+     - 1.00005
+     - 1.00001
+     - 0.068%
+     - 0.151%
+     - 0.130%
    * - 3
-     - 1.00003
      - 1.00001
      - 1.00002
-     - 0.057%
-     - 0.118%
-     - 0.066%
+     - 1.00003
+     - 0.070%
+     - 0.208%
+     - 0.175%
 
-No pulse inside the amplitude range leaves only three clean samples,
-because position 4 clips only above 6.25 times the clip energy. In the
-extended range the clean set {0, 1, 5} misses, with an rms of 9.2% to 9.9%
-in the four bins. Its one informative early sample and its small undershoot
-sample do not let three iterations converge.
+Every judged row passes and every judged pulse was fitted. In the
+extended range 55.3% to 56.4% of the pulses are not fitted in every bin. These
+are the pulses above 2.72 times the clip energy, with one rising sample.
+The fitted ones stay below 0.19% rms.
 
 Commands
 --------
@@ -389,4 +567,5 @@ Commands
    * - ``make model-stats``
      - the full statistics judge, figures in ``$(BUILD)/model/statistics.json``
    * - ``make model-tables``
-     - weight library, bin thresholds and fit tables in ``$(BUILD)/model/tables``
+     - weight library, bin thresholds, fit tables and time and quality
+       tables in ``$(BUILD)/model/tables``

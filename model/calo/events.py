@@ -186,3 +186,8 @@ def unpack_event(data):
             "A": _signed(word >> 16 & 0xFFFFF, 20), "q": word & 0xFFFF,
         })
     return event
+
+
+def status(overflow=False, bank=0, error=False, clipped=False, fit_missing=False, clock_lost=False):
+    bits = (overflow, bank, error, clipped, fit_missing, clock_lost)
+    return sum(int(bool(value)) << index for index, value in enumerate(bits))

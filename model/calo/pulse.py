@@ -46,7 +46,7 @@ def _find_peak():
 PEAK_NS = _find_peak()
 PEAK_VALUE = float(_raw(PEAK_NS))
 
-# crossings from the peak at which a pulse starts and has decayed below 1e-4 of its peak
+# crossings from the peak at which a pulse starts and has decayed to 2.5e-4 of its peak
 KERNEL_FIRST = -int(ceil(PEAK_NS / CROSSING_NS))
 KERNEL_LAST = 28
 

@@ -140,3 +140,10 @@ def test_event_round_trip_and_suppression(setup):
     assert len(overflow) == events.HEADER_BYTES and events.unpack_event(overflow)["mask"] == 0
     with pytest.raises(ValueError):
         events.unpack_event(data[:-1])
+
+
+def test_status_bits():
+    assert events.status() == 0
+    assert events.status(overflow=True) == 1 << events.STATUS_OVERFLOW
+    assert events.status(bank=1, clipped=True, clock_lost=True) == (1 << events.STATUS_BANK) | (1 << events.STATUS_CLIPPED) | (1 << events.STATUS_CLOCK_LOST)
+    assert events.status(error=True, fit_missing=True) == (1 << events.STATUS_ERROR) | (1 << events.STATUS_FIT_MISSING)

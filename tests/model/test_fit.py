@@ -48,7 +48,7 @@ def test_fit_reads_only_samples_before_the_clip(setup):
     reference = fit.fit_history(y, gain, clipped, np.zeros(12, bool), CHANNEL, tables)
     first = int(reference["first"][0])
     later = y.copy()
-    later[first + 1:] -= 700
+    later[first:] -= 700
     changed = fit.fit_history(later, gain, clipped, np.zeros(12, bool), CHANNEL, tables)
     assert changed["energy"][0] == reference["energy"][0] and changed["time"][0] == reference["time"][0]
     earlier = y.copy()
