@@ -1,6 +1,6 @@
 # Model statistics
 
-commit: <filled at commit>
+commit: 5362e84 (model and case files as committed there; `make model-stats` rerun on that commit gave the same figures)
 
 Command, from the top of the checkout:
 
