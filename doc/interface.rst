@@ -257,12 +257,14 @@ by the loss reset.
    * - 0x00101 + 0x80·n
      - ``LINK_STATUS``
      - RO
-     - bit 0 aligned, bits 12:8 frame-lane delay tap, bits 20:16 measured
-       arrival phase, bits 26:24 read delay in crossings
+     - bit 0 aligned, 1 link clock running, 2 FIFO read error, bits 14:8
+       frame-lane delay tap, bits 19:16 measured arrival phase in bit
+       periods (0 to 13), bits 26:24 presented crossing less the measured
+       arrival crossing
    * - 0x00102 + 0x80·n
      - ``LINK_CAL_PHASE``
      - RW
-     - calibrated arrival phase, bits 4:0
+     - calibrated arrival phase in bit periods, bits 3:0
    * - 0x00108 + 0x80·n + m
      - ``LANE_OFFSET``
      - RW

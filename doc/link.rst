@@ -1,0 +1,399 @@
+Link receiver
+=============
+
+Each of the three front-end links is received by one ``link_rx``. The unit
+recovers the link clock from the bit clock, deserializes the frame lane and
+the eight data lanes, trains the input delays and the word boundary on the
+frame lane, and hands every crossing's eight words to ``core_clk`` through a
+small FIFO at a fixed latency of four crossings.
+
+Clocking and deserialization
+----------------------------
+
+The bit clock pad drives ``ECLKSYNCB`` (``STOP`` tied low) and gives the
+280 MHz edge clock ``eclk``. ``CLKDIVF`` (DIV 2.0) divides it to the
+140 MHz ``link_clk``. Its ``RST`` is ``link_hold``, so the division phase is
+chosen again at every relock. ``ALIGNWD`` is tied low, because the word
+boundary is found in the fabric.
+
+Every lane and the frame lane pass through ``DELAYF`` (``USER_DEFINED``,
+``DEL_VALUE`` 0) and ``IDDRX2F``, which delivers four bits per ``link_clk``
+cycle. Training drives ``LOADN`` (all lanes), ``MOVE`` and ``DIRECTION``
+(per lane). A step takes four cycles, because ``DIRECTION`` is set one
+cycle before the one-cycle ``MOVE`` pulse and held through it.
+``DIRECTION`` 0 adds a tap.
+
+The figures below follow from the link rates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - bit period
+     - 1.786 ns (560 Mb/s)
+   * - bits per crossing and per word
+     - 14
+   * - bits per ``link_clk`` cycle
+     - 4
+   * - ``link_clk`` cycles per crossing
+     - 3.5, so two words per seven cycles
+   * - taps per bit period
+     - 71.4 (25 ps per tap, assumed)
+   * - taps per half bit, the largest lane skew
+     - 36
+   * - delay range
+     - 128 taps, 3.2 ns, 1.8 bit periods
+
+Training
+--------
+
+Training needs only the frame lane and runs in ``link_clk`` after every
+release of the link domain reset.
+
+1. The frame lane delay is stepped from tap 0 upwards. At each tap the
+   lane is given 8 cycles to settle once all delays have reached their
+   goal, then a 28-bit pattern (seven cycles, two frame words) is taken at
+   a fixed phase of a free modulo-7 counter and compared with the next
+   two periods. A tap is stable when all three agree.
+2. An eye is a run of stable taps with the same pattern. A run ends at an
+   unstable tap or where the pattern changes, which happens each time the
+   sampling point crosses a bit boundary. The first run that is bounded by
+   edges on both sides gives the centre tap, the mean of its first and
+   last tap, and the sweep stops there.
+3. If the sweep reaches tap 127 without such a run, the centre is placed
+   36 taps from the one edge that was found (inside the open run), or at
+   tap 64 if no edge was found.
+4. The frame lane moves to the centre tap, and each data lane to the
+   centre plus its signed ``LANE_OFFSET``, limited to 0 to 127.
+5. The 4:14 gearbox keeps a count of unconsumed bits and emits a word
+   whenever 14 or more have arrived. All nine lanes share the count and
+   therefore cut their words on the frame lane's boundary. While the frame
+   word (seven ones, then seven zeros) is wrong, the gearbox slips one bit
+   and ignores the next two words. After 28 slips without a match,
+   training starts again from step 1.
+6. The link is aligned after 64 consecutive good frame words. It then
+   keeps a sliding window of the last 64 frame checks and drops alignment
+   at 4 errors in that window, which restarts training from step 1.
+
+Because a bit period is 71 taps and the range is 128 taps, a clean eye
+always shows both edges when its first edge lies at tap 56 or below. The
+centre then lies between taps 36 and 92, which leaves 36 taps of offset
+range on either side, enough for the half-bit skew allowed between lanes.
+``LANE_OFFSET`` must be calibrated per board. Its sign is such that a lane
+arriving later than the frame lane needs a negative offset (-1 tap per
+25 ps of skew, assumed).
+
+A sweep costs about 35 cycles per tap, so training takes about 33 µs in
+simulation, well inside the 1 ms allowed for link training after a relock.
+
+Word path and FIFO
+------------------
+
+Each emitted word of the eight lanes (112 bits) and a frame-error bit are
+written to an 8-entry FIFO in LUT RAM (29 ``DPR16X4``). A block RAM port
+of 36 bits could not move 112 bits per crossing in three ``core_clk``
+reads. The write pointer crosses to ``core_clk`` in Gray code through two
+registers. The read side uses a fixed read offset once aligned, so both
+pointers advance once per crossing and the latency never changes while the
+link stays aligned. The synchronized write pointer is used only as a
+check. It is taken in phase 1 for the read of phase 2. When the entry
+about to be read has not been written, or is about to be overwritten,
+``aligned`` is dropped, bit 2 of ``LINK_STATUS`` is set and the link
+retrains. The write pointer moves in Gray code at the edge that writes the
+entry, so the check sees a write at most 33 ns after it (up to three
+``core_clk`` cycles through the synchronizer and one for the phase-1
+register).
+With the core grid 2.08 ns after the bunch clock, the shortest time in
+simulation from a write to the load of the same entry is 42 ns, and 35 ns
+with the grid 5 ns before the bunch clock. The occupancy at the read is two
+entries.
+
+The read data are loaded into ``word``, ``gain_error`` and ``frame_error``
+at the edge that ends phase 2 and held for the three cycles of the next
+crossing. ``gain_error[m]`` is set when bits 13:12 of lane m are 11.
+``frame_error`` is set when that crossing's frame word was wrong. While
+``aligned`` is low these outputs are zero and carry no data.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Clock
+     - Meaning
+   * - ``word[m]``
+     - ``core_clk``
+     - 14-bit word of lane m, valid while ``aligned`` is high
+   * - ``gain_error[m]``
+     - ``core_clk``
+     - gain code 11 in ``word[m]``
+   * - ``frame_error``
+     - ``core_clk``
+     - the frame word of the same crossing did not match
+   * - ``aligned``
+     - ``core_clk``
+     - the words are valid and meet the latency below
+
+Latency and arrival phase
+-------------------------
+
+The eight words whose last bits arrive at the pins in crossing j are
+presented from phase 0 of core crossing j+4. The unit measures where each
+word is written against the core crossing grid and chooses the FIFO read
+offset from that measurement.
+
+The core side keeps a 3-bit crossing count and sends it in Gray code to
+``link_clk``. At each change to an even count the link side restarts a
+cycle counter ``since``. For the word that completes alignment the arrival
+phase is
+
+``r = 4 · since − left`` (bit periods)
+
+where ``left`` is the number of bits that the gearbox received after the
+word's last bit in the cycle that emitted it. The arrival phase is r modulo
+14 (0 to 13), and the measured crossing is the even count, one less when r
+is negative, one more when r is 14 or above. Because the reference is the
+even crossing, whose marker keeps a fixed place in the seven-cycle pattern,
+the measurement does not depend on which word of a pair the gearbox emits
+first. The measurement resolves the link clock against the core grid only
+to one ``link_clk`` cycle (4 bits). A different ``CLKDIVF`` start phase
+moves ``link_clk`` by 3.57 ns and can move the arrival phase by 2 with the
+word unchanged at the pins.
+
+The pin crossing of the measured word is judged by ``ARRIVAL_OFFSET``
+(``A``, bit periods, 0 to 111). With ``p`` the judged phase and ``x`` the
+measured crossing,
+
+``lag = floor(A / 14) + (p < A mod 14) − 2``
+
+``presented crossing = x − u − lag + 4``
+
+and the read offset makes the entry of that word appear there. ``u`` is
+zero without calibration, and ``p`` is the measured phase.
+
+Calibration
+~~~~~~~~~~~
+
+Near the boundary set by ``ARRIVAL_OFFSET`` the judged crossing depends on
+the ``CLKDIVF`` start phase, so one relock can present a word one crossing
+later than the previous one. Once the latency at the pins has been seen to
+be right, the host writes the reported arrival phase to ``LINK_CAL_PHASE``
+and sets bit 1 of ``LINK_CTRL``. Both are configuration registers and are
+kept through the loss reset. At every later alignment the measured phase is
+unwrapped to the value nearest the calibrated one,
+
+``u = −1`` if the measured phase exceeds the calibrated one by more than 7,
+``u = +1`` if it is lower by more than 7, and ``u = 0`` otherwise,
+
+and ``p`` is the calibrated phase. The boundary is then effectively half a
+crossing away from the calibrated phase, so a move of 3.57 ns, or of up to
+7 bit periods, keeps the crossing that was calibrated. A change of the
+calibration takes effect at the next alignment.
+
+Choice of ARRIVAL_OFFSET
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``ARRIVAL_OFFSET`` depends on the offset D between a bunch-clock edge at
+the pins and the start of the core crossing, and on the insertion delays of
+the link clock. With the primitive models of this unit (no insertion delay)
+
+``ARRIVAL_OFFSET = 20 − round((D − 3 ns) / 1.786 ns)``
+
+The rule was checked at D = −5, 2.08, 3, 12 and 20 ns. At the 2.08 ns of
+the clock unit it gives 20 or 21, which behave the same because the
+measured phase is odd there. On the board the integrator confirms the value
+in the top-level testbench, and the calibration absorbs what remains.
+
+The boundary cannot follow the pin crossing boundary exactly, because the
+measurement steps by two bit periods. At D = 2.08 ns a word is judged into
+the wrong crossing for some ``CLKDIVF`` phases when it arrives between
+2.5 ns before and 0.5 ns after a bunch-clock edge at the pins. Such words
+need the calibration to keep their crossing. A word judged one crossing
+early still leaves the FIFO enough time, as given above.
+
+Clock monitor and resets
+------------------------
+
+Configuration and status registers live in ``core_clk``, and no register
+access waits for ``link_clk``. ``link_clk`` drives a 2-bit free-running
+counter whose upper bit changes every 14.3 ns. ``core_clk`` samples it
+through two registers. After 12 cycles (100 ns) without a change the link
+clock is taken as stopped. It is taken as running again after 255 cycles
+(2.1 µs) of changes.
+
+The link domain reset is a level from ``core_clk``, synchronized into
+``link_clk``, and stretched by 15 ``core_clk`` cycles after its cause
+ends. While it is asserted ``aligned`` and the outputs are zero and the
+core side discards its alignment result. A result is taken again only
+after the link side has been seen unaligned, so a link that was aligned
+when its clock stopped cannot pass a stale result.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Link domain
+     - Core side
+   * - ``rst_cfg``
+     - reset, then training
+     - configuration cleared, counters cleared
+   * - ``rst_loss``
+     - reset, then training
+     - counters cleared, configuration kept
+   * - ``link_hold``
+     - ``CLKDIVF`` and ``IDDRX2F`` held, reset until the clock has run for
+       2.1 µs
+     - ``aligned`` low
+   * - link clock stops
+     - reset when it runs again, until it has run for 2.1 µs
+     - ``aligned`` low within about 100 ns
+   * - ``LINK_CTRL`` bit 0
+     - reset for 16 ``core_clk`` cycles, then training
+     - ``aligned`` low
+   * - 4 frame errors in 64 crossings
+     - training restarts
+     - ``aligned`` low until the new result is taken
+   * - FIFO read check fails
+     - reset, then training
+     - ``aligned`` low, ``LINK_STATUS`` bit 2 set
+
+``LANE_OFFSET`` reaches ``link_clk`` as a quasi-static value. Each write
+toggles a flag that is synchronized into ``link_clk``, and the link side
+copies all offsets when it sees the flag change and while it is in reset.
+The alignment result (entry, crossing, phase, centre tap) is held stable by
+the link side while it reports aligned, and the core side copies it on the
+rising edge of the synchronized ``aligned``.
+
+Registers
+---------
+
+Word addresses are 0x00100 + 0x80·n plus the offset below. Every other
+address in the block is unmapped and gives no ``bus_hit``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Contents
+   * - 0x00
+     - ``LINK_CTRL``
+     - RW
+     - bit 0 retrain (reads 0), bit 1 calibrated phase valid, bit 2 clear
+       counters (reads 0)
+   * - 0x01
+     - ``LINK_STATUS``
+     - RO
+     - bit 0 aligned, bit 1 link clock running, bit 2 FIFO read error,
+       bits 14:8 centre tap of the frame lane, bits 20:16 arrival phase
+       (0 to 13), bits 26:24 presented crossing minus measured crossing
+   * - 0x02
+     - ``LINK_CAL_PHASE``
+     - RW
+     - calibrated arrival phase, bits 4:0 (0 to 13)
+   * - 0x08 + m
+     - ``LANE_OFFSET``
+     - RW
+     - signed tap offset of lane m against the frame lane, bits 6:0
+   * - 0x10
+     - ``FRAME_ERRORS``
+     - RO
+     - presented crossings with a wrong frame word, saturating at 65,535
+   * - 0x18 + m
+     - ``LANE_ERRORS``
+     - RO
+     - presented words of lane m with gain code 11, saturating at 65,535
+
+The counters count only while ``aligned`` is high. ``rst_cfg`` clears
+``LINK_CTRL`` bit 1, ``LINK_CAL_PHASE`` and ``LANE_OFFSET``. ``rst_loss``
+and ``LINK_CTRL`` bit 2 clear the counters and bit 2 of ``LINK_STATUS``.
+
+Primitive models
+----------------
+
+The simulation models in ``sim/ecp5`` carry the real port and parameter
+names. Their timing is assumed, not taken from silicon.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - Behaviour (assumed figures)
+   * - ``ECLKSYNCB``
+     - ``ECLKO`` follows ``ECLKI``. ``STOP`` is taken on the falling edge
+       and gates the clock low.
+   * - ``CLKDIVF``
+     - DIV 2.0 and 3.5. After each release of ``RST`` the output starts in
+       a random division phase, drawn with ``$urandom`` from
+       ``+clkdivf_seed=<n>`` and the instance path. Each rising edge of
+       ``ALIGNWD`` slips the output by one ``CLKI`` cycle.
+   * - ``DELAYF``
+     - transport delay of 25 ps per tap, 128 taps. ``LOADN`` low loads
+       ``DEL_VALUE``. A rising edge of ``MOVE`` steps one tap, up when
+       ``DIRECTION`` is 0, and stops at the ends. ``CFLAG`` is high at the
+       end of the range in the current direction.
+   * - ``IDDRX2F``
+     - ``D`` is taken on both edges of ``ECLK``. ``Q0`` is the oldest bit
+       and ``Q3`` the newest. The four bits are latched at the falling
+       ``ECLK`` edge inside the high half of ``SCLK`` and appear at the
+       next rising edge of ``SCLK``, 1.5 ``ECLK`` cycles after the newest
+       bit was taken. ``ALIGNWD`` is not modelled.
+
+Verification
+------------
+
+``tb/unit/link_rx_tb.sv`` (Icarus Verilog) drives one link's serial
+waveforms at 560 Mb/s on a generated crossing grid. The bit clock is
+centred in the frame lane's bits with a random offset of up to ±0.3 ns,
+each data lane has a random skew of up to ±0.85 ns, the arrival phase is
+random between 4 and 21 ns after the bunch-clock edge, and each lane
+carries a distinct word per crossing. Every ``core_clk`` cycle in which
+``aligned`` is high checks all eight words, ``gain_error`` and
+``frame_error`` against the words of pin crossing c − 4. ``make link-unit``
+runs it in three configurations.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - D
+     - ``ARRIVAL_OFFSET``
+     - Expected
+   * - ``link_grid3``
+     - 3 ns
+     - 20
+     - PASS
+   * - ``link_grid12``
+     - 12 ns
+     - 15
+     - PASS, unwrap across the phase wrap
+   * - ``link_bad_offset``
+     - 3 ns
+     - 6
+     - FAIL (latency one crossing off)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Check
+   * - register access in the first cycle after reset, unmapped address
+     - reset value, no ``bus_hit``
+   * - traffic with gain and frame errors
+     - every word, ``LANE_ERRORS`` and ``FRAME_ERRORS`` against the
+       presented errors, no drop at 3 frame errors in 64 crossings
+   * - 4 frame errors in 64 crossings
+     - alignment drops and returns
+   * - ``rst_loss`` alone in mid-traffic
+     - counters cleared, ``LANE_OFFSET`` kept, retraining
+   * - ``LINK_CTRL`` bit 0
+     - alignment drops and returns
+   * - bit clock stopped for 3 µs with ``core_clk`` running
+     - ``aligned`` low within 1 µs, clock reported stopped, retraining
+   * - relock through ``link_hold``
+     - new ``CLKDIVF`` phase, same presentation crossing
+   * - arrival 1 ns before the pin boundary, six relocks without calibration
+     - both the right and the late crossing occur
+   * - the same after calibration, six relocks
+     - the arrival phase moves, the presentation crossing does not
