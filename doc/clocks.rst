@@ -225,12 +225,14 @@ Crossings
      - level, synchronized in each receiver
    * - ``rgmii_rx_clk``
      - ``eth_clk``
-     - frame ready and done, record count, record buffer
+     - frame ready and done, record count, source address, record buffer
      - four-phase handshake, the data are stable while ready is high
    * - ``eth_clk``
      - ``core_clk``
-     - register request and acknowledge, address, data, result
-     - four-phase handshake, the data are stable while the request is high
+     - register request and acknowledge, read flag, address, data, result,
+       read data
+     - four-phase handshake, the data are stable while the request or
+       the acknowledge is high
    * - ``core_clk``
      - ``eth_clk``
      - ``rst_cfg``
@@ -382,19 +384,60 @@ Assumed figures
 Register frames
 ---------------
 
-Until the UDP protocol exists, ``reg_master`` takes register writes from raw
-frames on the RGMII receive port. The pads are sampled by ``IDDRX1F`` in
-``rgmii_rx_clk``, the low nibble on the rising edge, and ``RX_CTL`` on the
-rising edge is the data valid. The receiver checks the preamble and SFD,
-the EtherType 0x88B5 and the FCS, and accepts any destination address.
-Bytes pass a four-byte delay, so the FCS never reaches the record parser.
-Each complete record of eight bytes goes into a 64-entry LUT RAM, and the
-frame is handed to ``eth_clk`` only after its FCS has passed.
+Until the UDP protocol exists, ``reg_master`` serves register reads and
+writes carried in raw frames on the RGMII port. The receive pads are
+sampled by ``IDDRX1F`` in ``rgmii_rx_clk``, the low nibble on the rising
+edge, and ``RX_CTL`` on the rising edge is the data valid. The receiver
+checks the preamble and SFD, the EtherType 0x88B5 and the FCS, accepts any
+destination address and keeps the source address for the reply. Bytes pass
+a four-byte delay, so the FCS never reaches the record parser. Each
+complete record of eight bytes goes into a 64-entry LUT RAM, and the frame
+is handed to ``eth_clk`` only after its FCS has passed.
 
 ``eth_clk`` reads the records in order and hands each to ``core_clk``
-through a request and acknowledge handshake. ``core_clk`` issues one bus
-write, samples ``bus_hit`` in the cycle after ``bus_valid`` and returns the
-result. A record takes about 0.12 µs, so 64 records take 7.5 µs.
+through a request and acknowledge handshake. Bit 31 of the address word
+selects a read. ``core_clk`` issues one bus access, samples ``bus_hit`` and
+``bus_rdata`` in the cycle after ``bus_valid`` and returns both. A record
+takes about 0.12 µs. Each answered record writes its failed flag and data
+word into a 64 × 33 reply buffer in ``eth_clk``, which Yosys maps to one
+DP16KD.
+
+When the last record is answered, or one has failed, the transmitter sends
+the reply in ``eth_clk``, one byte per cycle through ``ODDRX1F`` on
+``rgmii_txd`` and ``rgmii_tx_ctl``, the low nibble while ``eth_clk`` is
+high. ``rgmii_tx_clk`` is ``eth_clk90`` forwarded through its own
+``ODDRX1F``, so its edges fall 2 ns into each nibble. ``TX_ER`` is never
+asserted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bytes
+     - Content
+   * - 8
+     - preamble and SFD
+   * - 6
+     - destination, the source address of the request
+   * - 6
+     - source, 02:4C:41:00:00:01
+   * - 2
+     - EtherType 0x88B5
+   * - 8 per record
+     - reply records, one for each record of the request
+   * - up to 46 in all
+     - zero padding of the payload
+   * - 4
+     - FCS
+   * - 12
+     - inter-frame gap, ``rgmii_tx_ctl`` low
+
+A reply record carries the address word of the request with bit 30 set
+when the record failed or was not executed. Its data word is the value
+read, or the data written for a write. Every record with bit 30 set
+carries a zero data word, the failed record included. The request stays
+in the buffer until the reply and its gap have been sent, and only then
+is the receiver released. A reply of 64 records takes 4.4 µs on the wire
+and one of up to 5 records 0.67 µs.
 
 .. list-table::
    :header-rows: 1
@@ -402,27 +445,37 @@ result. A record takes about 0.12 µs, so 64 records take 7.5 µs.
    * - Case
      - Outcome
    * - good FCS, up to 64 records
-     - every record executes once, in order
+     - every record executes once, in order, and one reply is sent
    * - bad FCS, receive error, other EtherType, more than 64 records
-     - the frame is dropped whole
+     - the frame is dropped whole, no reply
    * - trailing bytes short of a record
      - ignored
-   * - zero padding of a short frame
-     - writes zero to ``BOARD_ID``, which is read-only
-   * - address above 20 bits, no unit hits, core in reset
-     - the record fails and the rest of the frame is dropped
-   * - frame that starts while the previous frame executes
-     - dropped
+   * - zero padding of a short request
+     - executed as writes of zero to ``BOARD_ID``, which is read-only, and
+       answered like any other record
+   * - address word with any of bits 30 to 20 set, no unit hits, core in
+       reset
+     - the record fails and the rest of the frame is answered as not
+       executed
+   * - frame that starts while the previous frame executes or its reply
+       is sent
+     - dropped, no reply
    * - ``rst_cfg`` while a record is in flight
      - the record fails, and its write may have reached the register just
        before the reset cleared it
    * - ``eth_rst`` during reception or execution
-     - the frame is dropped, records already executed stay
+     - the frame is dropped, records already executed stay, no reply
+   * - ``eth_rst`` while a reply is sent
+     - ``rgmii_tx_ctl`` drops at once and the reply is cut
    * - request raised before a core reset
      - never served, the responder waits for it to drop first
 
-A host must leave 0.12 µs per record of the previous frame before it sends
-the next, because the buffer holds one frame.
+A request shorter than 46 payload bytes is padded by its sender, and every
+whole record of the padding is executed and answered, so a reply holds at
+least 5 records. The receiver is released about
+0.15 µs after the last FCS byte of a reply, and a host must not send the
+next request before it has received the reply, because the buffer holds
+one frame.
 
 Simulation models
 -----------------
@@ -443,7 +496,9 @@ Verification
 ------------
 
 ``make clocks-unit`` runs the unit testbenches in Icarus Verilog. Each run
-with a planted fault must end in FAIL.
+with a planted fault must end in FAIL. The ``reply_`` and ``pedestal_``
+faults are single-line edits that ``sed`` makes to a copy of the RTL, and
+each run must also show the named check failing.
 
 .. list-table::
    :header-rows: 1
@@ -482,14 +537,42 @@ with a planted fault must end in FAIL.
      - ``RELOCK_WAIT`` of 100 against an expected 1,000
      - fails
    * - ``frame``
-     - good frames of 1, 3 and 64 records, bad FCS, 65 records, other
-       EtherType, unmapped address, core and Ethernet resets during
-       transfers, core reset ending 0 to 23 cycles around a frame, Ethernet
-       reset ending near a frame start
-     - pass
+     - good frames of 1, 3 and 64 records, reads of ``BOARD_ID``, a write
+       then read of ``SCRATCH``, failed reads and address words, bad FCS,
+       65 records, other EtherType, unmapped address, a request during a
+       reply of 64 records, core and Ethernet resets during transfers, core
+       reset ending 0 to 23 cycles around a frame, Ethernet reset ending
+       near a frame start. Every reply is deserialized at the pads and its
+       header, records, padding and FCS (CRC-32 computed in the testbench)
+       are checked.
+     - 87 replies, pass
    * - ``frame_bad_limit``
      - record limit of 65
      - fails
+   * - ``reply_read_data``
+     - write data returned for reads
+     - read of ``BOARD_ID`` and of ``SCRATCH`` fail
+   * - ``reply_fail_flag``
+     - bit 30 not set in failed records
+     - failed read fails
+   * - ``reply_fcs``
+     - FCS not inverted
+     - FCS check fails
+   * - ``reply_padding``
+     - payload padded to 40 bytes
+     - padding check fails
+   * - ``reply_overlap``
+     - receiver released when the reply starts
+     - dropped request check fails
+   * - ``pedestal``
+     - ``PEDESTAL_MEAN`` of ``calo_core`` against a testbench reference, see
+       the core manual
+     - pass
+   * - ``pedestal_flag_early``, ``pedestal_mean_shift``,
+       ``pedestal_loss_kept``
+     - reference flag one crossing early, mean shifted by 7, sums and
+       means kept through a loss reset
+     - fail
    * - ``board``
      - every board register, no hit during reset, access in the first
        cycle after reset

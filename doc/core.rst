@@ -218,10 +218,40 @@ asserted the frame word is 0xC81 and the towers are zero, even when the
 pipelines are held in the loss reset. During a loss reset without
 ``clock_lost`` the towers are zero and the link error bit is set.
 
+Pedestal monitor
+----------------
+
+The pedestal monitor in ``calo_core`` averages P of every channel over the
+windows whose reference crossing is empty. The flag is the one that bank
+selection reads from ``PATTERN`` for the swap rule, bit 0 of
+``pattern_ref`` in ``u_bank``. It is held from phase 1 of crossing j+3 to
+phase 0 of crossing j+4, and the P results of window j leave the engines
+in crossing j+8 (slots 1, 2 and 0 in phases 0, 1 and 2). The flag is
+therefore taken at phase 2 into a line of five registers that shifts once
+per crossing. ``bank_select`` has no port for the flag, so ``calo_core``
+reads it through the hierarchy. Yosys ``read_slang``, Verilator and Icarus
+Verilog accept the reference, and it breaks if the register is renamed.
+
+Each channel has a 24-bit sum, to which every valid P result of an empty
+window is added, sign-extended. A window counter advances at slot 0, the
+last result of a window. One cycle after the slot-0 result of the 256th
+window every channel latches bits 23:8 of its sum, which is sum >>> 8,
+into ``PEDESTAL_MEAN`` and its sum restarts. The slot-1 result of the next
+window can arrive in that same cycle and is added to the cleared sum.
+256 values of 16 bits cannot overflow the sum, so the mean is exact,
+rounded toward minus infinity.
+
+``rst_loss`` clears the sums, the counter and the latched means, and the
+windows refilled after a loss reset are not valid, so they are not
+counted. ``PEDESTAL_MEAN`` therefore reads zero until 256 empty windows
+have passed after power-up or a loss reset, which takes at least 6.4 µs
+and 256 / f crossings when a fraction f of the orbit is empty.
+
 Registers
 ---------
 
-Every register below takes ``rst_cfg`` only. The pipelines, the bunch
+Every register below takes ``rst_cfg`` only, except ``PEDESTAL_MEAN``,
+which takes ``rst_loss``. The pipelines, the bunch
 counter and the swap history take ``rst_loss``. The active bank and
 ``SWAP_COUNT`` are kept through a loss.
 
@@ -272,6 +302,10 @@ counter and the swap history take ``rst_loss``. The active bank and
      - ``TOWER_SHIFT``
      - 0
      -
+   * - 0x01400 + c
+     - ``PEDESTAL_MEAN``
+     - 0
+     - c above 23 is unmapped, writes are ignored
    * - 0x02000 + b
      - ``PATTERN``
      - not cleared
@@ -336,10 +370,10 @@ LUTs count LUT4 cells plus two per CCU2C carry cell.
      - 0
      - 0
 
-The flattened core is smaller, 10,476 LUT4 (LUT RAM included), 13,970 FF,
-49 DP16KD and 48 MULT18X18D as placed, because the P sums, the peak position and the L1A sample have
-no reader yet and are removed. The event path will bring the P multipliers
-back to 96.
+The P sums feed the pedestal monitor, so all 96 multipliers are kept. A
+flattened ``synth_ecp5`` of ``calo_core`` gives 11,966 LUT4, 2,435 CCU2C,
+20,885 FF, 49 DP16KD and 96 MULT18X18D. The peak position and the L1A
+sample have no reader yet and are removed.
 
 Verification
 ------------
@@ -356,6 +390,16 @@ and frame words deserialized at the pins in crossing j+16. It covers
 illegal gains, frame errors, clipped samples, equal codes for the tie
 rule, four bank requests in trains and gaps, an unaligned link, a clock
 loss with the loss reset, and register read-back.
+
+``reg_pedestal_tb``, run by ``make clocks-unit``, checks the pedestal
+monitor. It drives 2,000 crossings of high-gain codes into ``calo_core``
+with random P weights, an orbit of 60 crossings with a random pattern
+and a loss reset, and reads all 24 ``PEDESTAL_MEAN`` registers every 40
+crossings. The means are computed in the testbench from the design
+manual's arithmetic and bank selection rules, and every P result is
+checked at the engine outputs as well. Reads within a crossing of a latch
+are not compared. Three planted faults (flag one crossing early, mean
+shifted by 7, no loss reset of the sums and means) each make it fail.
 
 ``make core-mutants`` runs both testbenches on copies of the RTL with one
 planted fault each, among them rounding, saturation, address order,

@@ -368,4 +368,7 @@ request, in order, with the address word copied and bit 30 set where the
 record failed. Its data word is the value read, or for a write the data
 written. Records that were not executed are returned with bit 30 set and a
 zero data word. A request frame that arrives while the previous reply is
-still being sent is dropped.
+still being sent is dropped, so a host waits for each reply before it sends
+the next request. A request shorter than the minimum frame is padded with
+zero records, which are writes to the read-only ``BOARD_ID`` and are
+answered like the others.

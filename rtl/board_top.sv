@@ -125,6 +125,8 @@ module board_top
     .rgmii_rx_clk (rgmii_rx_clk),
     .rgmii_rx_ctl (rgmii_rx_ctl),
     .rgmii_rxd    (rgmii_rxd),
+    .rgmii_tx_ctl (rgmii_tx_ctl),
+    .rgmii_txd    (rgmii_txd),
     .eth_clk      (eth_clk),
     .eth_rst      (eth_rst),
     .core_clk     (core_clk),
@@ -220,7 +222,7 @@ module board_top
     .bus_rdata        (core_rdata)
   );
 
-  // RGMII transmit idle, with its clock forwarded 90 degrees late
+  // RGMII transmit clock, forwarded 90 degrees late
   ODDRX1F u_tx_clk (
     .SCLK (eth_clk90),
     .RST  (1'b0),
@@ -228,9 +230,6 @@ module board_top
     .D1   (1'b0),
     .Q    (rgmii_tx_clk)
   );
-
-  assign rgmii_tx_ctl = 1'b0;
-  assign rgmii_txd    = 4'h0;
 
   always_ff @(posedge eth_clk)
     phy_reset_n <= !eth_rst;

@@ -56,11 +56,13 @@ module calo_core
   logic [COEF_ADDR_W-1:0]                   coef_entry;
   logic [2*COEF_W-1:0]                      coef_data;
 
+  logic [NUM_CHANNELS-1:0][PED_W-1:0]       pedestal_mean;
+
   core_regs u_regs (
     .clk(core_clk), .rst_cfg,
     .bus_valid, .bus_write, .bus_addr, .bus_wdata, .bus_hit, .bus_rdata,
     .orbit_length, .bcid_offset, .trigger_phase, .pedestal, .shift_a, .shift_p,
-    .bank_request, .tower_shift, .bank_active, .swap_count,
+    .bank_request, .tower_shift, .bank_active, .swap_count, .pedestal_mean,
     .pattern_en, .pattern_we, .pattern_addr, .pattern_wdata, .pattern_rdata,
     .coef_we, .coef_engine, .coef_pos, .coef_entry, .coef_data
   );
@@ -98,6 +100,7 @@ module calo_core
   localparam int STREAM_W = AMP_W + 1;
 
   logic [NUM_ENGINES-1:0][STREAM_W-1:0] stream;
+  logic [NUM_ENGINES-1:0][PED_W-1:0]    stream_ped;
   logic                                 stream_valid;
   logic [1:0]                           stream_slot;
 
@@ -115,11 +118,11 @@ module calo_core
     end
 
     logic [AMP_W-1:0]        amp;
+    logic [PED_W-1:0]        ped;
     /* verilator lint_off UNUSEDSIGNAL */
     logic                    amp_valid, amp_bank;
     logic [1:0]              amp_slot, amp_flags;
     logic [1:0]              amp_peak_gain;
-    logic [PED_W-1:0]        ped;
     /* verilator lint_on UNUSEDSIGNAL */
 
     wiener_engine u_engine (
@@ -134,13 +137,69 @@ module calo_core
       .out_peak_gain(amp_peak_gain), .out_flags(amp_flags), .out_amp(amp), .out_ped(ped)
     );
 
-    assign stream[e] = {amp, amp_flags[0]};
+    assign stream[e]     = {amp, amp_flags[0]};
+    assign stream_ped[e] = ped;
 
     // the engines run in lock step, engine 0 gives valid and slot
     if (e == 0) begin : g_lead
       assign stream_valid = amp_valid;
       assign stream_slot  = amp_slot;
     end
+  end
+
+  // pedestal monitor
+  // The reference flag of window j is held from phase 1 of crossing j+3 to
+  // phase 0 of j+4, and the window's P results leave in crossing j+8. The
+  // flag is taken at phase 2 and delayed by four more crossings. bank_select
+  // has no port for it, so it is read through the hierarchy.
+  localparam int MEAN_WINDOWS = 256;
+  localparam int MEAN_SUM_W   = PED_W + $clog2(MEAN_WINDOWS);
+
+  logic [4:0]                      filled_line;
+  logic                            window_empty;
+  logic [$clog2(MEAN_WINDOWS)-1:0] mean_count;
+  logic                            mean_latch;
+
+  always_ff @(posedge core_clk)
+    if (xphase == 2'd2)
+      filled_line <= {filled_line[3:0], u_bank.pattern_ref[0]};
+
+  assign window_empty = stream_valid && !filled_line[4];
+
+  always_ff @(posedge core_clk) begin
+    mean_latch <= 1'b0;
+    if (window_empty && stream_slot == 2'd0) begin
+      mean_count <= mean_count + 1'b1;
+      mean_latch <= (mean_count == '1);
+    end
+    if (rst_loss) begin
+      mean_count <= '0;
+      mean_latch <= 1'b0;
+    end
+  end
+
+  // A sum restarts in the cycle of the latch, which may already take the
+  // slot-1 result of the next window.
+  for (genvar c = 0; c < NUM_CHANNELS; c++) begin : g_mean
+    logic [MEAN_SUM_W-1:0] sum, kept;
+    logic [PED_W-1:0]      mean;
+
+    assign kept = mean_latch ? '0 : sum;
+
+    always_ff @(posedge core_clk) begin
+      if (window_empty && stream_slot == 2'(c % SLOTS))
+        sum <= kept + MEAN_SUM_W'($signed(stream_ped[c / SLOTS]));
+      else
+        sum <= kept;
+      if (mean_latch)
+        mean <= sum[MEAN_SUM_W-1 -: PED_W];
+      if (rst_loss) begin
+        sum  <= '0;
+        mean <= '0;
+      end
+    end
+
+    assign pedestal_mean[c] = mean;
   end
 
   // crossing status follows the slot-0 results

@@ -24,6 +24,7 @@ module core_regs
 
   input  logic                                       bank_active,
   input  logic [31:0]                                swap_count,
+  input  logic [NUM_CHANNELS-1:0][PED_W-1:0]         pedestal_mean,
 
   output logic                                       pattern_en,
   output logic                                       pattern_we,
@@ -52,9 +53,9 @@ module core_regs
   logic [COEF_W-1:0] stage_a, stage_p;
 
   // decode
-  logic [4:0] ped_channel;
+  logic [4:0] ped_channel, mean_channel;
   logic [1:0] ped_gain, shift_gain;
-  logic       hit_ped, hit_shift_a, hit_shift_p, hit_pattern, hit_coef, hit_fixed;
+  logic       hit_ped, hit_shift_a, hit_shift_p, hit_mean, hit_pattern, hit_coef, hit_fixed;
   logic [31:0] fixed_data;
 
   assign ped_channel = bus_addr[6:2];
@@ -66,6 +67,9 @@ module core_regs
                        (shift_gain != 2'd3);
   assign hit_shift_p = (bus_addr[REG_ADDR_W-1:2] == (REG_ENGINE_BASE[REG_ADDR_W-1:2] + 1'b1)) &&
                        (shift_gain != 2'd3);
+  assign mean_channel = bus_addr[4:0];
+  assign hit_mean    = (bus_addr[REG_ADDR_W-1:5] == REG_PED_MEAN_BASE[REG_ADDR_W-1:5]) &&
+                       (mean_channel < 5'(NUM_CHANNELS));
   assign hit_pattern = (bus_addr[REG_ADDR_W-1:BCID_W] == REG_PATTERN_BASE[REG_ADDR_W-1:BCID_W]);
   assign hit_coef    = (bus_addr[REG_ADDR_W-1:15] == REG_COEF_BASE[REG_ADDR_W-1:15]) &&
                        (bus_addr[11:9] < 3'(WINDOW));
@@ -172,7 +176,7 @@ module core_regs
       rdata_q   <= '0;
     end else begin
       hit_q     <= bus_valid && (hit_fixed || hit_ped || hit_shift_a || hit_shift_p ||
-                                 hit_pattern || hit_coef);
+                                 hit_mean || hit_pattern || hit_coef);
       pattern_q <= bus_valid && !bus_write && hit_pattern;
       rdata_q   <= '0;
       if (bus_valid && !bus_write) begin
@@ -180,6 +184,7 @@ module core_regs
         if (hit_ped)     rdata_q <= 32'(pedestal_table[{ped_channel, ped_gain}]);
         if (hit_shift_a) rdata_q <= 32'(shift_a[shift_gain]);
         if (hit_shift_p) rdata_q <= 32'(shift_p[shift_gain]);
+        if (hit_mean)    rdata_q <= 32'(pedestal_mean[mean_channel]);
       end
     end
   end

@@ -14,11 +14,12 @@ module frame_receiver
   // record buffer write port
   output logic                  record_write,
   output logic [5:0]            record_index,
-  output logic [52:0]           record_data,
+  output logic [63:0]           record_data,
 
   // frame handover, four-phase
   output logic                  frame_ready,
   output logic [6:0]            frame_records,
+  output logic [47:0]           frame_source,
   input  logic                  frame_done
 );
 
@@ -48,6 +49,7 @@ module frame_receiver
   logic [10:0] position;
   logic [2:0]  field;
   logic [63:0] record;
+  logic [47:0] source;
   logic [6:0]  count;
   logic        type_ok;
   logic        too_many;
@@ -101,6 +103,8 @@ module frame_receiver
           if (payload_strobe) begin
             if (position != 11'h7FF)
               position <= position + 11'd1;
+            if (position >= 11'd6 && position < 11'd12)
+              source <= {source[39:0], payload_byte};
             if (position == 11'd12 && payload_byte != 8'h88)
               type_ok <= 1'b0;
             if (position == 11'd13 && payload_byte != 8'hB5)
@@ -126,6 +130,7 @@ module frame_receiver
               && position >= 11'd14 && count != '0) begin
             frame_ready   <= 1'b1;
             frame_records <= count;
+            frame_source  <= source;
           end
         end
 
@@ -144,7 +149,6 @@ module frame_receiver
     end
   end
 
-  // an address above 20 bits is kept as a flag and refused at execution
-  assign record_data = {|record[63:52], record[51:32], record[31:0]};
+  assign record_data = record;
 
 endmodule
