@@ -121,7 +121,9 @@ module board_top
   logic                  board_hit;
   logic [31:0]           board_rdata;
 
-  reg_master u_regs (
+  reg_master #(
+    .BUS_STAGES (2)
+  ) u_regs (
     .rgmii_rx_clk (rgmii_rx_clk),
     .rgmii_rx_ctl (rgmii_rx_ctl),
     .rgmii_rxd    (rgmii_rxd),
@@ -139,26 +141,57 @@ module board_top
     .bus_rdata    (bus_rdata)
   );
 
+  // The bus and the resets reach every unit through registers of their
+  // own, so each address decode stays beside its unit. The request and the
+  // resets take the same cycle, so an access in the first cycle after a
+  // reset still finds its unit out of reset. Keep stops the copies being
+  // merged back into one.
+  localparam int UNITS = NUM_LINKS + 2;
+  localparam int BOARD = 0;
+  localparam int CORE  = 1;
+
+  (* keep *) logic [UNITS-1:0]                 unit_valid, unit_write;
+  (* keep *) logic [UNITS-1:0][REG_ADDR_W-1:0] unit_addr;
+  (* keep *) logic [UNITS-1:0][31:0]           unit_wdata;
+  (* keep *) logic [UNITS-1:0]                 unit_rst_cfg, unit_rst_loss;
+
+  always_ff @(posedge core_clk) begin
+    unit_valid    <= {UNITS{bus_valid}};
+    unit_write    <= {UNITS{bus_write}};
+    unit_addr     <= {UNITS{bus_addr}};
+    unit_wdata    <= {UNITS{bus_wdata}};
+    unit_rst_cfg  <= {UNITS{rst_cfg}};
+    unit_rst_loss <= {UNITS{rst_loss}};
+  end
+
   board_regs u_board_regs (
     .core_clk   (core_clk),
-    .rst_cfg    (rst_cfg),
+    .rst_cfg    (unit_rst_cfg[BOARD]),
     .status     (status),
     .loss_count (loss_count),
-    .bus_valid  (bus_valid),
-    .bus_write  (bus_write),
-    .bus_addr   (bus_addr),
-    .bus_wdata  (bus_wdata),
+    .bus_valid  (unit_valid[BOARD]),
+    .bus_write  (unit_write[BOARD]),
+    .bus_addr   (unit_addr[BOARD]),
+    .bus_wdata  (unit_wdata[BOARD]),
     .bus_hit    (board_hit),
     .bus_rdata  (board_rdata)
   );
 
+  logic        any_hit;
+  logic [31:0] any_rdata;
+
   always_comb begin
-    bus_hit   = board_hit | core_hit;
-    bus_rdata = board_rdata | core_rdata;
+    any_hit   = board_hit | core_hit;
+    any_rdata = board_rdata | core_rdata;
     for (int n = 0; n < NUM_LINKS; n++) begin
-      bus_hit   = bus_hit | link_hit[n];
-      bus_rdata = bus_rdata | link_rdata[n];
+      any_hit   = any_hit | link_hit[n];
+      any_rdata = any_rdata | link_rdata[n];
     end
+  end
+
+  always_ff @(posedge core_clk) begin
+    bus_hit   <= any_hit;
+    bus_rdata <= any_rdata;
   end
 
   // front-end links
@@ -177,17 +210,17 @@ module board_top
       .lane_pad    (fe_lane[LANES*n +: LANES]),
       .link_hold   (link_hold),
       .core_clk    (core_clk),
-      .rst_cfg     (rst_cfg),
-      .rst_loss    (rst_loss),
+      .rst_cfg     (unit_rst_cfg[CORE+1+n]),
+      .rst_loss    (unit_rst_loss[CORE+1+n]),
       .xphase      (xphase),
       .word        (link_word[n]),
       .gain_error  (link_gain_error[n]),
       .frame_error (link_frame_error[n]),
       .aligned     (link_aligned[n]),
-      .bus_valid   (bus_valid),
-      .bus_write   (bus_write),
-      .bus_addr    (bus_addr),
-      .bus_wdata   (bus_wdata),
+      .bus_valid   (unit_valid[CORE+1+n]),
+      .bus_write   (unit_write[CORE+1+n]),
+      .bus_addr    (unit_addr[CORE+1+n]),
+      .bus_wdata   (unit_wdata[CORE+1+n]),
       .bus_hit     (link_hit[n]),
       .bus_rdata   (link_rdata[n])
     );
@@ -200,8 +233,8 @@ module board_top
     .OUT_TRIM_CYCLES (OUT_TRIM_CYCLES)
   ) u_core (
     .core_clk         (core_clk),
-    .rst_cfg          (rst_cfg),
-    .rst_loss         (rst_loss),
+    .rst_cfg          (unit_rst_cfg[CORE]),
+    .rst_loss         (unit_rst_loss[CORE]),
     .xphase           (xphase),
     .clock_lost       (clock_lost),
     .link_word        (link_word),
@@ -214,10 +247,10 @@ module board_top
     .ol_lane          (ol_lane),
     .ol_frame         (ol_frame),
     .ol_clk           (ol_clk),
-    .bus_valid        (bus_valid),
-    .bus_write        (bus_write),
-    .bus_addr         (bus_addr),
-    .bus_wdata        (bus_wdata),
+    .bus_valid        (unit_valid[CORE]),
+    .bus_write        (unit_write[CORE]),
+    .bus_addr         (unit_addr[CORE]),
+    .bus_wdata        (unit_wdata[CORE]),
     .bus_hit          (core_hit),
     .bus_rdata        (core_rdata)
   );

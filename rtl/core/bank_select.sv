@@ -24,7 +24,8 @@ module bank_select
   output logic                        bcr_link,
   output logic [NUM_ENGINES-1:0]      bank_tag,
   output logic                        bank_active,
-  output logic [31:0]                 swap_count
+  output logic [31:0]                 swap_count,
+  output logic                        ref_filled
 );
 
   // The l1a sample has no reader until the event builder exists.
@@ -89,6 +90,8 @@ module bank_select
   (* no_rw_check *) logic [2:0] pattern [0:(1<<BCID_W)-1];
   /* verilator lint_off UNUSEDSIGNAL */
   logic [2:0] pattern_ref;
+
+  assign ref_filled = pattern_ref[0];
   /* verilator lint_on UNUSEDSIGNAL */
 
   // block rams come up zero after configuration, simulation starts the same way

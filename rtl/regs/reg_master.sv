@@ -1,6 +1,8 @@
 module reg_master
   import board_pkg::*;
-(
+#(
+  parameter int BUS_STAGES = 0
+) (
   // RGMII receive pads
   input  logic                  rgmii_rx_clk,
   input  logic                  rgmii_rx_ctl,
@@ -55,6 +57,17 @@ module reg_master
 
   sync_level #(.STAGES(3)) u_rx_rst_sync (.clk(rgmii_rx_clk), .d(eth_rst), .q(rx_rst));
 
+  // one register beside the pads, so the parser's decode starts from a flop
+  logic       rx_valid;
+  logic       rx_error;
+  logic [7:0] rx_byte;
+
+  always_ff @(posedge rgmii_rx_clk) begin
+    rx_valid <= ctl_rise;
+    rx_error <= ctl_rise ^ ctl_fall;
+    rx_byte  <= {rxd_fall, rxd_rise};
+  end
+
   // frames into the record buffer
   logic        record_write;
   logic [5:0]  record_index;
@@ -67,9 +80,9 @@ module reg_master
   frame_receiver u_receiver (
     .rx_clk        (rgmii_rx_clk),
     .rx_rst        (rx_rst),
-    .rx_valid      (ctl_rise),
-    .rx_error      (ctl_rise ^ ctl_fall),
-    .rx_byte       ({rxd_fall, rxd_rise}),
+    .rx_valid      (rx_valid),
+    .rx_error      (rx_error),
+    .rx_byte       (rx_byte),
     .record_write  (record_write),
     .record_index  (record_index),
     .record_data   (record_data),
@@ -374,6 +387,9 @@ module reg_master
   logic       core_armed;
   logic [1:0] core_state;
 
+  localparam int WAIT_W = $clog2(BUS_STAGES + 2);
+  logic [WAIT_W-1:0] bus_wait;
+
   sync_level u_request_sync (.clk(core_clk), .d(request), .q(request_sync));
 
   // A request that was raised before a core reset is never served. The
@@ -390,11 +406,15 @@ module reg_master
           bus_write  <= !request_read;
           bus_addr   <= request_addr;
           bus_wdata  <= request_data;
+          bus_wait   <= '0;
           core_state <= C_WAIT;
         end
 
-      C_WAIT:
-        core_state <= C_SAMPLE;
+      C_WAIT: begin
+        bus_wait <= bus_wait + 1'b1;
+        if (bus_wait == WAIT_W'(BUS_STAGES))
+          core_state <= C_SAMPLE;
+      end
 
       C_SAMPLE: begin
         ack_ok     <= bus_hit;
