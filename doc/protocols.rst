@@ -1,0 +1,483 @@
+Protocols
+=========
+
+Two protocols of the board carry ordering and replay rules as their main
+job: the UDP register protocol between the hosts and ``eth_clk``, and the
+request pipeline of the SDRAM controller in ``sdram_clk``. Both are
+model-checked in Murphi (``formal/``) before their RTL is written, and this
+chapter gives the rules that the models check. Run records are in
+``runs/murphi.md``.
+
+Register protocol
+-----------------
+
+Sessions
+~~~~~~~~
+
+A session belongs to one host, identified by its IP address and UDP port
+(the key). It is opened by an ``OPEN`` message that proposes the first
+sequence number. The board answers every ``OPEN`` with a new session ID of
+its own choice, taken from a 32-bit counter that advances at every ``OPEN``
+received. Every request carries the session ID and a 32-bit sequence number.
+
+Each key has one session table entry with these fields:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Contents
+   * - current ID, expected number
+     - the session in force, and the sequence number it executes next
+   * - reply cache
+     - the reply to the last executed request of the current session
+   * - pending ID, first number
+     - the newest ``OPEN`` answered for this key, not yet used by a request
+
+An ``OPEN`` only writes the pending ID and its first number. The current
+session, its expected number and its reply cache stay in force until a
+request arrives that carries the pending ID. That request makes the pending
+ID current, sets the expected number to the first number, empties the reply
+cache, and is then handled like any other request. A later ``OPEN`` replaces
+the pending ID, so an ID that was answered but never used is forgotten.
+
+Board rules
+~~~~~~~~~~~
+
+A request whose ID is neither current nor pending for its key gets
+``NO_SESSION`` and is not executed. A request with the current ID is
+handled by its sequence number:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sequence number
+     - Action
+     - Reply
+   * - equal to the expected number
+     - execute, store the reply in the cache, advance the expected number
+     - ``REPLY``
+   * - equal to the number of the cached reply
+     - none (the request is a repeat)
+     - the cached ``REPLY``, unchanged
+   * - any other
+     - none
+     - ``OUT_OF_SEQUENCE`` with the expected number
+
+A request executes as a whole. Writes, FIFO pops and flash commands
+therefore run exactly once and in the order of the sequence numbers, however
+the network loses, copies or reorders the messages.
+
+Host rules
+~~~~~~~~~~
+
+A host keeps at most one request outstanding per session and sends the next
+one only after the reply to the last. On a time-out it sends the same
+message again, unchanged. It uses the first ``OPEN_REPLY`` that carries the
+token of its newest ``OPEN`` and ignores every other ``OPEN_REPLY``. A
+``REPLY`` counts only if its session ID and sequence number are those of the
+outstanding request. A ``NO_SESSION`` for the outstanding request means that
+its ID never became current, so the request has not run. The host then sends
+a new ``OPEN`` whose first number is that of the outstanding request, and
+sends the request again under the new ID. An ``OUT_OF_SEQUENCE`` for the
+outstanding request cannot occur under these rules and is a host error.
+Every other message is a late copy and is dropped.
+
+Message formats
+~~~~~~~~~~~~~~~
+
+Every message is one UDP payload of 32-bit big-endian words. Word 0 holds
+the type in bits 31:24, a status in bits 23:16 (zero unless stated) and the
+number of words that follow in bits 15:0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Type
+     - Message
+     - Direction
+     - Word 1
+     - Word 2
+     - Word 3 and on
+   * - 0x01
+     - ``OPEN``
+     - host to board
+     - token
+     - first sequence number
+     -
+   * - 0x81
+     - ``OPEN_REPLY``
+     - board to host
+     - token of the ``OPEN``
+     - new session ID
+     - word 3: first sequence number of the ``OPEN``
+   * - 0x02
+     - ``REQUEST``
+     - host to board
+     - session ID
+     - sequence number
+     - operations
+   * - 0x82
+     - ``REPLY``
+     - board to host
+     - session ID
+     - sequence number
+     - results
+   * - 0x83
+     - ``OUT_OF_SEQUENCE``
+     - board to host
+     - session ID
+     - sequence number received
+     - word 3: expected number
+   * - 0x84
+     - ``NO_SESSION``
+     - board to host
+     - session ID received
+     - sequence number received
+     -
+
+The token is chosen by the host and is new for every ``OPEN`` that it
+starts. A retransmitted ``OPEN`` keeps its token. An ``OPEN_REPLY`` with
+status 1 means that the session table has no free entry, and its session ID
+is zero. The encoding of the operations and results is outside this chapter.
+
+Model of the register protocol
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``formal/register_protocol.m`` models two hosts and the board. Each host runs
+two sessions of two requests, and both hosts start every session at sequence
+number 0, so numbers collide between hosts and between the sessions of one
+host. Even requests pop a FIFO shared by both hosts and odd requests write a
+register. The network holds up to five messages in any order, and may lose
+one message and copy two over the whole run. A host times out only when no
+copy of its outstanding message or of its reply is in flight. A message
+that no rule above expects in the receiver's state raises an error, for
+example a reply to a request not yet sent, or an ``OUT_OF_SEQUENCE`` for
+the outstanding request.
+
+The model checks that each host's operations execute exactly once and in
+order, that every accepted reply carries the requesting host's own
+operation and the data that its execution produced, that no state is stuck,
+and that from every state both hosts can still finish.
+
+It leaves out the operations' contents beyond pop and write, requests that
+carry several operations, table size and a full table, board resets, 32-bit
+wrap of sequence numbers and IDs, corrupted frames (dropped by the frame
+check, which is a loss), and ARP. Session IDs are counted per key, which
+differs from the board's single counter only in the values.
+
+Findings of the register protocol model
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each variant is selected by a constant in the model and reproduces the
+counterexample listed. The later RTL testbench must run each case on the
+RGMII host model, with the copies and losses given, and check that every
+operation executes once.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variant
+     - Counterexample found
+     - Rule that removes it
+   * - held open (no session ID, one session)
+     - The network holds back a copy of the ``OPEN`` and a copy of request
+       0 (a pop). Request 0 executes. The copy of the ``OPEN`` arrives,
+       sets the expected number back to 0 and empties the cache, and the
+       copy of request 0 pops the FIFO again.
+     - session IDs, with the ``OPEN`` only pending
+   * - no session ID
+     - The host finishes one session and opens the next at sequence number
+       0. A held copy of request 0 of the old session arrives after the new
+       ``OPEN`` and executes again.
+     - session IDs
+   * - switch at open
+     - A held copy of the ``OPEN`` arrives while the reply to request 1 is
+       still in flight and makes its ID current at once. The held copy of
+       request 1 then gets ``NO_SESSION``, the host opens again from
+       number 1, and request 1 executes twice.
+     - the current session stays in force until a request uses the new ID
+   * - shared session (one entry for both hosts)
+     - Host 1 executes requests 0 and 1, and the reply to 1 is lost. Host
+       0 opens and uses the entry. Host 1 repeats request 1, gets
+       ``NO_SESSION``, opens again from number 1, and request 1 executes
+       twice.
+     - one entry per IP address and port
+
+SDRAM request pipeline
+----------------------
+
+Requesters
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requester
+     - Access
+     - Source of requests
+   * - refresh
+     - ``REF`` after closing every bank
+     - timer, one request every tREFI
+   * - capture
+     - one-word writes to consecutive ring addresses
+     - capture FIFO from ``core_clk``, 80 M words/s
+   * - host
+     - one-word reads and writes, one request at a time
+     - request and acknowledge handshake from ``eth_clk``
+   * - weight loader
+     - one-word reads of the library
+     - loader, only while its FIFO to ``core_clk`` has a free word for
+       every read in flight
+
+A host write into the capture ring is refused with an error while capture
+runs. The handshake from ``eth_clk`` accepts a host request no sooner than
+four cycles after the previous one.
+
+Pipeline
+~~~~~~~~
+
+The controller has two stages. Stage A chooses a requester, looks up its bank
+in the bank table (open row and the timers of every bank, and the read-to-
+write timer of the data bus) and decides the command that the request needs
+next: ``ACT`` for a closed bank, ``PRE`` for a bank open on another row, or
+the ``RD`` or ``WR`` itself. Stage B holds that command for one cycle on the
+SDRAM pins, and the bank table is written with its effect at the end of that
+cycle. A request leaves its queue when stage A passes its ``RD`` or ``WR``
+to stage B.
+
+The pipeline has one bypass and these stalls:
+
+* Stage A looks up the bank table as it will stand after the command in stage
+  B. Without this bypass a bank opened by stage B is seen closed and
+  activated again.
+* When the chosen request must wait for a timer, no command issues in that
+  cycle, even if another request could go.
+* A requester that issues ``PRE`` or ``ACT`` keeps the grant until its
+  ``RD``, ``WR`` or ``REF`` enters stage B. Refresh also holds the grant
+  from its precharge to its ``REF``.
+* A host request waits until every capture word that was in the capture FIFO
+  when it was accepted has entered stage B (the fence). It is counted by a
+  counter loaded with the FIFO level at acceptance.
+
+Read data reaches the controller's input register CL cycles after the
+``RD`` is driven on the pins, and a tag shift register of the same length
+routes it to the requester.
+
+Priority
+~~~~~~~~
+
+Stage A takes the first requester in this list that has a request, skipping
+a host request that waits for its fence:
+
+1. the requester that holds the grant
+2. refresh
+3. capture, when the FIFO holds ``URGENT`` words or more
+4. host
+5. weight loader
+6. capture, when the FIFO holds fewer than ``URGENT`` words
+
+Requests on one address or bank
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Order
+     - Outcome
+   * - host read and capture write, one address
+     - the fence puts every capture word accepted before the host request
+       ahead of it
+     - the host reads the last capture word accepted before its request,
+       or a later one
+   * - host access and capture, one bank, other rows
+     - host first while the FIFO is below ``URGENT``, then the grant is
+       held until the host's column command
+     - capture waits, and the FIFO absorbs the wait
+   * - host write and loader read, one address
+     - priority (host first unless the loader holds the grant)
+     - free: the loader reads the old or the new word, and the library
+       checksum shows the mixture
+   * - host and loader, one bank, other rows
+     - priority, then the grant is held
+     - both complete (not in the model)
+   * - loader read and capture write
+     - capture first at ``URGENT`` and above, write waits CL + 2 cycles after
+       the last read
+     - no shared address (library and ring are disjoint)
+   * - refresh and any request
+     - refresh first, after any grant in progress
+     - the open rows are closed and opened again
+
+Timing and sizes
+~~~~~~~~~~~~~~~~
+
+The device figures are assumed for a 256 Mbit x16 SDR SDRAM of the 166 MHz
+grade at 160 MHz (6.25 ns), and must be checked against the chosen part's
+data sheet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Device (assumed)
+     - Cycles
+     - Model
+   * - tRCD
+     - 18 ns
+     - 3
+     - 2
+   * - tRP
+     - 18 ns
+     - 3
+     - 2
+   * - tRAS
+     - 42 ns
+     - 7
+     - 3
+   * - tWR
+     - 12 ns
+     - 2
+     - 2
+   * - tRFC
+     - 60 ns
+     - 10
+     - 3
+   * - CL
+     -
+     - 3
+     - 2
+   * - read to write on the data bus
+     -
+     - CL + 2 = 5
+     - 4
+   * - tREFI
+     - 7.8 us
+     - 1,248
+     - 32
+   * - ``URGENT``
+     -
+     - 64 words
+     - 2 words
+   * - capture FIFO depth
+     -
+     - 512 words
+     - 10 words
+
+The longest wait of capture begins when the FIFO is just below ``URGENT``
+and the host takes the grant for another row of the capture bank. Capture
+then reopens its row and writes one word before a refresh falls due:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - host ``PRE`` after the last capture write (tWR)
+     - 2
+   * - host ``ACT`` and column command (tRP + tRCD)
+     - 6
+   * - capture ``PRE`` (rest of tRAS after the host ``ACT``)
+     - 4
+   * - capture ``ACT`` and one write (tRP + tRCD)
+     - 6
+   * - refresh ``PRE`` (rest of tRAS after the capture ``ACT``)
+     - 4
+   * - ``REF`` and tRFC (tRP + tRFC)
+     - 13
+   * - capture ``ACT`` and ``WR`` (tRCD)
+     - 3
+   * - total
+     - 38
+
+At most 20 words arrive in 38 cycles (one every two cycles, two back to
+back at most) and one is written, so the FIFO must hold ``URGENT`` + 19 =
+83 words. The 512-word FIFO leaves 429 words of margin. Capture needs half
+of the cycles and refresh 1%, so the FIFO drains between such waits. With
+the model's figures the same chain is 21 cycles and bounds the depth at 11
+words. The checker finds the exact smallest depth of the model, 10 words
+(9 overflows), so the bound is one word pessimistic.
+
+Model of the SDRAM pipeline
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``formal/sdram_pipeline.m`` advances the controller, the capture stream,
+the host, the loader and an SDRAM device model by one ``sdram_clk`` cycle per
+step. The device has two banks. The ring is two words in bank 0 row 0, bank
+0 row 1 holds one word that the host writes, and the library is one word in
+bank 1 row 0. The host reads the ring, writes bank 0 row 1, and reads and
+writes the library word, with at least four cycles between requests. The
+loader reads the library word. A capture word arrives when a credit that
+grows by one per cycle reaches two, and must arrive when it reaches three,
+so the stream averages one word every two cycles, has at most two words
+back to back, and never pauses.
+
+The device model checks every command against its own bank state and
+timers, and checks that a read returns a word that the ordering rules
+allow. The model also checks that read data goes to the requester that
+issued the read and that the loader's data returns in order, that the
+capture FIFO and the loader FIFO never overflow, that no refresh falls due
+while the previous one is still waiting, and
+that from every state the host and the loader can finish their requests
+while capture runs.
+
+The model leaves out bursts, more than two banks, the ring's own row
+changes (one every 512 words in the device), the library's second row
+(host and loader meet in one bank on different rows only through the
+priority rule, because adding it takes the model past five minutes), the
+clock crossings into and out of ``sdram_clk``, a loader FIFO that the core
+side does not drain at once, the freeze and timestamp records of the ring,
+DQM, initialization, and resets of either domain.
+
+Findings of the SDRAM model
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The later RTL testbench must run each case below on the SDRAM model, with
+capture at full rate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variant
+     - Counterexample found
+     - Rule that removes it
+   * - no bypass
+     - The host's ``ACT`` is in stage B while stage A, reading the old
+       table, sees the bank closed and issues a second ``ACT``.
+     - stage A looks up the table after stage B's command
+   * - no fence
+     - The host reads a ring address while the capture word for it is
+       still in the FIFO and receives the previous lap's word.
+     - the fence
+   * - no grant hold
+     - The host needs another row of the capture bank. Capture becomes
+       urgent between the host's ``PRE`` and its read, reopens the ring row,
+       and this repeats, so the host and then the loader never finish.
+     - the grant is held from ``PRE`` or ``ACT`` to the column command
+   * - loader over capture
+     - With the loader placed above urgent capture, a loader read every
+       four cycles keeps the read-to-write timer running, capture never
+       writes, and the FIFO fills.
+     - urgent capture above the host and the loader
+   * - shallow FIFO (9 words in the model)
+     - A host row change in the capture bank, the capture row opened again
+       for one word, and a refresh overflow the FIFO.
+     - depth of at least ``URGENT`` + 19 words in the device
+
+The first version of the model also showed that a refresh every 16 cycles
+against the model's tRFC leaves too few cycles for capture, the host and
+the loader together. The model's tREFI was raised to 32 cycles, so that
+capture and refresh together take about 80% of the model's cycles.
+
+Open points
+-----------
+
+* A board reset empties the session table and restarts the ID counter. A
+  request that ran just before the reset then gets ``NO_SESSION`` and runs
+  again after the host opens a new session, and a new ID can equal one
+  still in flight. The protocol does not cover this yet, and the model has
+  no reset.
+* The size of the session table and how an entry is freed are not decided.
+* Host and loader on one bank and different rows, and bursts, are not in the
+  SDRAM model.

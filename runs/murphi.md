@@ -1,0 +1,97 @@
+# Murphi runs of the register protocol and the SDRAM pipeline
+
+Rumur v2025.02.02-1 and cc 12.4.0 (Debian) on a 15-thread host. The runner
+`formal/run_model.py` copies the model to `build/formal/NAME.m` with the
+constants of the variant, then runs
+
+    rumur --deadlock-detection stuck --output build/formal/NAME.c build/formal/NAME.m
+    cc -O2 -mcx16 -o build/formal/NAME build/formal/NAME.c -lpthread
+    build/formal/NAME
+
+with a limit of 300 s, and keeps the checker's output in `build/formal/NAME.log`.
+
+## Deciding runs
+
+`make model`, final versions of both models (3 min 44 s in all):
+
+    register_protocol: PASS, 2819929 states, 11075182 rules, 64.8 s
+    sdram_pipeline: PASS, 1817401 states, 4038101 rules, 153.1 s
+
+`make model-variants` (1 min 55 s in all):
+
+    held_open: CAUGHT, 1038 states, 2606 rules, 0.0 s, Assertion failed: ...:150.3-68: operation executed twice or out of order
+    no_session_id: CAUGHT, 1972 states, 5037 rules, 0.0 s, Assertion failed: ...:150.3-68: operation executed twice or out of order
+    switch_at_open: CAUGHT, 34534 states, 97662 rules, 0.1 s, Assertion failed: ...:150.3-68: operation executed twice or out of order
+    shared_session: CAUGHT, 52697 states, 147002 rules, 0.1 s, Assertion failed: ...:150.3-68: operation executed twice or out of order
+    no_bypass: CAUGHT, 34 states, 36 rules, 0.0 s, Assertion failed: ...:238.5-58: activate of an open bank
+    no_fence: CAUGHT, 2726 states, 4330 rules, 0.0 s, Assertion failed: ...:269.5-84: read returns a word other than the last write
+    no_grant_hold: CAUGHT, 801008 states, 1839783 rules, 88.0 s, liveness property "host request completes" violated
+    loader_over_capture: CAUGHT, 84215 states, 130675 rules, 0.1 s, Assertion failed: ...:649.7-50: capture fifo overflow
+    shallow_fifo: CAUGHT, 83236 states, 158863 rules, 0.1 s, Assertion failed: ...:649.7-50: capture fifo overflow
+
+The checker runs in several threads, so the state count at which a variant
+fails, and the trace it prints, change from run to run. The traces read for
+the protocol chapter came from earlier runs of the same variants.
+
+## Register protocol
+
+The model with session IDs, the pending ID and one entry per IP address and
+port passed on its first run. Without session IDs the held copy of an `OPEN`
+resets the expected number and a held copy of request 0 pops the FIFO a
+second time (`held_open`, one session per host, so that no other path
+exists). A variant that makes the new ID current at the `OPEN` fails in the
+same way through a `NO_SESSION` and a reopen, which is why the old session
+stays in force until a request uses the new ID.
+
+## SDRAM pipeline
+
+The first pipeline had strict priority with no grant hold, a 4-word capture
+FIFO and a refresh every 16 cycles. It overflowed after a host row change in
+the capture bank. Deeper FIFOs stopped the overflow but the host starved:
+capture became urgent between the host's `PRE` and its read, opened the ring
+row again, and this repeated. The grant is now held from `PRE` or `ACT` to
+the column command.
+
+With the grant held, a host that issues a request every cycle still
+overflowed every depth tried, so host requests were spaced by at least 8 and
+then 4 cycles, a spacing that the handshake from `eth_clk` must keep. At a depth of
+12 the host, the loader and the FIFO still could not all finish, because a
+refresh every 16 cycles takes about 9 cycles of the model's 16, and
+capture needs 8. The model's refresh interval was raised to 32 cycles. The checker then
+needed more than 400 s, and the environment was cut: four host requests
+instead of five, one loader address, a loader FIFO drained every cycle, and
+two liveness properties instead of four (refresh and capture are covered by
+the overdue and overflow assertions).
+
+| Run | Model | Result |
+|---|---|---|
+| 1 | depth 4, refresh every 16, no grant hold | overflow, 19,252 states |
+| 2 | depth 8, 10, 12, no grant hold | host and loader starve, 380,605 states, 135 s |
+| 3 | grant hold, host every cycle, depth 4 to 10 | overflow |
+| 4 | host gap 8, depth 6 to 10 | overflow |
+| 5 | host gap 8, depth 12 | no overflow, host, loader and FIFO cannot finish, 1,659,653 states, 835 s |
+| 6 | refresh every 32, depth 8 | overflow |
+| 7 | refresh every 32 at depth 10, every 24 at depth 12 | timed out at 400 s |
+| 8 | reduced environment, host gap 4, depth 8 and 9 | overflow |
+| 9 | reduced environment, host gap 4, depth 10 | pass, 1,817,401 states, 142 s |
+| 10 | run 9 with a host write to the library's second row | timed out at 300 s |
+
+Run 10 was also tried with that write in place of the host's library read,
+and timed out as well. The final model is run 9, so host and loader meet on
+different rows of one bank only through the priority rule.
+
+## Runner checks
+
+Each way in which a model can fail to give a result was tried once, and each
+gave FAIL and a non-zero exit: a syntax error in a model (`rumur exited 1`), a
+limit of 2 s on the SDRAM model (`timed out after 2 s`), the fixed SDRAM model
+run as if it were a variant (`timed out`), `no_fence` expected to overflow
+(`expected "capture fifo overflow"`, the read assertion fired instead), an
+unknown constant, a stand-in checker that prints `Status: maybe` (`result not
+parsed`), and a `PATH` without rumur (`rumur not found`).
+
+## Not checked
+
+The SDRAM model has no bursts, two banks, a two-word ring without row
+changes, and no clock crossings or resets. The protocol model has no board
+reset, no table limit and no sequence-number wrap. Neither target runs in CI.
