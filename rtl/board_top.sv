@@ -144,24 +144,42 @@ module board_top
   // The bus and the resets reach every unit through registers of their
   // own, so each address decode stays beside its unit. The request and the
   // resets take the same cycle, so an access in the first cycle after a
-  // reset still finds its unit out of reset. Keep stops the copies being
-  // merged back into one.
+  // reset still finds its unit out of reset.
   localparam int UNITS = NUM_LINKS + 2;
   localparam int BOARD = 0;
   localparam int CORE  = 1;
 
-  (* keep *) logic [UNITS-1:0]                 unit_valid, unit_write;
-  (* keep *) logic [UNITS-1:0][REG_ADDR_W-1:0] unit_addr;
-  (* keep *) logic [UNITS-1:0][31:0]           unit_wdata;
-  (* keep *) logic [UNITS-1:0]                 unit_rst_cfg, unit_rst_loss;
+  logic [UNITS-1:0]                 unit_valid, unit_write;
+  logic [UNITS-1:0][REG_ADDR_W-1:0] unit_addr;
+  logic [UNITS-1:0][31:0]           unit_wdata;
+  logic [UNITS-1:0]                 unit_rst_cfg, unit_rst_loss;
+
+  // Each copy carries only its own unit's requests, so no two copies are
+  // alike and synthesis cannot share one decode between units. The core
+  // takes every address that no other unit owns.
+  logic [UNITS-1:0] unit_select;
+
+  always_comb begin
+    unit_select[BOARD] = (bus_addr < REG_ADDR_W'(4));
+    for (int n = 0; n < NUM_LINKS; n++)
+      unit_select[CORE+1+n] = (bus_addr[REG_ADDR_W-1:7] == 13'((32'(REG_LINK_BASE) + 32'(REG_LINK_STRIDE) * n) >> 7));
+    unit_select[CORE] = !unit_select[BOARD] && (unit_select[UNITS-1:CORE+1] == '0);
+  end
 
   always_ff @(posedge core_clk) begin
-    unit_valid    <= {UNITS{bus_valid}};
-    unit_write    <= {UNITS{bus_write}};
-    unit_addr     <= {UNITS{bus_addr}};
-    unit_wdata    <= {UNITS{bus_wdata}};
-    unit_rst_cfg  <= {UNITS{rst_cfg}};
-    unit_rst_loss <= {UNITS{rst_loss}};
+    for (int u = 0; u < UNITS; u++) begin
+      unit_valid[u] <= bus_valid && unit_select[u];
+      unit_write[u] <= bus_write && unit_select[u];
+      unit_addr[u]  <= unit_select[u] ? bus_addr : '0;
+      unit_wdata[u] <= unit_select[u] ? bus_wdata : '0;
+    end
+  end
+
+  // The reset copies are primitive flip-flops because synthesis merges
+  // identical inferred registers back into one.
+  for (genvar u = 0; u < UNITS; u++) begin : g_unit_reset
+    FD1S3AX #(.GSR("DISABLED")) u_rst_cfg  (.D(rst_cfg),  .CK(core_clk), .Q(unit_rst_cfg[u]));
+    FD1S3AX #(.GSR("DISABLED")) u_rst_loss (.D(rst_loss), .CK(core_clk), .Q(unit_rst_loss[u]));
   end
 
   board_regs u_board_regs (
@@ -300,6 +318,12 @@ module board_top
   assign flash_mosi = 1'b0;
   assign reboot_n   = 1'b1;
 
-  assign led = {status[3], status[4], status[1], status[0]};
+  // status lamps, two registers so the long route to bank 4 starts from a flop
+  logic [3:0] led_q;
+
+  always_ff @(posedge core_clk) begin
+    led_q <= {status[3], status[4], status[1], status[0]};
+    led   <= led_q;
+  end
 
 endmodule

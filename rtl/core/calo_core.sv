@@ -67,17 +67,6 @@ module calo_core
     .coef_we, .coef_engine, .coef_pos, .coef_entry, .coef_data
   );
 
-  // The loss reset reaches every pipeline through a register of its own, so
-  // no single net spans the die. Keep stops the copies being merged.
-  (* keep *) logic                   rst_norm, rst_tail;
-  (* keep *) logic [NUM_ENGINES-1:0] rst_engine;
-
-  always_ff @(posedge core_clk) begin
-    rst_norm   <= rst_loss;
-    rst_tail   <= rst_loss;
-    rst_engine <= {NUM_ENGINES{rst_loss}};
-  end
-
   // bank selection
   logic                   bcr_link;
   logic [NUM_ENGINES-1:0] bank_tag;
@@ -101,7 +90,7 @@ module calo_core
   logic                                             xing_bcr, xing_link_error, xing_unaligned;
 
   normalizer u_norm (
-    .clk(core_clk), .rst(rst_norm), .xphase,
+    .clk(core_clk), .rst(rst_loss), .xphase,
     .link_word, .link_gain_error, .link_frame_error, .link_aligned, .bcr(bcr_link),
     .pedestal,
     .sel_valid, .sel_slot, .sel_peak_gain, .sel_gain, .sel_sample, .sel_flags, .sel_peak_pos,
@@ -138,7 +127,7 @@ module calo_core
     /* verilator lint_on UNUSEDSIGNAL */
 
     wiener_engine u_engine (
-      .clk(core_clk), .rst(rst_engine[e]),
+      .clk(core_clk), .rst(rst_loss),
       .in_valid(sel_valid[e]), .in_slot(sel_slot[e]), .in_bank(bank_tag[e]),
       .in_peak_gain(sel_peak_gain[e]), .in_gain(sel_gain[e]), .in_sample(sel_sample[e]),
       .in_flags(sel_flags[e]),
@@ -233,7 +222,7 @@ module calo_core
     .WIDTH(NUM_ENGINES * STREAM_W + 6),
     .CYCLES(OUT_TRIM_CYCLES)
   ) u_delay (
-    .clk(core_clk), .rst(rst_tail),
+    .clk(core_clk), .rst(rst_loss),
     .din({stream, stream_valid, stream_slot, side_pipe[SIDE_CYCLES-1]}),
     .dout({stream_late, valid_late, slot_late, side_late})
   );
@@ -251,7 +240,7 @@ module calo_core
   logic                               frame_bcr, frame_link_error;
 
   tower_sum u_tower (
-    .clk(core_clk), .rst(rst_tail),
+    .clk(core_clk), .rst(rst_loss),
     .amp_valid(valid_late), .amp_slot(slot_late), .amp(late_amp), .amp_clipped(late_clipped),
     .xing_bcr(side_late[2]), .xing_link_error(side_late[1]), .xing_unaligned(side_late[0]),
     .tower_shift, .tower, .tower_flag, .frame_bcr, .frame_link_error

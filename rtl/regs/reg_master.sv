@@ -95,14 +95,12 @@ module reg_master
   // LUT RAM, written in rgmii_rx_clk and read in eth_clk while the frame is
   // handed over, so the read side never sees a write
   logic [63:0] records [0:63];
-  logic [5:0]  read_index;
-  logic [63:0] read_data;
+  logic [63:32] read_data;
 
   always_ff @(posedge rgmii_rx_clk)
     if (record_write)
       records[record_index] <= record_data;
 
-  assign read_data = records[read_index];
 
   // reply buffer, the failed flag and the data word of each answered record
   logic [32:0] replies [0:63];
@@ -145,7 +143,15 @@ module reg_master
   sync_level u_core_rst_sync (.clk(eth_clk), .d(core_rst),    .q(core_rst_sync));
   sync_level u_ack_sync      (.clk(eth_clk), .d(ack),         .q(ack_sync));
 
-  assign read_index = (eth_state == E_SEND) ? send_index : executed[5:0];
+  // registered copy of the record under execution, used once its index has
+  // caught up, so the issue decision starts from flops
+  logic [63:0] issue_data;
+  logic [5:0]  issue_index;
+
+  always_ff @(posedge eth_clk) begin
+    issue_data  <= records[executed[5:0]];
+    issue_index <= executed[5:0];
+  end
 
   // frame_records, frame_source, the record buffer, ack_ok and ack_data are
   // stable whenever they are read here, because the handshake levels that
@@ -173,7 +179,9 @@ module reg_master
         if (executed == frame_records || failed) begin
           send_start <= 1'b1;
           eth_state  <= E_SEND;
-        end else if (core_rst_sync || read_data[62:52] != '0) begin
+        end else if (issue_index != executed[5:0]) begin
+          eth_state <= E_ISSUE;
+        end else if (core_rst_sync || issue_data[62:52] != '0) begin
           failed      <= 1'b1;
           reply_write <= 1'b1;
           reply_index <= executed[5:0];
@@ -182,9 +190,9 @@ module reg_master
         end else if (!ack_sync) begin
           waited       <= '0;
           request      <= 1'b1;
-          request_read <= read_data[63];
-          request_addr <= read_data[51:32];
-          request_data <= read_data[31:0];
+          request_read <= issue_data[63];
+          request_addr <= issue_data[51:32];
+          request_data <= issue_data[31:0];
           eth_state    <= E_ACK;
         end
 
@@ -272,6 +280,7 @@ module reg_master
 
   // not-executed records go out failed with a zero data word
   assign reply_word  = replies[send_index];
+  assign read_data   = records[send_index][63:32];
   assign answered    = {1'b0, send_index} < executed;
   assign record_next = answered
                      ? {read_data[63], read_data[62] | reply_word[32], read_data[61:32], reply_word[31:0]}
