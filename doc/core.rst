@@ -316,9 +316,15 @@ counter and the swap history take ``rst_loss``. The active bank and
      - reads return zero, position 6 and 7 are unmapped
 
 ``PATTERN`` and the coefficient RAMs are block RAM, which comes up zero
-after configuration but is not cleared by ``rst_cfg``. A ``PATTERN`` read
-returns the RAM output in the cycle after the request, like every other
-register.
+after configuration but is not cleared by ``rst_cfg``.
+
+``calo_core`` answers a register access in the second cycle after
+``bus_valid``, one cycle later than the other units. The first cycle selects
+within each group of registers (pedestals, shifts, pedestal means, the
+fixed registers), which lie beside the units that use them, and the second
+combines the groups and the ``PATTERN`` RAM output. A single-cycle read mux
+over the whole core was the worst ``core_clk`` path of the first routed
+runs.
 
 Resources
 ---------

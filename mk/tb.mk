@@ -11,7 +11,7 @@ TB_PLUSARGS    := +pll_lock_us=20
 
 BOARD_CASES     := smoke dr1 dr7 dr10 dr8 relock link_stop rst_core rst_link rst_eth rst_fit rst_sdram
 BOARD_CI_ICARUS := smoke
-BOARD_CI_VSIM   := smoke dr1 dr7 dr10 dr8 relock link_stop rst_core rst_link rst_eth rst_fit
+BOARD_CI_VSIM   := smoke dr1 dr7 dr10 dr8 relock link_stop rst_core rst_link rst_eth rst_fit rst_sdram
 
 TB_VECTORS_smoke := smoke
 TB_VECTORS_dr1   := dr1_gain_sweep

@@ -122,7 +122,7 @@ module board_top
   logic [31:0]           board_rdata;
 
   reg_master #(
-    .BUS_STAGES (2)
+    .BUS_STAGES (3)
   ) u_regs (
     .rgmii_rx_clk (rgmii_rx_clk),
     .rgmii_rx_ctl (rgmii_rx_ctl),
@@ -195,15 +195,28 @@ module board_top
     .bus_rdata  (board_rdata)
   );
 
+  // the core answers a cycle after the other units, which are delayed to match
+  logic                       board_hit_q;
+  logic [31:0]                board_rdata_q;
+  logic [NUM_LINKS-1:0]       link_hit_q;
+  logic [NUM_LINKS-1:0][31:0] link_rdata_q;
+
+  always_ff @(posedge core_clk) begin
+    board_hit_q   <= board_hit;
+    board_rdata_q <= board_rdata;
+    link_hit_q    <= link_hit;
+    link_rdata_q  <= link_rdata;
+  end
+
   logic        any_hit;
   logic [31:0] any_rdata;
 
   always_comb begin
-    any_hit   = board_hit | core_hit;
-    any_rdata = board_rdata | core_rdata;
+    any_hit   = board_hit_q | core_hit;
+    any_rdata = board_rdata_q | core_rdata;
     for (int n = 0; n < NUM_LINKS; n++) begin
-      any_hit   = any_hit | link_hit[n];
-      any_rdata = any_rdata | link_rdata[n];
+      any_hit   = any_hit | link_hit_q[n];
+      any_rdata = any_rdata | link_rdata_q[n];
     end
   end
 
@@ -211,6 +224,7 @@ module board_top
     bus_hit   <= any_hit;
     bus_rdata <= any_rdata;
   end
+
 
   // front-end links
   logic [NUM_LINKS-1:0][LANES-1:0][WORD_W-1:0] link_word;

@@ -77,12 +77,20 @@ module clock_monitor #(
     end
   end
 
+  // A reset of this domain alone keeps the last verdict until the window has
+  // filled again, so a running bunch clock is not taken for a lost one. The
+  // verdict starts as lost at configuration.
+  // verilator lint_off PROCASSINIT
+  logic verdict = 1'b0;
+  // verilator lint_on PROCASSINIT
+
   always_ff @(posedge sdram_clk) begin
-    if (sdram_rst)
-      in_range <= 1'b0;
-    else
-      in_range <= (filled == FILL_W'(WINDOW)) && !gap_lost
-                  && (sum >= SUM_W'(WINDOW_MIN)) && (sum <= SUM_W'(WINDOW_MAX));
+    if (gap_lost)
+      verdict <= 1'b0;
+    else if (!sdram_rst && filled == FILL_W'(WINDOW))
+      verdict <= (sum >= SUM_W'(WINDOW_MIN)) && (sum <= SUM_W'(WINDOW_MAX));
   end
+
+  assign in_range = verdict;
 
 endmodule

@@ -155,7 +155,7 @@ module core_regs
   // read data
   // pedestal table padded to a power-of-two stride for the read mux
   logic [4*NUM_CHANNELS-1:0][15:0] pedestal_table;
-  logic        hit_q, pattern_q;
+  logic        pattern_q;
 
   for (genvar c = 0; c < NUM_CHANNELS; c++) begin : g_table
     for (genvar g = 0; g < 4; g++) begin : g_gain
@@ -167,29 +167,41 @@ module core_regs
     end
   end
 
-  logic [31:0] rdata_q;
+  // Reads answer in the second cycle after the request. The first stage
+  // selects within each group of registers, which lie beside the units that
+  // use them, and the second combines the groups.
+  logic        hit_q, hit_qq;
+  logic [31:0] fixed_q, table_q, shift_q, mean_q, rdata_qq;
 
   always_ff @(posedge clk) begin
     if (rst_cfg) begin
       hit_q     <= 1'b0;
+      hit_qq    <= 1'b0;
       pattern_q <= 1'b0;
-      rdata_q   <= '0;
+      fixed_q   <= '0;
+      table_q   <= '0;
+      shift_q   <= '0;
+      mean_q    <= '0;
+      rdata_qq  <= '0;
     end else begin
       hit_q     <= bus_valid && (hit_fixed || hit_ped || hit_shift_a || hit_shift_p ||
                                  hit_mean || hit_pattern || hit_coef);
       pattern_q <= bus_valid && !bus_write && hit_pattern;
-      rdata_q   <= '0;
-      if (bus_valid && !bus_write) begin
-        if (hit_fixed)   rdata_q <= fixed_data;
-        if (hit_ped)     rdata_q <= 32'(pedestal_table[{ped_channel, ped_gain}]);
-        if (hit_shift_a) rdata_q <= 32'(shift_a[shift_gain]);
-        if (hit_shift_p) rdata_q <= 32'(shift_p[shift_gain]);
-        if (hit_mean)    rdata_q <= 32'(pedestal_mean[mean_channel]);
-      end
+      fixed_q   <= (bus_valid && !bus_write && hit_fixed) ? fixed_data : '0;
+      table_q   <= (bus_valid && !bus_write && hit_ped) ?
+                   32'(pedestal_table[{ped_channel, ped_gain}]) : '0;
+      shift_q   <= (bus_valid && !bus_write && hit_shift_a) ? 32'(shift_a[shift_gain]) :
+                   (bus_valid && !bus_write && hit_shift_p) ? 32'(shift_p[shift_gain]) : '0;
+      mean_q    <= (bus_valid && !bus_write && hit_mean) ?
+                   32'(pedestal_mean[mean_channel]) : '0;
+
+      hit_qq    <= hit_q;
+      rdata_qq  <= fixed_q | table_q | shift_q | mean_q |
+                   (pattern_q ? 32'(pattern_rdata) : 32'b0);
     end
   end
 
-  assign bus_hit   = hit_q;
-  assign bus_rdata = rdata_q | (pattern_q ? 32'(pattern_rdata) : 32'b0);
+  assign bus_hit   = hit_qq;
+  assign bus_rdata = rdata_qq;
 
 endmodule

@@ -274,6 +274,7 @@ module core_top_tb;
     bus_addr  = REG_ADDR_W'(addr);
     tick();
     bus_valid = 1'b0;
+    tick();
     checks++;
     if (bus_hit !== hit || (hit && bus_rdata !== expected))
       fail($sformatf("read %05h: hit %b data %h, expected hit %b data %h",
@@ -281,14 +282,14 @@ module core_top_tb;
     tick();
   endtask
 
-  // bus replies only in the cycle after a request
-  logic valid_before = 1'b0;
+  // bus replies only in the second cycle after a request
+  logic [1:0] valid_before = 2'b00;
   always @(posedge core_clk) begin
-    if (!rst_cfg && bus_hit && !valid_before)
+    if (!rst_cfg && bus_hit && !valid_before[1])
       fail("bus_hit without a request");
     if (!rst_cfg && !bus_hit && bus_rdata != 0)
       fail("bus_rdata not zero without bus_hit");
-    valid_before <= bus_valid;
+    valid_before <= {valid_before[0], bus_valid};
   end
 
   // output pins, four bits per lane and cycle

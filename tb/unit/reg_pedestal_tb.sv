@@ -183,6 +183,7 @@ module reg_pedestal_tb;
     bus_addr  = REG_ADDR_W'(addr);
     tick();
     bus_valid = 1'b0;
+    tick();
     hit  = bus_hit;
     data = bus_rdata;
     tick();
