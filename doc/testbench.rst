@@ -288,8 +288,8 @@ Running
    * - Target
      - Runs
    * - ``make board-sim``
-     - ``smoke`` in Icarus, every case but ``rst_sdram`` in Verilator, six
-       at a time (``TB_JOBS``)
+     - ``smoke`` in Icarus, every case in Verilator, six at a time
+       (``TB_JOBS``)
    * - ``make board-sim-all``
      - every case in both simulators
    * - ``make board-sim-CASE``
@@ -300,9 +300,6 @@ Running
      - the testbench against ``board_ideal`` in Icarus
    * - ``make board-sim-verilator``
      - five of the self-test runs built with Verilator
-
-``rst_sdram`` is left out of ``board-sim`` while it fails, and it stays in
-``board-sim-all``.
 
 ``board-sim`` and ``board-sim-all`` first build the vectors with
 ``make vectors``. The RTL list is every file under ``rtl/`` with
@@ -415,7 +412,8 @@ Test plan
      - pass
    * - ``rst_sdram``
      - the SDRAM domain reset alone in traffic
-     - fails, the board flags a clock loss (see results)
+     - pass since the clock monitor keeps its verdict through the reset
+       (see results)
    * - template fit, successive clipped crossings
      - fit contexts when clipped channels arrive in successive crossings
      - planned, the template fit is not built
@@ -520,7 +518,7 @@ same outcome in every case and the same counts in all but ``rst_sdram``.
      - 189, and 14 words missing
      - 16
      - 264
-     - fail
+     - fail, then pass after the fix below
 
 In ``dr8`` the first clock-lost frame left the pins 0.56 µs after the last
 bunch clock edge, and ``ol_clk`` paused for 0.36 µs while the edge clock
@@ -530,15 +528,14 @@ answered without a failed record and gave 0x050D4704, which has the aligned
 bit clear.
 
 In ``rst_sdram`` Verilator counted 191 mismatches where Icarus counted 189.
-
-``rst_sdram`` fails. About 0.1 µs after ``sdram_rst`` is forced, ``led[3]``
-rises and the output link sends the clock-lost frame with zero towers,
-although the bunch clock runs on. The board then relocks without help, and
-the second pass matches in every word. The clock monitor times the bunch
-clock in ``sdram_clk``, so a reset of that domain alone is taken for a clock
-loss. The specification does not say what this reset does, and either the
-monitor must keep its verdict through it or the specification must give
-the loss as its outcome.
+About 0.1 µs after ``sdram_rst`` was forced, ``led[3]`` rose and the output
+link sent the clock-lost frame with zero towers, although the bunch clock
+ran on. The clock monitor times the bunch clock in ``sdram_clk``, so its
+reset was taken for a clock loss. The monitor now keeps its last verdict
+through a reset of its domain until its window has filled again, and the
+design manual states this outcome. After that change (commit 839916e) the
+case passed in Verilator with 0 mismatches and latency 16 on all 412 words
+that gave one, and it runs in ``board-sim``.
 
 A case takes about 5.5 minutes in Icarus and 30 to 50 seconds in Verilator
 on one core, most of it in the 125 register frames of the configuration,
