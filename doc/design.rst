@@ -1,6 +1,149 @@
 Design
 ======
 
+The board receives 24 calorimeter channels on three front-end links,
+computes every channel's energy in every 40 MHz crossing with a Wiener
+filter whose weights are banked by channel, gain and luminosity bin, and
+sends the sums of four six-channel towers on an output link exactly 16
+crossings after the last sample of a window reached the input pins. The
+device is the LFE5U-85F, speed grade 8, in the CABGA554 package. The filter
+form (A = Σ a_i y_i, P = Σ p_i y_i, B = Σ b_i y_i, t = −B/A) and the quality
+sum follow "Structure and operation algorithm of the data collection module
+of the Super c-τ factory electromagnetic calorimeter", section 3, and the
+front-end links follow the serial ADC style of its section 4.
+
+This release holds the main data path at full width, the clocks and the
+clock-loss recovery, and a register path over raw Ethernet frames. The
+template fit, the time, quality and event builder, the bank selector's
+covariance tracker, the SDRAM controller with the weight loader and the
+capture ring, the UDP register protocol and the flash updater are
+specified here and in the chapters below but are not built. Their ports
+are tied off at the top level.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Clock
+     - Chapter
+   * - link receiver, three instances
+     - ``link_rx``
+     - ``link_clk[n]``, ``core_clk``
+     - Link receiver
+   * - gain normalizer
+     - ``normalizer``
+     - ``core_clk``
+     - Core data path
+   * - eight Wiener filter engines
+     - ``wiener_engine``
+     - ``core_clk``
+     - Core data path
+   * - bank selection and tag tree
+     - ``bank_select``
+     - ``core_clk``
+     - Core data path
+   * - tower sums and output link
+     - ``tower_sum``, ``out_link``
+     - ``core_clk``
+     - Core data path
+   * - pedestal monitor and core registers
+     - ``calo_core``, ``core_regs``
+     - ``core_clk``
+     - Core data path
+   * - clocks, clock monitor and reset sequencer
+     - ``clock_reset``
+     - every clock
+     - Clocks and resets
+   * - register path over RGMII
+     - ``reg_master``
+     - ``rgmii_rx_clk``, ``eth_clk``, ``core_clk``
+     - Clocks and resets
+
+Each unit's register block sits in ``core_clk``. The request and both core
+resets reach every unit through a register of their own, and the units'
+answers are combined and registered once on the way back, so no address
+decode spans the die.
+
+Resets of one domain
+--------------------
+
+Every clock domain can be reset alone, and no port accepts a transfer
+while the logic behind it is in reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Domain and reset
+     - Outcome
+   * - ``core_clk``, ``rst_loss``
+     - The pipelines, the link FIFO read pointers and the alignment state
+       are cleared, and the links retrain. Towers are zero with the link
+       error bit set until every link is aligned again. Configuration,
+       the active bank, the coefficient RAMs and the bunch pattern are
+       kept. The register port stays open, because the registers take only
+       ``rst_cfg``, and status registers read their reset values.
+   * - ``core_clk``, ``rst_cfg``
+     - Power-up only. Every register returns to its reset value. Records
+       that arrive meanwhile fail, and the first record after the release
+       executes.
+   * - ``link_clk[n]``, ``link_hold`` or a stopped bit clock
+     - Link n drops alignment and retrains when its clock runs. Its
+       registers stay reachable in ``core_clk`` and report the link not
+       aligned. Towers are zero with the link error bit set meanwhile.
+   * - ``fit_clk``, ``fit_rst``
+     - No effect on the outputs in this release.
+   * - ``sdram_clk``, ``sdram_rst``
+     - The bunch-clock monitor restarts its window and keeps its last
+       verdict until the window has filled again (2.5 µs), so a running
+       bunch clock is not flagged as lost.
+   * - ``eth_clk`` and ``rgmii_rx_clk``, ``eth_rst``
+     - A request frame in progress is dropped without a reply, frames that
+       arrive during the reset are dropped, and the first frame after the
+       release is executed and answered.
+
+Departures from the architecture
+--------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Architecture
+     - This design, and why
+   * - bank plan
+     - links in banks 7, 6 and 2
+     - links 0 and 1 in bank 6 and link 2 in bank 3 beside the output link,
+       because nextpnr-ecp5 binds each CLKDIVF to the edge clock of the
+       same index, and two links in two banks of one side claim the same
+       divider (Pins and banks)
+   * - pulse shape
+     - not given
+     - CR-RC5 with τ = 21 ns, so that a clipped pulse keeps three clean
+       leading-edge samples over a useful range and the fit can start when
+       the first clipped sample arrives (Model)
+   * - delay line before the merge
+     - 6 crossings
+     - 14 ``core_clk`` cycles, because the engine pipeline takes 10 cycles
+       and the slot-serial tower sum 5, so the template fit has 4 cycles
+       less slack (Core data path)
+   * - register path
+     - UDP protocol with sessions
+     - raw Ethernet frames until the UDP protocol is built (Interface,
+       Protocols)
+   * - template fit
+     - 14 to 24 multipliers, six contexts
+     - 32 multipliers in two loop pipelines with 14 contexts, sized for
+       clips arriving throughout a fit's duration (Sizes and budgets)
+   * - block RAM
+     - about 145
+     - 158 planned, with 27 for the results latency buffer and room for
+       all four train positions in the b, g and g' tables (Sizes and
+       budgets)
+
 Arithmetic of the data path
 ---------------------------
 

@@ -133,6 +133,20 @@ module core_regs
     end
   end
 
+  // Pedestals are read back from a LUT RAM copy beside this block, because
+  // the registers themselves lie beside their channels across the die. The
+  // copy is zero at configuration like the registers, and rst_cfg comes
+  // only at power-up, so the two always agree.
+  logic [CODE_W-1:0] pedestal_copy [0:127];
+
+  initial
+    for (int i = 0; i < 128; i++)
+      pedestal_copy[i] = '0;
+
+  always_ff @(posedge clk)
+    if (bus_valid && bus_write && hit_ped)
+      pedestal_copy[{ped_channel, ped_gain}] <= bus_wdata[CODE_W-1:0];
+
   // Coefficient writes are registered once here and once per engine
   // before the rams, so an entry changes two cycles after its bus write.
   always_ff @(posedge clk) begin
@@ -153,25 +167,30 @@ module core_regs
   assign pattern_wdata = bus_wdata[2:0];
 
   // read data
-  // pedestal table padded to a power-of-two stride for the read mux
-  logic [4*NUM_CHANNELS-1:0][15:0] pedestal_table;
-  logic        pattern_q;
+  logic pattern_q;
 
-  for (genvar c = 0; c < NUM_CHANNELS; c++) begin : g_table
-    for (genvar g = 0; g < 4; g++) begin : g_gain
-      if (g < 3) begin : g_used
-        assign pedestal_table[4*c+g] = 16'(pedestal[c][g]);
-      end else begin : g_spare
-        assign pedestal_table[4*c+g] = '0;
-      end
-    end
+  // pedestal means, picked first within each engine's three channels
+  logic [2:0]                         mean_engine;
+  logic [1:0]                         mean_slot;
+  logic [NUM_ENGINES-1:0][PED_W-1:0]  mean_pick_q;
+  logic [2:0]                         mean_engine_q;
+  logic                               mean_q;
+
+  assign mean_engine = 3'(mean_channel / 5'd3);
+  assign mean_slot   = 2'(mean_channel % 5'd3);
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < NUM_ENGINES; e++)
+      mean_pick_q[e] <= pedestal_mean[SLOTS * e + int'(mean_slot)];
+    mean_engine_q <= mean_engine;
+    mean_q        <= bus_valid && !bus_write && hit_mean;
   end
 
   // Reads answer in the second cycle after the request. The first stage
-  // selects within each group of registers, which lie beside the units that
-  // use them, and the second combines the groups.
+  // selects within each group of registers, and the second combines the
+  // groups.
   logic        hit_q, hit_qq;
-  logic [31:0] fixed_q, table_q, shift_q, mean_q, rdata_qq;
+  logic [31:0] fixed_q, table_q, shift_q, rdata_qq;
 
   always_ff @(posedge clk) begin
     if (rst_cfg) begin
@@ -181,7 +200,6 @@ module core_regs
       fixed_q   <= '0;
       table_q   <= '0;
       shift_q   <= '0;
-      mean_q    <= '0;
       rdata_qq  <= '0;
     end else begin
       hit_q     <= bus_valid && (hit_fixed || hit_ped || hit_shift_a || hit_shift_p ||
@@ -189,14 +207,13 @@ module core_regs
       pattern_q <= bus_valid && !bus_write && hit_pattern;
       fixed_q   <= (bus_valid && !bus_write && hit_fixed) ? fixed_data : '0;
       table_q   <= (bus_valid && !bus_write && hit_ped) ?
-                   32'(pedestal_table[{ped_channel, ped_gain}]) : '0;
+                   32'(pedestal_copy[{ped_channel, ped_gain}]) : '0;
       shift_q   <= (bus_valid && !bus_write && hit_shift_a) ? 32'(shift_a[shift_gain]) :
                    (bus_valid && !bus_write && hit_shift_p) ? 32'(shift_p[shift_gain]) : '0;
-      mean_q    <= (bus_valid && !bus_write && hit_mean) ?
-                   32'(pedestal_mean[mean_channel]) : '0;
 
       hit_qq    <= hit_q;
-      rdata_qq  <= fixed_q | table_q | shift_q | mean_q |
+      rdata_qq  <= fixed_q | table_q | shift_q |
+                   (mean_q ? 32'(mean_pick_q[mean_engine_q]) : 32'b0) |
                    (pattern_q ? 32'(pattern_rdata) : 32'b0);
     end
   end
