@@ -26,9 +26,8 @@ until its test exists and passes.
      - The coefficient also carries the calibration c(channel, peak gain),
        and a shift per peak gain follows the sum, so every A is in one
        20-bit energy unit.
-     - board testbench case dr1_gain_switch, one channel swept through both
-       switch points
-     - open
+     - board testbench case dr1 (vectors dr1_gain_sweep), one channel swept through both switch points
+     - pass
    * - DR-2
      - A fit needs 33 to 45 products per pulse and 8 multipliers give 16 per
        crossing, so a second clipped channel of a tower in the same crossing
@@ -39,7 +38,7 @@ until its test exists and passes.
        beyond that (see DR-18).
      - board testbench case dr2_clip_tower, 1, 2 and 6 clipped channels of
        one tower at N = 3 and N = 5, and 12 in one crossing
-     - open
+     - open, the template fit is not built
    * - DR-3
      - An accept with 24 channels takes 54 crossings on 4 multipliers. At an
        L1A latency of 100 crossings the ninth accept of a burst reads a
@@ -49,7 +48,7 @@ until its test exists and passes.
      - Window and results are copied into the derandomizer at the accept.
      - board testbench case dr3_accept_burst, 16 L1As in consecutive
        crossings at an L1A latency of 493, then Poisson accepts at 200 kHz
-     - open
+     - open, the event builder is not built
    * - DR-4
      - A late duplicate of a sector erase runs again after the next request.
        Two hosts that start at the same sequence number share one reply
@@ -58,9 +57,8 @@ until its test exists and passes.
      - Sessions keyed by IP address and port and opened explicitly,
        execution only at the expected number, the last reply cached per
        session, an out-of-sequence reply otherwise.
-     - Murphi model of the register protocol with loss, duplication,
-       reordering and two hosts, board testbench case dr4_register_faults
-     - open
+     - Murphi model of the register protocol with loss, duplication, reordering and two hosts (passes), board testbench case dr4_register_faults (planned)
+     - open, the model passes and the UDP protocol is not built
    * - DR-5
      - A maximum-length frame in flight delays the status packet to about
        13.4 µs after the loss.
@@ -69,32 +67,30 @@ until its test exists and passes.
        resends the cut datagram. At most 11 sessions are open.
      - board testbench case dr5_eth_flag, stop 100 ns into a maximum-length
        frame and a 5% frequency step, status SFD within 10 µs
-     - open
+     - open, the MAC transmit path for status packets is not built
    * - DR-6
      - A full core reset on a loss clears the bank, registers, delay
        offsets, trigger number and timestamp, and silences the output link.
      - serious
      - Two reset classes. Only pipelines, pointers and alignment take the
        loss reset, and the frame generator runs through the loss.
-     - board testbench case dr6_loss_resume, active half 1, a 2 ms stop,
-       no register writes after it
-     - open
+     - board testbench case dr8, a 20 µs stop with bank 0 active and no register write after it; the 2 ms stop with bank 1 is not run
+     - open, covered in part
    * - DR-7
      - A link carries 112 bits per crossing and three reads of a 36-bit
        DP16KD port give 108.
      - serious
      - The link FIFO is in LUT RAM.
-     - unit test link_rx_tb, board testbench case dr7_full_rate with
-       distinct codes on every lane
-     - open
+     - unit test link_rx_tb, board testbench case dr7 (vectors dr7_full_rate) with distinct codes on every lane
+     - pass
    * - DR-8
      - If ECLKBRIDGECS cannot switch between the PLLs, the output link stops
        and cannot carry the flag.
      - serious
      - The first place and route proves the switch. The alternative is DCSC
        on the primary network with an ODDRX1F serializer.
-     - first full place and route, board testbench case dr8_clock_stop
-     - open
+     - full place and route (the bridge packs, places and routes), board testbench case dr8, clock-lost frame 0.56 µs after the last bunch edge
+     - pass
    * - DR-9
      - The results latency buffer alone needs more block RAM than its whole
        unit was given.
@@ -102,15 +98,15 @@ until its test exists and passes.
      - Memory re-derived per unit in the budgets manual, 158 of 208 DP16KD
        with 27 for the results buffer.
      - DP16KD count per unit from synthesis against the budgets manual
-     - open
+     - open, 50 DP16KD for the units built so far
    * - DR-10
      - The bank tag was set at the window end, so the last bunches of a
        train were filtered with the new bin.
      - moderate
      - The tag belongs to the reference crossing, and the swap starts at the
        first window whose reference crossing is empty.
-     - board testbench case dr10_forced_bin, one bank tag per train
-     - open
+     - board testbench case dr10 (vectors dr10_bin_change), bank request mid-train
+     - pass
    * - DR-11
      - One 16-bit word per captured sample leaves 2 spare bits, too few to
        place the sample in the orbit.
@@ -119,7 +115,7 @@ until its test exists and passes.
        address and its crossing.
      - board testbench case dr11_capture, full rate with a bank load and
        host reads
-     - open
+     - open, the capture ring is not built
    * - DR-12
      - An update that loads but hangs never reboots. A boot record cleared
        only with bunch clock and host drops a good update started without
@@ -128,7 +124,7 @@ until its test exists and passes.
      - The update carries boot address 0 and a ``ref_clk`` watchdog, and
        healthy needs neither bunch clock nor host.
      - board testbench case dr12_boot with the SPI flash model
-     - open
+     - open, boot control is not built
    * - DR-13
      - A bin forced just after a swap overwrites the old half's b, g and g′
        while queued accepts still use it.
@@ -136,7 +132,7 @@ until its test exists and passes.
      - The loader writes a half only when no window in the latency buffers
        or the derandomizer carries its tag.
      - board testbench case dr13_swap_accepts
-     - open
+     - open, the weight loader is not built
    * - DR-14
      - ``sdram_clk`` is four cycles of the nominal crossing but not locked to
        the bunch clock.
@@ -145,16 +141,15 @@ until its test exists and passes.
        the bunch clock.
      - clock-crossing list of the release place and route, every
        ``sdram_clk`` crossing through a dual-clock FIFO
-     - open
+     - open, the SDRAM domain has no data crossing yet
    * - DR-15
      - Sampled at 25 MHz, 35, 40 and 60 MHz all alias to 10 MHz, so the
        monitor cannot check frequency.
      - moderate
      - A divide-by-8 prescaler on the bunch-clock pad, its periods timed in
        ``sdram_clk``.
-     - board testbench case dr15_monitor, 35, 39.5, 40.5 and 60 MHz and a
-       1.2 µs gap
-     - open
+     - unit test clock_monitor_tb, 35, 39.5, 40.5 and 60 MHz and a 1.2 µs gap
+     - pass
    * - DR-16
      - No bunch PLL output marks where a crossing starts, so after a relock
        the divided clock and crossing counter can settle half a crossing
@@ -162,9 +157,8 @@ until its test exists and passes.
      - serious
      - A 40 MHz PLL output closes the feedback loop and is sampled after
        each lock to set the CLKDIVF and crossing phases.
-     - board testbench case dr16_relock_phase, relocks from each divider
-       start phase of the PLL model, towers at exactly 16 crossings
-     - open
+     - unit test clock_align_tb, nine locks from random PLL and CLKDIVF start states, and board testbench cases dr8 and relock at exactly 16 crossings
+     - pass
    * - DR-17
      - A link whose words arrive near a crossing boundary can be measured
        one crossing apart at two relocks, and its latency moves by a whole
@@ -172,9 +166,8 @@ until its test exists and passes.
      - serious
      - A calibrated arrival phase per link is kept in configuration, and the
        measured phase is unwrapped to the value nearest to it.
-     - unit test link_rx_tb, board testbench case dr17_arrival_edge with
-       the arrival at a crossing boundary and repeated relocks
-     - open
+     - unit test link_rx_tb, relocks with the arrival at a crossing boundary and across the phase wrap
+     - pass in the unit test, no board case yet
    * - DR-18
      - A fit holds its context for about 11 crossings. Channels 0 to 5 clip
        in crossing n and take all six contexts, channel 6 clips in n+1, and
@@ -185,7 +178,7 @@ until its test exists and passes.
        results when every slot is busy (budgets manual, Template fit).
      - board testbench case dr18_fit_overlap, 6 clipped in n and 1 in n+1
        at N = 3, then 6 and 6 in consecutive crossings, against the model
-     - open
+     - open, the template fit is not built
    * - DR-19
      - A register access to a link whose clock has stopped never completes,
        and the register bus hangs.
@@ -193,18 +186,16 @@ until its test exists and passes.
      - A link-clock monitor on a running clock holds the link domain in
        reset, and the access is answered with an error. The link's
        registers live in ``core_clk``, so no access waits on ``link_clk``.
-     - board testbench case dr19_link_clock_stop, access in mid-traffic and
-       in the first cycle after the link's reset ends
-     - open
+     - unit test link_rx_tb (bit clock stopped for 3 µs), board testbench case link_stop, a read of the stopped link's LINK_STATUS answered with the link not aligned
+     - pass for the register frames, the UDP path is not built
    * - DR-20
      - A delayed copy of a session-open request resets the expected
        sequence number, and an old command executes twice.
      - serious
      - The board chooses a session ID, returns it in each open reply and
        requires it in every request.
-     - Murphi model of the register protocol with a delayed open, board
-       testbench case dr20_stale_open
-     - open
+     - Murphi model of the register protocol, broken variant held_open caught and the fixed model passing, board testbench case dr20_stale_open (planned)
+     - open, the model passes and the UDP protocol is not built
    * - DR-21
      - The model fits the whole reference window, using clean samples after
        the clipped run, because its pulse has one rising-edge sample. The
@@ -215,6 +206,5 @@ until its test exists and passes.
      - The fit is built to the requirements' leading-edge rule, which leaves
        20 cycles. The model's fit and pulse shape must follow that rule and
        still meet the 2% clipped-pulse result.
-     - model statistics run with leading-edge fits, then board testbench
-       case dr18_fit_overlap
-     - open
+     - model statistics with leading-edge fits (commit 5362e84, every bin within 0.21% rms), then board testbench case dr18_fit_overlap (planned)
+     - open, the model passes and the fit is not built

@@ -87,7 +87,7 @@ pnr-seeds: $(foreach seed,$(SEEDS),$(FLOW)/seed-$(seed)/summary.json)
 $(FLOW)/seed-%/summary.json: $(FLOW)/$(TOP).json $(LPF) flow/clocks.txt flow/report.py flow/placement.py
 	@mkdir -p $(@D)
 	@rm -f $@ $(@D)/report.json
-	PLACEMENT_CSV=$(@D)/placement.csv $(NEXTPNR) --json $< --lpf $(LPF) --seed $* --placer static \
+	PLACEMENT_CSV=$(@D)/placement.csv $(NEXTPNR) --json $< --lpf $(LPF) --seed $* --placer heap \
 	  --threads 4 --textcfg $(@D)/$(TOP).config --report $(@D)/report.json \
 	  --post-route flow/placement.py -q -l $(@D)/pnr.log; echo $$? > $(@D)/nextpnr.rc
 	-$(PYTHON) flow/report.py pnr --log $(@D)/pnr.log --report $(@D)/report.json --rc $(@D)/nextpnr.rc \

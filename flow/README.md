@@ -65,11 +65,15 @@ total, because optimization does not cross unit boundaries there.
 
 ```
 nextpnr-ecp5 --85k --package CABGA554 --speed 8 --json build/flow/board_top.json \
-  --lpf constraints/board.lpf --seed N --placer static --threads 4 \
+  --lpf constraints/board.lpf --seed N --placer heap --threads 4 \
   --textcfg board_top.config --report report.json --post-route flow/placement.py
 ```
 
-The static placer is used. The committed seed is in `flow/seed`. The flow
+The analytic placer (`heap`) is used. With the full data path, the static
+placer followed by the default router made no progress after 40 minutes of
+routing on congested arcs, and the static placer with `router2` routed but
+gave `core_clk` 61 MHz where `heap` gave 93 MHz on the same netlist
+(`runs/pnr-full.md`). The committed seed is in `flow/seed`. The flow
 never passes `--timing-allow-fail`, `--lpf-allow-unconstrained` or
 `--ignore-rel-clk`, so nextpnr itself fails a run that misses a clock,
 breaks hold or leaves an I/O unplaced. nextpnr has no working false path,
