@@ -3,10 +3,9 @@ Design review
 
 Each row is a fault shown on the board architecture by a concrete case,
 with its fix and the test or run that covers it. DR-1 to DR-15 were found
-on the architecture before design work. DR-16 to DR-20 were found on the
-clock, link, fit and register details that followed it, and DR-21 on the
-model's fit rule. A row stays open
-until its test exists and passes.
+on the architecture before design work, DR-16 to DR-20 in a second reading
+of the plan, and DR-21 on the model's fit rule. A row stays open until its
+test exists and passes.
 
 .. list-table::
    :header-rows: 1
