@@ -176,8 +176,16 @@ module core_regs
   logic [2:0]                         mean_engine_q;
   logic                               mean_q;
 
-  assign mean_engine = 3'(mean_channel / 5'd3);
-  assign mean_slot   = 2'(mean_channel % 5'd3);
+  // engine and slot of a channel, as a table rather than a divider
+  function automatic logic [4:0] engine_slot(input logic [4:0] channel);
+    engine_slot = '0;
+    for (int e = 0; e < NUM_ENGINES; e++)
+      for (int k = 0; k < SLOTS; k++)
+        if (channel == 5'(SLOTS * e + k))
+          engine_slot = {3'(e), 2'(k)};
+  endfunction
+
+  assign {mean_engine, mean_slot} = engine_slot(mean_channel);
 
   always_ff @(posedge clk) begin
     for (int e = 0; e < NUM_ENGINES; e++)

@@ -269,12 +269,20 @@ module link_align
   logic [7:0] eye_sum;
   logic       unused_half;
 
+  // The pattern compare is registered. Both operands change only in
+  // S_SWEEP_WAIT and S_SWEEP_EVAL, and S_SWEEP_CHECK lies between them for at
+  // least seven cycles, so the compare is current whenever it is used.
+  logic same_pattern;
+
+  always_ff @(posedge clk)
+    same_pattern <= (pattern == run_pattern);
+
   always_comb begin
     run_ends   = 1'b0;
     run_starts = 1'b0;
     if (unstable) begin
       run_ends = in_run;
-    end else if (!(in_run && pattern == run_pattern)) begin
+    end else if (!(in_run && same_pattern)) begin
       run_ends   = in_run;
       run_starts = 1'b1;
     end

@@ -268,6 +268,7 @@ module reg_master
   logic [7:0]   tx_byte;
   logic [7:0]   tx_data;
   logic         tx_enable;
+  logic         in_records;
   logic [32:0]  reply_word;
   logic         answered;
   logic [7:0]   header_byte;
@@ -290,7 +291,7 @@ module reg_master
     case (tx_state)
       T_PREAMBLE: tx_byte = (tx_count == 10'd7) ? 8'hD5 : 8'h55;
       T_HEADER:   tx_byte = header_byte;
-      T_PAYLOAD:  tx_byte = (tx_count < record_bytes) ? record_byte : 8'h00;
+      T_PAYLOAD:  tx_byte = in_records ? record_byte : 8'h00;
       T_FCS:      tx_byte = fcs_byte;
       default:    tx_byte = 8'h00;
     endcase
@@ -327,6 +328,7 @@ module reg_master
 
       T_HEADER: begin
         header <= {header[103:0], 8'h00};
+        in_records <= (record_bytes != '0);
         if (tx_count == 10'd13) begin
           record_shift <= record_next;
           send_index   <= send_index + 6'd1;
@@ -335,7 +337,10 @@ module reg_master
         end
       end
 
+      // the record bytes end flag is kept in a register, off the CRC path
       T_PAYLOAD: begin
+        if (tx_count + 10'd1 == record_bytes)
+          in_records <= 1'b0;
         if (tx_count[2:0] == 3'd7) begin
           record_shift <= record_next;
           send_index   <= send_index + 6'd1;
