@@ -99,8 +99,8 @@ slot 0 in C0+3, and the results leave in the same order.
 With the nominal ``OUT_TRIM_CYCLES`` of 14 the first bit of the tower word
 of window j leaves the serializer at C0+36, the start of core crossing
 j+16. Together with the four crossings of the link receiver this meets the
-latency contract of the design manual. The integrator sets
-``OUT_TRIM_CYCLES`` at the top level so that the total is exactly 16
+latency contract of the design manual. ``OUT_TRIM_CYCLES`` is set at the
+top level so that the total is exactly 16
 crossings at the pins. The serializer loads its words in the cycle with
 ``xphase`` equal to (19 + ``OUT_TRIM_CYCLES``) mod 3, so the word boundary
 moves with the trim. A trim of 0 or 1 replaces the delay line RAM with

@@ -201,8 +201,8 @@ the link clock. With the primitive models of this unit (no insertion delay)
 
 The rule was checked at D = −5, 2.08, 3, 12 and 20 ns. At the 2.08 ns of
 the clock unit it gives 20 or 21, which behave the same because the
-measured phase is odd there. On the board the integrator confirms the value
-in the top-level testbench, and the calibration absorbs what remains.
+measured phase is odd there. The board testbench measures exactly 16
+crossings with 20, and on the board the calibration absorbs what remains.
 
 The boundary cannot follow the pin crossing boundary exactly, because the
 measurement steps by two bit periods. At D = 2.08 ns a word is judged into

@@ -2,8 +2,8 @@ module link_rx
   import board_pkg::*;
 #(
   parameter int LINK = 0,
-  // boundary of the arrival phase in bit periods (14 per crossing), set by
-  // the integrator so that the board latency is exactly 16 crossings
+  // boundary of the arrival phase in bit periods (14 per crossing), set at
+  // the top level so that the board latency is exactly 16 crossings
   parameter int ARRIVAL_OFFSET = 20
 ) (
   // pads

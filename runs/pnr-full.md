@@ -1,0 +1,64 @@
+# Full place and route of board_top
+
+Every run below placed and routed the whole `board_top` on the
+LFE5U-85F-8 in CABGA554 with the committed constraints, one nextpnr-ecp5
+0.11 process per seed and `--threads 4`. The netlist of each run came from
+`synth_ecp5 -nowidelut` of the commit named. Fmax figures are nextpnr's
+routed values unless a line says otherwise.
+
+## Placer and router
+
+The netlist of run A (register read-back not yet built, so 48 multipliers)
+was run three ways on seed 1.
+
+| Placer, router | core_clk MHz | Result |
+| --- | --- | --- |
+| static, router1 | | routing made no progress after 40 minutes, 67,000 arcs left, stopped |
+| static, router2 | 84.3 | routed |
+| heap, router1 | 91.3 | routed in about 15 minutes |
+
+The next netlist gave 60.8 MHz with static and router2 and 93.2 MHz with
+heap and router1, so the flow now uses the analytic placer.
+
+## Worst core_clk paths and their fixes
+
+| Run | Commit | core_clk MHz | Worst path | Fix in the next commit |
+| --- | --- | --- | --- | --- |
+| A | working tree before 321bf02 | 91.3 | register address decode shared by all units across the die, 9.1 ns of routing in 11.0 ns | registered bus and reset copies per unit |
+| B | 4fdd725 | 83.8 | the same decode again, the registered copies merged back into one by synthesis | copies that carry only their own unit's requests, FD1S3AX reset copies |
+| C | 6c388da | 93.2 | the core's single-cycle read mux over registers spread over the die, 9.1 ns of routing in 10.7 ns | two-stage core read |
+| D | 839916e | 91.8 (seed 11: 90.7) | pedestal read mux over the 72 pedestal registers beside their channels | LUT-RAM copy for pedestal read-back |
+| E | ef8d588 | 71.6 (seed 11: 72.8) | pedestal-mean channel split into engine and slot by a divide by three, built as a divider | table instead of the divide |
+| F | 4a0e6d3 | see below | | |
+
+Other clocks in the same runs:
+
+| Run | eth_clk MHz | link_clk 0 / 1 / 2 MHz | Note |
+| --- | --- | --- | --- |
+| B | 117.5 | 172.3 / 163.6 / 163.9 | record LUT RAM read in the issue decision |
+| C | 146.6 | 170.8 / 174.6 / 170.2 | issue decision from a registered record |
+| D | 136.4 | 167.7 / 157.2 / 156.4 | |
+| E | 124.1 | 141.9 / 154.3 / 124.8 | reply end compare before the CRC, link trainer's pattern compare |
+
+Excerpt of run C (seed 1):
+
+```
+Info: Max frequency for clock '$glbnet$rgmii_rx_clk$TRELLIS_IO_IN': 182.38 MHz (PASS at 125.00 MHz)
+Info: Max frequency for clock                  '$glbnet$sdram_clk': 281.69 MHz (PASS at 160.00 MHz)
+Info: Max frequency for clock                    '$glbnet$eth_clk': 146.56 MHz (PASS at 125.00 MHz)
+ERROR: Max frequency for clock                   '$glbnet$core_clk': 93.15 MHz (FAIL at 120.02 MHz)
+```
+
+Excerpt of the worst path of run D:
+
+```
+Info:   clk-to-q  0.40  0.40 Source unit_addr_TRELLIS_FF_Q_63.Q
+Info:    routing  2.49  2.89 Net unit_addr[23] (48,21) -> (20,45)
+...
+Info:      setup  0.00  10.89 Source u_core.u_regs.table_q_TRELLIS_FF_Q_4.DI
+Info: 1.84 ns logic, 9.06 ns routing
+```
+
+## Run F
+
+PENDING
