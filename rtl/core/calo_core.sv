@@ -67,13 +67,27 @@ module calo_core
     .coef_we, .coef_engine, .coef_pos, .coef_entry, .coef_data
   );
 
+  // Local copies of the crossing phase, loaded during the loss reset and
+  // free-running after it, for the bank selection and the output link.
+  logic [1:0] bank_phase, out_phase;
+
+  always_ff @(posedge core_clk) begin
+    if (rst_loss) begin
+      bank_phase <= (xphase == 2'd2) ? 2'd0 : xphase + 2'd1;
+      out_phase  <= (xphase == 2'd2) ? 2'd0 : xphase + 2'd1;
+    end else begin
+      bank_phase <= (bank_phase == 2'd2) ? 2'd0 : bank_phase + 2'd1;
+      out_phase  <= (out_phase == 2'd2) ? 2'd0 : out_phase + 2'd1;
+    end
+  end
+
   // bank selection
   logic                   bcr_link;
   logic [NUM_ENGINES-1:0] bank_tag;
   logic                   ref_filled;
 
   bank_select u_bank (
-    .clk(core_clk), .rst_cfg, .rst_loss, .xphase, .bcr_pad, .l1a_pad,
+    .clk(core_clk), .rst_cfg, .rst_loss, .xphase(bank_phase), .bcr_pad, .l1a_pad,
     .trigger_phase, .orbit_length, .bcid_offset, .bank_request,
     .pattern_en, .pattern_we, .pattern_addr, .pattern_wdata, .pattern_rdata,
     .bcr_link, .bank_tag, .bank_active, .swap_count, .ref_filled
@@ -161,7 +175,7 @@ module calo_core
   logic                            mean_latch;
 
   always_ff @(posedge core_clk)
-    if (xphase == 2'd2)
+    if (bank_phase == 2'd2)
       filled_line <= {filled_line[3:0], ref_filled};
 
   assign window_empty = stream_valid && !filled_line[4];
@@ -250,7 +264,7 @@ module calo_core
   out_link #(
     .LOAD_PHASE(LOAD_PHASE)
   ) u_out (
-    .clk(core_clk), .eclk, .xphase, .clock_lost,
+    .clk(core_clk), .eclk, .xphase(out_phase), .clock_lost,
     .tower, .tower_flag, .frame_bcr, .frame_link_error,
     .ol_lane, .ol_frame, .ol_clk
   );

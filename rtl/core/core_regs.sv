@@ -123,13 +123,25 @@ module core_regs
     end
   end
 
+  // Pedestal writes take effect a cycle after the bus edge, so the decode
+  // that reaches the registers beside their channels starts from flops.
+  logic              ped_write_q;
+  logic [6:0]        ped_index_q;
+  logic [CODE_W-1:0] ped_data_q;
+
+  always_ff @(posedge clk) begin
+    ped_write_q <= bus_valid && bus_write && hit_ped && !rst_cfg;
+    ped_index_q <= {ped_channel, ped_gain};
+    ped_data_q  <= bus_wdata[CODE_W-1:0];
+  end
+
   for (genvar c = 0; c < NUM_CHANNELS; c++) begin : g_ped
     for (genvar g = 0; g < 3; g++) begin : g_gain
       always_ff @(posedge clk)
         if (rst_cfg)
           pedestal[c][g] <= '0;
-        else if (bus_valid && bus_write && hit_ped && ped_channel == 5'(c) && ped_gain == 2'(g))
-          pedestal[c][g] <= bus_wdata[CODE_W-1:0];
+        else if (ped_write_q && ped_index_q == 7'(4 * c + g))
+          pedestal[c][g] <= ped_data_q;
     end
   end
 
@@ -144,8 +156,8 @@ module core_regs
       pedestal_copy[i] = '0;
 
   always_ff @(posedge clk)
-    if (bus_valid && bus_write && hit_ped)
-      pedestal_copy[{ped_channel, ped_gain}] <= bus_wdata[CODE_W-1:0];
+    if (ped_write_q)
+      pedestal_copy[ped_index_q] <= ped_data_q;
 
   // Coefficient writes are registered once here and once per engine
   // before the rams, so an entry changes two cycles after its bus write.

@@ -28,8 +28,25 @@ module normalizer
   output logic                                          xing_unaligned
 );
 
-  logic step;
-  assign step = (xphase == 2'd0);
+  // Each engine's channels follow a copy of the crossing phase of their own.
+  // A copy is loaded while the loss reset is asserted, which covers every
+  // alignment of xphase, and then counts from its own state, so synthesis
+  // cannot merge the copies and none drives logic across the die.
+  logic [NUM_ENGINES-1:0][1:0] phase;
+  logic [NUM_ENGINES-1:0]      engine_step;
+  logic                        step;
+
+  for (genvar e = 0; e < NUM_ENGINES; e++) begin : g_phase
+    always_ff @(posedge clk)
+      if (rst)
+        phase[e] <= (xphase == 2'd2) ? 2'd0 : xphase + 2'd1;
+      else
+        phase[e] <= (phase[e] == 2'd2) ? 2'd0 : phase[e] + 2'd1;
+
+    assign engine_step[e] = (phase[e] == 2'd0);
+  end
+
+  assign step = engine_step[0];
 
   // normalize and shift into the six-sample windows, position 5 newest
   logic [NUM_CHANNELS-1:0][WINDOW-1:0][SAMPLE_W-1:0] win_sample;
@@ -61,7 +78,7 @@ module normalizer
         win_gain[c]   <= '0;
         win_clip[c]   <= '0;
         win_error[c]  <= '0;
-      end else if (step) begin
+      end else if (engine_step[c / SLOTS]) begin
         win_sample[c] <= {new_error[c] ? SAMPLE_W'(0) : sample, win_sample[c][WINDOW-1:1]};
         win_gain[c]   <= {new_error[c] ? GAIN_HIGH : gain,      win_gain[c][WINDOW-1:1]};
         win_clip[c]   <= {clip,         win_clip[c][WINDOW-1:1]};
@@ -114,16 +131,16 @@ module normalizer
 
     localparam int C0 = SLOTS * e;
 
-    assign pick_sample = (xphase == 2'd1) ? win_sample[C0+1] :
-                         (xphase == 2'd2) ? win_sample[C0+2] : win_sample[C0];
-    assign pick_gain   = (xphase == 2'd1) ? win_gain[C0+1] :
-                         (xphase == 2'd2) ? win_gain[C0+2] : win_gain[C0];
-    assign pick_clip   = (xphase == 2'd1) ? win_clip[C0+1] :
-                         (xphase == 2'd2) ? win_clip[C0+2] : win_clip[C0];
-    assign pick_error  = (xphase == 2'd1) ? win_error[C0+1] :
-                         (xphase == 2'd2) ? win_error[C0+2] : win_error[C0];
-    assign pick_frame_error = (xphase == 2'd1) ? win_frame_error[(C0+1) / LANES] :
-                              (xphase == 2'd2) ? win_frame_error[(C0+2) / LANES] :
+    assign pick_sample = (phase[e] == 2'd1) ? win_sample[C0+1] :
+                         (phase[e] == 2'd2) ? win_sample[C0+2] : win_sample[C0];
+    assign pick_gain   = (phase[e] == 2'd1) ? win_gain[C0+1] :
+                         (phase[e] == 2'd2) ? win_gain[C0+2] : win_gain[C0];
+    assign pick_clip   = (phase[e] == 2'd1) ? win_clip[C0+1] :
+                         (phase[e] == 2'd2) ? win_clip[C0+2] : win_clip[C0];
+    assign pick_error  = (phase[e] == 2'd1) ? win_error[C0+1] :
+                         (phase[e] == 2'd2) ? win_error[C0+2] : win_error[C0];
+    assign pick_frame_error = (phase[e] == 2'd1) ? win_frame_error[(C0+1) / LANES] :
+                              (phase[e] == 2'd2) ? win_frame_error[(C0+2) / LANES] :
                                                  win_frame_error[C0 / LANES];
 
     always_comb begin
@@ -134,7 +151,7 @@ module normalizer
     end
 
     always_ff @(posedge clk) begin
-      sel_slot[e]      <= xphase;
+      sel_slot[e]      <= phase[e];
       sel_peak_gain[e] <= pick_peak;
       sel_gain[e]      <= pick_gain;
       sel_sample[e]    <= pick_sample;
@@ -143,7 +160,7 @@ module normalizer
         sel_valid[e] <= 1'b0;
         sel_flags[e] <= '0;
       end else begin
-        sel_valid[e] <= (fill == 3'(WINDOW)) && (xphase != 2'd3);
+        sel_valid[e] <= (fill == 3'(WINDOW)) && (phase[e] != 2'd3);
         sel_flags[e] <= {(|pick_error) || (|pick_frame_error), |pick_clip};
       end
     end

@@ -103,14 +103,23 @@ module link_rx
     );
   end
 
-  // core crossing count
+  // core crossing count, from a local copy of the crossing phase that is
+  // loaded during the loss reset and free-running after it
+  logic [1:0] phase;
   logic [2:0] crossing;
   logic [2:0] crossing_gray;
 
   always_ff @(posedge core_clk) begin
     if (rst_loss)
+      phase <= (xphase == 2'd2) ? 2'd0 : xphase + 2'd1;
+    else
+      phase <= (phase == 2'd2) ? 2'd0 : phase + 2'd1;
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (rst_loss)
       crossing <= '0;
-    else if (xphase == 2'd2)
+    else if (phase == 2'd2)
       crossing <= crossing + 3'd1;
     crossing_gray <= to_gray(crossing);
   end
@@ -348,7 +357,7 @@ module link_rx
 
   always_ff @(posedge core_clk) begin
     read_ok <= (occupancy != 3'd0) && (occupancy != 3'd7);
-    present <= result_ready && (occupancy != 3'd0) && (occupancy != 3'd7) && xphase == 2'd1;
+    present <= result_ready && (occupancy != 3'd0) && (occupancy != 3'd7) && phase == 2'd1;
   end
 
   always_ff @(posedge core_clk) begin
@@ -358,7 +367,7 @@ module link_rx
       gain_error  <= '0;
       frame_error <= 1'b0;
       aligned     <= 1'b0;
-    end else if (xphase == 2'd2) begin
+    end else if (phase == 2'd2) begin
       if (present) begin
         word        <= read_data[FIFO_W-2:0];
         frame_error <= read_data[FIFO_W-1];
@@ -379,7 +388,7 @@ module link_rx
   always_ff @(posedge core_clk)
     if (rst_loss || clear_counters)
       read_error <= 1'b0;
-    else if (xphase == 2'd2 && result_ready && !read_ok)
+    else if (phase == 2'd2 && result_ready && !read_ok)
       read_error <= 1'b1;
 
   // error counters
@@ -390,7 +399,7 @@ module link_rx
     if (rst_loss || clear_counters) begin
       frame_errors <= '0;
       lane_errors  <= '0;
-    end else if (aligned && xphase == 2'd0) begin
+    end else if (aligned && phase == 2'd0) begin
       if (frame_error && frame_errors != 16'hffff)
         frame_errors <= frame_errors + 16'd1;
       for (int m = 0; m < LANES; m++)
@@ -410,9 +419,21 @@ module link_rx
   assign mapped       = base_match &&
                         (offset <= 7'h02 || offset[6:3] == 4'h1 ||
                          offset == 7'h10 || offset[6:3] == 4'h3);
-  assign write_strobe = bus_valid && bus_write && mapped;
+  // Writes take effect a cycle after the bus edge, so the decode that
+  // reaches the registers beside the link starts from local flops.
+  logic       write_q;
+  logic [6:0] offset_q;
+  logic [6:0] wdata_q;
 
-  assign retrain_request = write_strobe && offset == 7'h00 && bus_wdata[0];
+  always_ff @(posedge core_clk) begin
+    write_q  <= bus_valid && bus_write && mapped && !rst_cfg;
+    offset_q <= offset;
+    wdata_q  <= bus_wdata[6:0];
+  end
+
+  assign write_strobe = write_q;
+
+  assign retrain_request = write_strobe && offset_q == 7'h00 && wdata_q[0];
 
   logic unused_wdata;
 
@@ -426,19 +447,19 @@ module link_rx
       lane_offset   <= '0;
       offset_toggle <= 1'b0;
     end else if (write_strobe) begin
-      case (offset[6:3])
+      case (offset_q[6:3])
         4'h0:
-          case (offset[2:0])
+          case (offset_q[2:0])
             3'd0: begin
-              cal_valid      <= bus_wdata[1];
-              clear_counters <= bus_wdata[2];
+              cal_valid      <= wdata_q[1];
+              clear_counters <= wdata_q[2];
             end
-            3'd2: cal_phase <= bus_wdata[4:0];
+            3'd2: cal_phase <= wdata_q[4:0];
             default: ;
           endcase
         4'h1: begin
-          lane_offset[offset[2:0]] <= bus_wdata[6:0];
-          offset_toggle            <= ~offset_toggle;
+          lane_offset[offset_q[2:0]] <= wdata_q[6:0];
+          offset_toggle              <= ~offset_toggle;
         end
         default: ;
       endcase
