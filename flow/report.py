@@ -9,7 +9,8 @@ COLUMNS = ["LUT", "LUT4", "CCU2C", "DPR16X4", "FF", "DP16KD", "MULT18X18D"]
 FF_TYPES = {"TRELLIS_FF"}
 CONSTRAINT_TOLERANCE = 0.005
 
-FMAX = re.compile(r"^Info: Max frequency for clock\s+'(?P<clock>[^']+)': (?P<achieved>[\d.]+) MHz "
+# nextpnr prints a clock that misses its target with an ERROR prefix
+FMAX = re.compile(r"^(?:Info|ERROR): Max frequency for clock\s+'(?P<clock>[^']+)': (?P<achieved>[\d.]+) MHz "
                   r"\((?P<state>PASS|FAIL) at (?P<target>[\d.]+) MHz\)$")
 CROSSING = re.compile(r"^Info: Max delay (?P<start>.+?)\s+-> (?P<end>.+?)\s*: (?P<delay>[\d.]+) ns$")
 HOLD_COUNT = re.compile(r"^Info: (?P<count>\d+) Hold/min time violations")
