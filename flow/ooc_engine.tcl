@@ -10,7 +10,7 @@ puts $file "  always @(posedge SCLK) Q <= D0 ^ D1 ^ D2 ^ D3;"
 puts $file "endmodule"
 close $file
 
-yosys read_slang -D SYNTHESIS $standin {*}$::env(CORE_RTL) --top calo_core
+yosys read_slang -D SYNTHESIS $primitives $standin {*}$::env(CORE_RTL) --top calo_core
 yosys synth_ecp5 -top calo_core -json build/core/ooc/calo_core.json
 yosys tee -q -o build/core/ooc/calo_core_stat.txt stat
 

@@ -1,5 +1,5 @@
 CORE_BUILD := $(BUILD)/core
-CORE_RTL   := rtl/board_pkg.sv $(addprefix rtl/core/,core_regs.sv normalizer.sv wiener_engine.sv \
+CORE_RTL   := rtl/board_pkg.sv $(addprefix rtl/core/,core_regs.sv normalizer.sv engine_multiplier.sv wiener_engine.sv \
               bank_select.sv core_delay.sv tower_sum.sv out_link.sv calo_core.sv)
 CORE_NEXTPNR := nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context
 
@@ -13,11 +13,12 @@ core-unit: $(CORE_BUILD)/engine.vvp $(CORE_BUILD)/top.vvp
 	vvp -n $(CORE_BUILD)/top.vvp | tee $(CORE_BUILD)/top.log
 	@grep -q "^PASS core_top_tb" $(CORE_BUILD)/top.log
 
-$(CORE_BUILD)/engine.vvp: rtl/board_pkg.sv rtl/core/wiener_engine.sv tb/unit/core_engine_tb.sv
+$(CORE_BUILD)/engine.vvp: sim/ecp5/MULT18X18D.v rtl/board_pkg.sv rtl/core/engine_multiplier.sv \
+                          rtl/core/wiener_engine.sv tb/unit/core_engine_tb.sv
 	@mkdir -p $(@D)
 	iverilog -g2012 -s core_engine_tb -o $@ $^
 
-$(CORE_BUILD)/top.vvp: sim/ecp5/ODDRX2F.v $(CORE_RTL) tb/unit/core_top_tb.sv
+$(CORE_BUILD)/top.vvp: sim/ecp5/ODDRX2F.v sim/ecp5/MULT18X18D.v $(CORE_RTL) tb/unit/core_top_tb.sv
 	@mkdir -p $(@D)
 	iverilog -g2012 -s core_top_tb -o $@ $^
 

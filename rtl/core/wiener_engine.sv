@@ -74,8 +74,9 @@ module wiener_engine
   for (genvar i = 0; i < WINDOW; i++) begin : g_pos
     logic [2*COEF_W-1:0] ram [0:(1<<COEF_ADDR_W)-1];
     logic [2*COEF_W-1:0] ram_data, ram_q;
-    logic signed [COEF_W-1:0]   mult_a, mult_p;
-    logic signed [SAMPLE_W-1:0] mult_y;
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic signed [35:0]  full_a, full_p;
+    /* verilator lint_on UNUSEDSIGNAL */
 
 `ifndef SYNTHESIS
     initial for (int k = 0; k < (1 << COEF_ADDR_W); k++) ram[k] = '0;
@@ -87,14 +88,26 @@ module wiener_engine
       ram_data <= ram[read_addr[i]];
     end
 
-    always_ff @(posedge clk) begin
-      ram_q  <= ram_data;
-      mult_a <= ram_q[2*COEF_W-1:COEF_W];
-      mult_p <= ram_q[COEF_W-1:0];
-      mult_y <= sample_d3[i];
-      prod_a[i] <= mult_a * mult_y;
-      prod_p[i] <= mult_p * mult_y;
-    end
+    always_ff @(posedge clk)
+      ram_q <= ram_data;
+
+    // operands registered at the block inputs, product at its output
+    engine_multiplier u_mult_a (
+      .clk (clk),
+      .a   (ram_q[2*COEF_W-1:COEF_W]),
+      .b   (18'(signed'(sample_d3[i]))),
+      .p   (full_a)
+    );
+
+    engine_multiplier u_mult_p (
+      .clk (clk),
+      .a   (ram_q[COEF_W-1:0]),
+      .b   (18'(signed'(sample_d3[i]))),
+      .p   (full_p)
+    );
+
+    assign prod_a[i] = full_a[PROD_W-1:0];
+    assign prod_p[i] = full_p[PROD_W-1:0];
   end
 
   // rounding constant, half of the last kept bit

@@ -15,7 +15,8 @@ MUTANTS = [
     ("engine_no_low_clamp", "wiener_engine.sv",
      "else if (scaled_a < AMP_MIN) out_amp <= AMP_MIN[AMP_W-1:0];", "", "core_engine_tb", []),
     ("engine_one_sample", "wiener_engine.sv",
-     "mult_y <= sample_d3[i];", "mult_y <= sample_d3[0];", "core_engine_tb", []),
+     ".a   (ram_q[2*COEF_W-1:COEF_W]),\n      .b   (18'(signed'(sample_d3[i]))),",
+     ".a   (ram_q[2*COEF_W-1:COEF_W]),\n      .b   (18'(signed'(sample_d3[0]))),", "core_engine_tb", []),
     ("engine_address_order", "wiener_engine.sv",
      "{in_bank, 2'b00, in_slot, in_peak_gain, in_gain[i]}",
      "{in_bank, 2'b00, in_slot, in_gain[i], in_peak_gain}", "core_engine_tb", []),
@@ -34,7 +35,7 @@ MUTANTS = [
      "core_top_tb", []),
 ]
 
-SOURCES = ["core_regs.sv", "normalizer.sv", "wiener_engine.sv", "bank_select.sv",
+SOURCES = ["core_regs.sv", "normalizer.sv", "engine_multiplier.sv", "wiener_engine.sv", "bank_select.sv",
            "core_delay.sv", "tower_sum.sv", "out_link.sv", "calo_core.sv"]
 
 
@@ -51,7 +52,8 @@ def run_mutant(root, work, mutant):
         if body.count(text) != 1:
             return f"the text to replace occurs {body.count(text)} times"
         path.write_text(body.replace(text, replacement))
-    files = [str(root / "sim/ecp5/ODDRX2F.v"), str(root / "rtl/board_pkg.sv")]
+    files = [str(root / "sim/ecp5/ODDRX2F.v"), str(root / "sim/ecp5/MULT18X18D.v"),
+             str(root / "rtl/board_pkg.sv")]
     files += [str(folder / source) for source in SOURCES]
     files.append(str(root / "tb/unit" / (bench + ".sv")))
     image = folder / "sim.vvp"
