@@ -29,7 +29,9 @@ heap and router1, so the flow now uses the analytic placer.
 | C | 6c388da | 93.2 | the core's single-cycle read mux over registers spread over the die, 9.1 ns of routing in 10.7 ns | two-stage core read |
 | D | 839916e | 91.8 (seed 11: 90.7) | pedestal read mux over the 72 pedestal registers beside their channels | LUT-RAM copy for pedestal read-back |
 | E | ef8d588 | 71.6 (seed 11: 72.8) | pedestal-mean channel split into engine and slot by a divide by three, built as a divider | table instead of the divide |
-| F | 4a0e6d3 | see below | | |
+| F | 4a0e6d3 | 104.9 (seeds 11, 23, 37: 106.0, 100.2, 89.3) | one crossing-phase register driving every engine's window pick across the die (seeds 1, 11), the pedestal write decode (seed 23), a link's register write decode (seed 37) | local phase copies, registered write decode |
+| G | 534c46e | 100.7 (seeds 11, 23, 37: 114.2, 106.8, 116.7) | on every seed a multiplier operand register in the fabric, a route of up to 65 columns to the MULT18X18D and its 3.1 ns multiply | multipliers instantiated with their input and output registers |
+| H | 85a208e | see below | | |
 
 Other clocks in the same runs:
 
@@ -39,6 +41,8 @@ Other clocks in the same runs:
 | C | 146.6 | 170.8 / 174.6 / 170.2 | issue decision from a registered record |
 | D | 136.4 | 167.7 / 157.2 / 156.4 | |
 | E | 124.1 | 141.9 / 154.3 / 124.8 | reply end compare before the CRC, link trainer's pattern compare |
+| F | 145.8 | 166.0 / 184.0 / 177.0 | seed 1 |
+| G | 148.6 | 169.9 / 202.6 / 185.4 | seed 1 |
 
 Excerpt of run C (seed 1):
 
@@ -59,6 +63,29 @@ Info:      setup  0.00  10.89 Source u_core.u_regs.table_q_TRELLIS_FF_Q_4.DI
 Info: 1.84 ns logic, 9.06 ns routing
 ```
 
-## Run F
+Run G, all four seeds (`make pnr-seeds`, `flow/report.py seeds`):
+
+```
+clock           target      seed 1     seed 11     seed 23     seed 37
+core_clk           120      100.72      114.21      106.77      116.71
+eth_clk            125      148.57      148.85      143.20      141.42
+link_clk_0         140      169.89      159.95      165.78      171.12
+link_clk_1         140      202.59      173.01      182.05      202.43
+link_clk_2         140      185.36      179.31      178.67      178.60
+rgmii_rx_clk       125      169.69      175.87      166.86      171.73
+sdram_clk          160      304.23      305.72      312.50      298.60
+hold                             0           0           0           0
+```
+
+Worst path of run G, seed 1:
+
+```
+Info:   clk-to-q  0.40  0.40 Source u_core.g_engine[2].u_engine.g_pos[0].mult_y_TRELLIS_FF_Q_8.Q
+Info:    routing  3.27  3.66 Net u_core.g_engine[2].u_engine.g_pos[0].mult_y[8] (40,35) -> (105,34)
+...
+Info: 3.46 ns logic, 6.47 ns routing
+```
+
+## Run H
 
 PENDING
