@@ -68,43 +68,6 @@ resets reach every unit through a register of their own, and the units'
 answers are combined and registered once on the way back, so no address
 decode spans the die.
 
-Resets of one domain
---------------------
-
-Every clock domain can be reset alone, and no port accepts a transfer
-while the logic behind it is in reset.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Domain and reset
-     - Outcome
-   * - ``core_clk``, ``rst_loss``
-     - The pipelines, the link FIFO read pointers and the alignment state
-       are cleared, and the links retrain. Towers are zero with the link
-       error bit set until every link is aligned again. Configuration,
-       the active bank, the coefficient RAMs and the bunch pattern are
-       kept. The register port stays open, because the registers take only
-       ``rst_cfg``, and status registers read their reset values.
-   * - ``core_clk``, ``rst_cfg``
-     - Power-up only. Every register returns to its reset value. Records
-       that arrive meanwhile fail, and the first record after the release
-       executes.
-   * - ``link_clk[n]``, ``link_hold`` or a stopped bit clock
-     - Link n drops alignment and retrains when its clock runs. Its
-       registers stay reachable in ``core_clk`` and report the link not
-       aligned. Towers are zero with the link error bit set meanwhile.
-   * - ``fit_clk``, ``fit_rst``
-     - No effect on the outputs in this release.
-   * - ``sdram_clk``, ``sdram_rst``
-     - The bunch-clock monitor restarts its window and keeps its last
-       verdict until the window has filled again (2.5 µs), so a running
-       bunch clock is not flagged as lost.
-   * - ``eth_clk`` and ``rgmii_rx_clk``, ``eth_rst``
-     - A request frame in progress is dropped without a reply, frames that
-       arrive during the reset are dropped, and the first frame after the
-       release is executed and answered.
-
 Departures from the architecture
 --------------------------------
 

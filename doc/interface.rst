@@ -372,3 +372,79 @@ still being sent is dropped, so a host waits for each reply before it sends
 the next request. A request shorter than the minimum frame is padded with
 zero records, which are writes to the read-only ``BOARD_ID`` and are
 answered like the others.
+
+Requests on one register or memory
+----------------------------------
+
+The register path makes one access at a time, so host accesses never meet
+each other. Where a host access meets the board's own use of a register or
+memory, the outcome is as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Resource
+     - Requests that meet
+     - Outcome
+   * - ``COEF`` entry
+     - host write and an engine read of the same entry in one cycle
+     - the read returns the old weights. A window whose positions are read
+       across the write can mix old and new weights, so weights are written
+       only into the bank that is not active.
+   * - ``BANK_REQUEST``
+     - host write and a swap in the same window
+     - the order is free, and a request that misses the swap is served at
+       the next empty crossing that follows a train
+   * - ``PATTERN`` entry
+     - host write and the bank selection's read of the same crossing
+     - the order is free
+   * - ``FRAME_ERRORS``, ``LANE_ERRORS``
+     - clear through ``LINK_CTRL`` and an error in the same cycle
+     - the clear wins and that error is not counted
+   * - ``PEDESTAL``
+     - host write and the normalizer's use
+     - the new value is used a few cycles after the bus write, and a
+       window can hold samples normalized with the old and the new value
+   * - ``LINK_CAL_PHASE``
+     - host write while the link is aligned
+     - the value is used at the next alignment
+   * - ``PEDESTAL_MEAN``
+     - host read and the latch of a new mean
+     - the read returns the old or the new mean, the order is free
+
+Resets of one domain
+--------------------
+
+Every clock domain can be reset alone, and no port accepts a transfer
+while the logic behind it is in reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Domain and reset
+     - Outcome
+   * - ``core_clk``, ``rst_loss``
+     - The pipelines, the link FIFO read pointers and the alignment state
+       are cleared, and the links retrain. Towers are zero with the link
+       error bit set until every link is aligned again. Configuration,
+       the active bank, the coefficient RAMs and the bunch pattern are
+       kept. The register port stays open, because the registers take only
+       ``rst_cfg``, and status registers read their reset values.
+   * - ``core_clk``, ``rst_cfg``
+     - Power-up only. Every register returns to its reset value. Records
+       that arrive meanwhile fail, and the first record after the release
+       executes.
+   * - ``link_clk[n]``, ``link_hold`` or a stopped bit clock
+     - Link n drops alignment and retrains when its clock runs. Its
+       registers stay reachable in ``core_clk`` and report the link not
+       aligned. Towers are zero with the link error bit set meanwhile.
+   * - ``fit_clk``, ``fit_rst``
+     - No effect on the outputs in this release.
+   * - ``sdram_clk``, ``sdram_rst``
+     - The bunch-clock monitor restarts its window and keeps its last
+       verdict until the window has filled again (2.5 µs), so a running
+       bunch clock is not flagged as lost.
+   * - ``eth_clk`` and ``rgmii_rx_clk``, ``eth_rst``
+     - A request frame in progress is dropped without a reply, frames that
+       arrive during the reset are dropped, and the first frame after the
+       release is executed and answered.
