@@ -13,6 +13,7 @@ CONSTRAINT_TOLERANCE = 0.005
 FMAX = re.compile(r"^(?:Info|ERROR): Max frequency for clock\s+'(?P<clock>[^']+)': (?P<achieved>[\d.]+) MHz "
                   r"\((?P<state>PASS|FAIL) at (?P<target>[\d.]+) MHz\)$")
 CROSSING = re.compile(r"^Info: Max delay (?P<start>.+?)\s+-> (?P<end>.+?)\s*: (?P<delay>[\d.]+) ns$")
+DERIVED = re.compile(r"^Info:\s+Derived frequency constraint of (?P<mhz>[\d.]+) MHz for net (?P<net>\S+)$")
 HOLD_COUNT = re.compile(r"^Info: (?P<count>\d+) Hold/min time violations")
 TOTALS = re.compile(r"^(?P<warnings>\d+) warnings, (?P<errors>\d+) errors$")
 
@@ -154,7 +155,7 @@ def parse_log(path):
         raise ReportError(f"log {path} is missing")
 
     result = {"errors": [], "fmax": {}, "crossings": [], "hold": None, "routed": False, "finished": False,
-              "totals": None, "problems": []}
+              "totals": None, "problems": [], "derived": {}}
     routed_at = None
     for index, line in enumerate(lines):
         if line.startswith("ERROR:") or line.startswith("Error:"):
@@ -166,6 +167,9 @@ def parse_log(path):
         match = TOTALS.match(line)
         if match:
             result["totals"] = (int(match["warnings"]), int(match["errors"]))
+        match = DERIVED.match(line)
+        if match:
+            result["derived"][match["net"]] = float(match["mhz"])
 
     if routed_at is None:
         result["problems"].append("routing did not complete")
@@ -248,8 +252,16 @@ def pnr_summary(args):
         if not met:
             problems.append(f"clock {clock} reaches {entry['achieved']:.2f} MHz, target {target:g} MHz")
         clocks.append({"label": label, "net": clock, "target": target, "achieved": entry["achieved"], "met": met})
-    for label, _, _ in targets:
-        if label not in seen and log["routed"]:
+    # A clock whose net nextpnr constrained at its target but which reaches
+    # no register gets no Fmax line. It is listed as having no timed paths.
+    for label, pattern, target in targets:
+        if label in seen or not log["routed"]:
+            continue
+        nets = [net for net, mhz in log["derived"].items()
+                if pattern.search(net) and abs(mhz - target) <= CONSTRAINT_TOLERANCE * target]
+        if nets:
+            clocks.append({"label": label, "net": nets[0], "target": target, "achieved": None, "met": True})
+        else:
             problems.append(f"no timing result for clock {label}")
 
     if log["hold"] is None:
@@ -270,6 +282,9 @@ def pnr_summary(args):
     lines = [f"seed {args.seed}: {'PASS' if summary['pass'] else 'FAIL'}", "",
              f"{'clock':<14}{'target MHz':>12}{'Fmax MHz':>12}  result  net"]
     for clock in sorted(clocks, key=lambda c: c["label"]):
+        if clock["achieved"] is None:
+            lines.append(f"{clock['label']:<14}{clock['target']:>12g}{'-':>12}  no timed paths  {clock['net']}")
+            continue
         lines.append(f"{clock['label']:<14}{clock['target']:>12g}{clock['achieved']:>12.2f}  "
                      f"{'met   ' if clock['met'] else 'missed'}  {clock['net']}")
     hold = "not checked" if log["hold"] is None else f"{log['hold']} violations"
@@ -317,7 +332,10 @@ def seeds(args):
         row = f"{label:<14}{targets[0]:>8g}"
         for run in runs:
             values = [c["achieved"] for c in run["clocks"] if c["label"] == label]
-            row += f"{min(values):>12.2f}" if values else f"{'-':>12}"
+            if values and None in values:
+                row += f"{'no paths':>12}"
+            else:
+                row += f"{min(values):>12.2f}" if values else f"{'-':>12}"
         lines.append(row)
     lines.append(f"{'hold':<22}" + "".join(
         f"{('-' if r['hold_violations'] is None else r['hold_violations']):>12}" for r in runs))

@@ -89,12 +89,12 @@ def pinplan_cases(folder):
     run([pinplan, "--table", TABLE, "--lpf", stale, "--check"], False, "out of date", "hand-edited LPF")
 
 
-def pnr_case(folder, name, log, report, rc, expect_ok, text):
+def pnr_case(folder, name, log, report, rc, expect_ok, text, clocks=CLOCKS):
     case = folder / name.replace(" ", "_")
     case.mkdir(exist_ok=True)
     (case / "pnr.log").write_text(log)
     (case / "rc").write_text(f"{rc}\n")
-    (case / "clocks.txt").write_text(CLOCKS)
+    (case / "clocks.txt").write_text(clocks)
     if report is not None:
         (case / "report.json").write_text(json.dumps(report))
     run([FLOW / "report.py", "pnr", "--log", case / "pnr.log", "--report", case / "report.json",
@@ -124,6 +124,15 @@ def report_cases(folder):
     stray = json.loads(json.dumps(GOOD_REPORT))
     stray["fmax"]["$glbnet$stray_clk"] = {"achieved": 300.0, "constraint": 12.0}
     pnr_case(folder, "clock not in the target list", GOOD_LOG, stray, 0, False, "matches 0 entries")
+
+    idle = GOOD_LOG.replace("Info: Routing complete.\n",
+                            "Info:     Derived frequency constraint of 80.0 MHz for net fit_clk\n"
+                            "Info: Routing complete.\n")
+    idle_clocks = CLOCKS + "fit_clk fit_clk 80\n"
+    pnr_case(folder, "clock without timed paths", idle, GOOD_REPORT, 0, True, "no timed paths",
+             clocks=idle_clocks)
+    pnr_case(folder, "clock neither constrained nor timed", GOOD_LOG, GOOD_REPORT, 0, False,
+             "no timing result for clock fit_clk", clocks=idle_clocks)
 
     (folder / "empty.json").write_text(json.dumps({"modules": {}}))
     run([FLOW / "report.py", "synth", "--netlist", folder / "empty.json", "--hier", folder / "empty.json",
