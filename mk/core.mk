@@ -29,7 +29,9 @@ core-mutants:
 # out-of-context timing, run outside CI
 ooc-engine:
 	@mkdir -p $(CORE_BUILD)/ooc
-	yosys -q -l $(CORE_BUILD)/ooc/wiener_engine_yosys.log -s flow/ooc_engine.ys
+	yosys -q -l $(CORE_BUILD)/ooc/wiener_engine_yosys.log -p "read_slang -D SYNTHESIS \
+	  $$(yosys-config --datdir)/lattice/cells_bb_ecp5.v rtl/board_pkg.sv rtl/core/engine_multiplier.sv \
+	  rtl/core/wiener_engine.sv --top wiener_engine; script flow/ooc_engine.ys"
 	$(CORE_NEXTPNR) --freq 160 --seed 1 --json $(CORE_BUILD)/ooc/wiener_engine.json \
 	  --report $(CORE_BUILD)/ooc/wiener_engine_report.json -l $(CORE_BUILD)/ooc/wiener_engine_pnr.log -q
 	@grep "Max frequency" $(CORE_BUILD)/ooc/wiener_engine_pnr.log | tail -1

@@ -57,6 +57,28 @@ cells, as nextpnr reports them before packing. Yosys leaves the RAM
 output register and the multiplier registers in the fabric, so the
 multiplier's 3.07 ns sets the limit. No further change was needed.
 
+## Multipliers with their registers inside the block
+
+The full place and route showed the multiplier's fabric operand registers
+placed up to 65 columns from their MULT18X18D, so the engine now
+instantiates each multiplier with its input and output registers on CLK0
+(`engine_multiplier`). The engine was run again alone with the same
+command on commit 85a208e:
+
+| Run | Seed | Fmax (MHz) | Target | LUT4 | FF | DP16KD | MULT18X18D |
+|---|---|---|---|---|---|---|---|
+| registers inside the block | 1 | 171.17 | 160 | 1,005 | 1,317 | 6 | 12 |
+
+The multiplier no longer appears in the worst path. The limit is now the
+block RAM's clock-to-output of 4.26 ns into the fabric output register:
+
+```
+Info:   clk-to-q  4.26  4.26 Source g_pos[3].ram.0.0.DOB12
+Info:    routing  1.28  5.54 Net g_pos[3].ram.0.0_DOB12[1] (49,22) -> (48,8)
+Info:      setup  0.00  5.84 Source g_pos[3].ram_q_TRELLIS_FF_Q_30.DI
+Info: Max frequency for clock 'clk': 171.17 MHz (PASS at 160.00 MHz)
+```
+
 ## Whole core
 
 The first core run failed in packing, because an ODDRX2F must drive a

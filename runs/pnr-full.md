@@ -31,7 +31,7 @@ heap and router1, so the flow now uses the analytic placer.
 | E | ef8d588 | 71.6 (seed 11: 72.8) | pedestal-mean channel split into engine and slot by a divide by three, built as a divider | table instead of the divide |
 | F | 4a0e6d3 | 104.9 (seeds 11, 23, 37: 106.0, 100.2, 89.3) | one crossing-phase register driving every engine's window pick across the die (seeds 1, 11), the pedestal write decode (seed 23), a link's register write decode (seed 37) | local phase copies, registered write decode |
 | G | 534c46e | 100.7 (seeds 11, 23, 37: 114.2, 106.8, 116.7) | on every seed a multiplier operand register in the fabric, a route of up to 65 columns to the MULT18X18D and its 3.1 ns multiply | multipliers instantiated with their input and output registers |
-| H | 85a208e | see below | | |
+| H | 85a208e | 134.6 (seeds 11, 23, 37: 132.1, 135.6, 134.2), met on every seed | the normalizer's peak-gain pick, 7.4 ns | none needed |
 
 Other clocks in the same runs:
 
@@ -43,6 +43,7 @@ Other clocks in the same runs:
 | E | 124.1 | 141.9 / 154.3 / 124.8 | reply end compare before the CRC, link trainer's pattern compare |
 | F | 145.8 | 166.0 / 184.0 / 177.0 | seed 1 |
 | G | 148.6 | 169.9 / 202.6 / 185.4 | seed 1 |
+| H | 136.2 | 187.7 / 197.6 / 185.3 | seed 1 |
 
 Excerpt of run C (seed 1):
 
@@ -88,4 +89,94 @@ Info: 3.46 ns logic, 6.47 ns routing
 
 ## Run H
 
-PENDING
+Run H met every clock on all four seeds, with no hold violation and with
+nextpnr's own exit status 0 (the flow passes no option that lets a missed
+clock through). `fit_clk` carries nextpnr's derived 80 MHz constraint but
+drives no register until the template fit is built, so it has no timed
+paths. Later commits up to the landing changed no file under `rtl/` or
+`constraints/`.
+
+```
+make pnr-seeds          # flow/seed holds 1
+clock           target      seed 1     seed 11     seed 23     seed 37
+bunch_clk           40      839.63      839.63      839.63      839.63
+core_clk           120      134.57      132.07      135.59      134.16
+eth_clk            125      136.20      127.26      135.19      148.74
+fit_clk             80    no paths    no paths    no paths    no paths
+link_clk_0         140      187.69      181.95      173.31      189.72
+link_clk_1         140      197.55      183.25      184.67      198.69
+link_clk_2         140      185.25      184.37      187.20      186.46
+ref_clk             25       95.84       79.00       94.97       81.33
+rgmii_rx_clk       125      181.79      151.06      156.74      187.23
+sdram_clk          160      301.39      306.84      291.38      312.11
+hold                             0           0           0           0
+result                        PASS        PASS        PASS        PASS
+
+committed seed 1 met, 3 of 3 other seeds met
+```
+
+Utilization of seed 1:
+
+| Resource | Used | Device | Use |
+| --- | --- | --- | --- |
+| TRELLIS_COMB (LUT4 and carry halves) | 25,832 | 83,640 | 31 % |
+| TRELLIS_FF | 20,851 | 83,640 | 25 % |
+| DP16KD | 51 | 208 | 25 % |
+| MULT18X18D | 96 | 156 | 62 % |
+| EHXPLLL | 3 | 4 | 75 % |
+| CLKDIVF | 4 | 4 | 100 % |
+| ECLKBRIDGECS | 1 | 2 | 50 % |
+| TRELLIS_IO | 102 | 365 | 28 % |
+
+Per unit, from the hierarchical synthesis of the same commit (`make synth`,
+`LUT` counts a LUT4 as one, a CCU2C as two and a DPR16X4 as four):
+
+| Unit | LUT | FF | DP16KD | MULT18X18D |
+| --- | --- | --- | --- | --- |
+| link receiver, each of 3 | 1,914 | 1,187 | 0 | 0 |
+| filter engine, each of 8 | 1,152 | 1,317 | 6 | 12 |
+| normalizer | 4,972 | 3,744 | 0 | 0 |
+| core registers and pedestal copy | 685 | 1,263 | 1 | 0 |
+| tower sums | 1,005 | 576 | 0 | 0 |
+| bank selection | 168 | 79 | 1 | 0 |
+| delay line and output link | 62 | 244 | 0 | 0 |
+| register path | 944 | 830 | 1 | 0 |
+| clocks and resets | 298 | 263 | 0 | 0 |
+| whole design, flattened | 22,887 | 20,851 | 51 | 96 |
+
+The worst `core_clk` path of seed 1 is the normalizer's selection of the
+peak gain, 1.65 ns of logic and 5.78 ns of routing:
+
+```
+Info:   clk-to-q  0.40  0.40 Source u_core.u_norm.phase_TRELLIS_FF_Q_11.Q
+...
+Info:      setup  0.00  7.43 Source u_core.u_norm.sel_peak_gain_TRELLIS_FF_Q_2.DI
+Info: 1.65 ns logic, 5.78 ns routing
+```
+
+Routed delays of the clock crossings, seed 1 (each is a synchronizer or a
+Gray-coded FIFO pointer in the RTL, none is constrained):
+
+```
+posedge core_clk -> posedge eth_clk: 3.15 ns
+posedge eth_clk -> posedge core_clk: 1.52 ns
+posedge link_clk[0..2] -> posedge core_clk: 1.18, 1.36, 1.10 ns
+posedge core_clk -> posedge link_clk[0..2]: 1.22, 1.26, 1.16 ns
+posedge rgmii_rx_clk -> posedge eth_clk: 6.87 ns
+posedge ref_clk -> posedge link_clk[0..2]: 4.97, 5.40, 3.24 ns
+```
+
+![placement of seed 1](pnr-placement.png)
+
+The picture shows the placement of seed 1: links in blue, core in green,
+register path in orange, clocks in yellow, block RAM in magenta and
+multipliers in red. The analytic placer packs the design into the left two
+thirds of the die, away from bank 3 on the right.
+
+## Not checked
+
+The core_clk margin on the worst seed is 10 %, below the third that the
+unit-level runs aim at, so the full device will need more when the units
+that are not yet built are added. Hold is taken as met because routing
+completed and nextpnr printed no hold violation. The bitstream was not
+packed in these runs.
