@@ -114,3 +114,15 @@ figures come from the landing commit's CI run unless a line names another.
 16. Coverage of the RTL lines by the testbench, a smoke test on the
     synthesized netlist, a four-state run showing no unknown control
     output after reset, and full-length Verilator rate runs are not done.
+17. The calibrated arrival phase of each link (`LINK_CAL_PHASE`) is a
+    configuration register. It survives every relock but not a power
+    cycle, until the flash updater can keep it.
+18. The template fit's start-time table needs one DP16KD more than the
+    block RAM budget in `doc/budgets.rst` gives the fit (10 rather than 9).
+19. The arrival-phase unwrap (DR-17) is checked in the link unit
+    testbench only. No board case puts a link's arrival at a crossing
+    boundary.
+20. The delay line before the tower merge is 14 `core_clk` cycles rather
+    than the 18 that the latency budget plans, because the engine
+    pipeline and the tower sum take 4 cycles more, so the template fit
+    will have 4 cycles less slack.
