@@ -126,3 +126,7 @@ figures come from the landing commit's CI run unless a line names another.
     than the 18 that the latency budget plans, because the engine
     pipeline and the tower sum take 4 cycles more, so the template fit
     will have 4 cycles less slack.
+21. The output link pauses for 0.36 µs (board case dr8) while its edge
+    clock is stopped and moved from the bunch PLL to the local PLL
+    through ECLKBRIDGECS. It sends the clock-lost frame before and after
+    the pause, but it is not free of gaps.
