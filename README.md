@@ -128,5 +128,6 @@ figures come from the landing commit's CI run unless a line names another.
     will have 4 cycles less slack.
 21. The output link pauses for 0.36 µs (board case dr8) while its edge
     clock is stopped and moved from the bunch PLL to the local PLL
-    through ECLKBRIDGECS. It sends the clock-lost frame before and after
-    the pause, but it is not free of gaps.
+    through ECLKBRIDGECS. The clock-lost frame leaves the pins 0.56 µs
+    after the last bunch clock edge and the link runs on from the local
+    PLL, but the link is not free of gaps.
