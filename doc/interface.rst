@@ -318,6 +318,22 @@ by the loss reset.
      - RO
      - mean of P of channel c over the last 256 windows whose reference
        crossing was empty, signed, bits 15:0, updated every 256 such windows
+   * - 0x03000
+     - ``RAW_CTRL``
+     - RW
+     - bit 0 arm: the next accept freezes the raw-sample buffer (reads
+       zero once the buffer is frozen), bit 1 release: writing 1 restarts
+       the buffer (reads zero)
+   * - 0x03001
+     - ``RAW_STATUS``
+     - RO
+     - bit 0 armed, bit 1 frozen, bits 24:16 buffer row of the accepted
+       crossing
+   * - 0x04000 + 32·r + c
+     - ``RAW_SAMPLE``
+     - RO
+     - the 14-bit word of channel c in row r of the raw-sample buffer,
+       bits 13:0, r from 0 to 511
    * - 0x02000 + b
      - ``PATTERN``
      - RW
@@ -335,6 +351,22 @@ own gain (2 bits)}, bank being bit 8. Engine e serves channels 3e, 3e+1 and
 3e+2 in slots 0, 1 and 2. Sample position 0 is the oldest sample of the
 window and 5 the newest. A write reaches the RAM through the same port that
 the weight loader uses.
+
+Raw-sample buffer
+-----------------
+
+The raw-sample buffer holds the link words of all 24 channels for the
+last 512 crossings, one row per input crossing, row r+1 after row r and
+row 0 after row 511. A row holds the words as they arrived, before the
+pedestal subtraction. The event builder will read its windows at each
+accept. Until then the host can freeze the buffer at an accept and read it.
+
+After ``RAW_CTRL`` bit 0 is set, the first input crossing with ``l1a``
+high is the accepted crossing. The buffer goes on writing for 8 more
+crossings and then stops, so it holds the 503 crossings before the
+accepted one, the accepted one and the 8 after it. ``RAW_STATUS`` gives
+the row of the accepted crossing. Writing ``RAW_CTRL`` bit 1 restarts the
+writes and clears the frozen state. The loss reset also clears it.
 
 Register frames
 ---------------
