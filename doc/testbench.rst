@@ -6,8 +6,10 @@ every tower word and frame word at the output pins with ``towers.txt`` of a
 vector folder, bit for bit. It is written from the interface manual, the
 design manual and the vector format, not from the RTL. It runs in Icarus
 Verilog with ``-g2012`` and in Verilator with ``--timing``, with a time unit
-of 1 ps. Verilator runs a case about ten times faster, so CI runs most cases
-there and keeps Icarus, with its four-state values, for the smoke case.
+of 1 ps. CI runs every case in Verilator. Icarus, with its four-state
+values, runs them in ``board-sim-all`` only, because a case takes it over
+15 minutes since the filter multipliers became DSP primitives with
+bit-wide ports.
 
 Structure
 ---------
@@ -288,8 +290,7 @@ Running
    * - Target
      - Runs
    * - ``make board-sim``
-     - ``smoke`` in Icarus, every case in Verilator, six at a time
-       (``TB_JOBS``)
+     - every case in Verilator, six at a time (``TB_JOBS``)
    * - ``make board-sim-all``
      - every case in both simulators
    * - ``make board-sim-CASE``
@@ -537,6 +538,8 @@ design manual states this outcome. After that change (commit 839916e) the
 case passed in Verilator with 0 mismatches and latency 16 on all 412 words
 that gave one, and it runs in ``board-sim``.
 
-A case takes about 5.5 minutes in Icarus and 30 to 50 seconds in Verilator
-on one core, most of it in the 125 register frames of the configuration,
-each of which waits for its reply.
+Before the multipliers became DSP primitives (commit 85a208e) a case took
+about 5.5 minutes in Icarus, and since then it takes over 15 minutes. In
+Verilator a case takes 30 to 50 seconds on one core. Most of the time goes
+into the 125 register frames of the configuration, each of which waits
+for its reply.

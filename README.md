@@ -30,7 +30,7 @@ database, Verilator, Icarus Verilog and Python 3 with NumPy and PyYAML.
 | `make pins-check`, `make flow-selftest` | pin plan against the package data, flow scripts on bad inputs | yes |
 | `make model-test` | pytest of the NumPy model | yes |
 | `make core-unit core-mutants link-unit clocks-unit` | unit testbenches and their planted faults | yes |
-| `make board-sim-selftest board-sim` | board testbench against the model's vectors | yes |
+| `make board-sim-selftest board-sim` | board testbench against the model's vectors, in Verilator | yes |
 | `make planted-faults` | faults drawn into the RTL and the pin table, each must be caught | yes |
 | `make vectors` | writes the test vectors of `tests/cases/` into `build/vectors/` | |
 | `make model-stats` | the two statistical results of the model | no |
@@ -114,6 +114,9 @@ figures come from the landing commit's CI run unless a line names another.
 16. Coverage of the RTL lines by the testbench, a smoke test on the
     synthesized netlist, a four-state run showing no unknown control
     output after reset, and full-length Verilator rate runs are not done.
+    The board cases run in Icarus only in `make board-sim-all`, outside CI,
+    because one case takes Icarus over 15 minutes since the multipliers
+    became DSP primitives.
 17. The calibrated arrival phase of each link (`LINK_CAL_PHASE`) is a
     configuration register. It survives every relock but not a power
     cycle, until the flash updater can keep it.
