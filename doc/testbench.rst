@@ -539,7 +539,7 @@ case passed in Verilator with 0 mismatches and latency 16 on all 412 words
 that gave one, and it runs in ``board-sim``.
 
 Before the multipliers became DSP primitives (commit 85a208e) a case took
-about 5.5 minutes in Icarus, and since then it takes over 15 minutes. In
-Verilator a case takes 30 to 50 seconds on one core. Most of the time goes
+about 5.5 minutes in Icarus, and since then the smoke case took 12 minutes
+28 seconds. In Verilator a case takes 30 to 50 seconds on one core. Most of the time goes
 into the 125 register frames of the configuration, each of which waits
 for its reply.

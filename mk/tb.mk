@@ -10,7 +10,7 @@ TB_RELOCK_WAIT := 250
 TB_PLUSARGS    := +pll_lock_us=20
 
 BOARD_CASES     := smoke dr1 dr7 dr10 dr8 relock link_stop rst_core rst_link rst_eth rst_fit rst_sdram
-# Icarus takes over 15 minutes for one board case since the multipliers are
+# Icarus takes about 12 minutes for one board case since the multipliers are
 # DSP primitives with bit-wide ports, so CI runs the board cases in
 # Verilator only and Icarus runs them in board-sim-all.
 BOARD_CI_ICARUS :=

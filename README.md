@@ -115,7 +115,7 @@ figures come from the landing commit's CI run unless a line names another.
     synthesized netlist, a four-state run showing no unknown control
     output after reset, and full-length Verilator rate runs are not done.
     The board cases run in Icarus only in `make board-sim-all`, outside CI,
-    because one case takes Icarus over 15 minutes since the multipliers
+    because one case takes Icarus about 12 minutes since the multipliers
     became DSP primitives.
 17. The calibrated arrival phase of each link (`LINK_CAL_PHASE`) is a
     configuration register. It survives every relock but not a power
