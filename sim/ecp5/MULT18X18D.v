@@ -124,52 +124,83 @@ module MULT18X18D #(
 );
 
   // Only CLK0, CE0 and RST0 are modelled, with a synchronous reset, and the
-  // shift and cascade paths are left out.
+  // shift and cascade paths are left out. The register options are chosen
+  // at elaboration so that a simulation evaluates only the stages in use.
   wire [17:0] a_in = {A17, A16, A15, A14, A13, A12, A11, A10, A9, A8, A7, A6, A5, A4, A3, A2, A1, A0};
   wire [17:0] b_in = {B17, B16, B15, B14, B13, B12, B11, B10, B9, B8, B7, B6, B5, B4, B3, B2, B1, B0};
 
-  reg [17:0] a_q, b_q;
-  reg        sa_q, sb_q;
-  reg [35:0] pipe_q, out_q;
+  wire [17:0] a_use, b_use;
+  wire        sa_use, sb_use;
+  wire [35:0] piped, p_out;
 
-  always @(posedge CLK0)
-    if (RST0) begin
-      a_q  <= 18'd0;
-      b_q  <= 18'd0;
-      sa_q <= 1'b0;
-      sb_q <= 1'b0;
-    end else if (CE0) begin
-      a_q  <= a_in;
-      b_q  <= b_in;
-      sa_q <= SIGNEDA;
-      sb_q <= SIGNEDB;
+  generate
+    if (REG_INPUTA_CLK == "NONE") begin : g_a_direct
+      assign a_use  = a_in;
+      assign sa_use = SIGNEDA;
+    end else begin : g_a_reg
+      reg [17:0] a_q;
+      reg        sa_q;
+      always @(posedge CLK0)
+        if (RST0) begin
+          a_q  <= 18'd0;
+          sa_q <= 1'b0;
+        end else if (CE0) begin
+          a_q  <= a_in;
+          sa_q <= SIGNEDA;
+        end
+      assign a_use  = a_q;
+      assign sa_use = sa_q;
     end
 
-  wire [17:0] a_use  = (REG_INPUTA_CLK == "NONE") ? a_in : a_q;
-  wire [17:0] b_use  = (REG_INPUTB_CLK == "NONE") ? b_in : b_q;
-  wire        sa_use = (REG_INPUTA_CLK == "NONE") ? SIGNEDA : sa_q;
-  wire        sb_use = (REG_INPUTB_CLK == "NONE") ? SIGNEDB : sb_q;
+    if (REG_INPUTB_CLK == "NONE") begin : g_b_direct
+      assign b_use  = b_in;
+      assign sb_use = SIGNEDB;
+    end else begin : g_b_reg
+      reg [17:0] b_q;
+      reg        sb_q;
+      always @(posedge CLK0)
+        if (RST0) begin
+          b_q  <= 18'd0;
+          sb_q <= 1'b0;
+        end else if (CE0) begin
+          b_q  <= b_in;
+          sb_q <= SIGNEDB;
+        end
+      assign b_use  = b_q;
+      assign sb_use = sb_q;
+    end
+  endgenerate
 
-  wire signed [36:0] a_ext = sa_use ? {{19{a_use[17]}}, a_use} : {19'd0, a_use};
-  wire signed [36:0] b_ext = sb_use ? {{19{b_use[17]}}, b_use} : {19'd0, b_use};
-  wire signed [73:0] full  = a_ext * b_ext;
+  wire signed [36:0] a_ext   = sa_use ? {{19{a_use[17]}}, a_use} : {19'd0, a_use};
+  wire signed [36:0] b_ext   = sb_use ? {{19{b_use[17]}}, b_use} : {19'd0, b_use};
+  wire signed [73:0] full    = a_ext * b_ext;
   wire        [35:0] product = full[35:0];
 
-  always @(posedge CLK0)
-    if (RST0)
-      pipe_q <= 36'd0;
-    else if (CE0)
-      pipe_q <= product;
+  generate
+    if (REG_PIPELINE_CLK == "NONE") begin : g_pipe_direct
+      assign piped = product;
+    end else begin : g_pipe_reg
+      reg [35:0] pipe_q;
+      always @(posedge CLK0)
+        if (RST0)
+          pipe_q <= 36'd0;
+        else if (CE0)
+          pipe_q <= product;
+      assign piped = pipe_q;
+    end
 
-  wire [35:0] piped = (REG_PIPELINE_CLK == "NONE") ? product : pipe_q;
-
-  always @(posedge CLK0)
-    if (RST0)
-      out_q <= 36'd0;
-    else if (CE0)
-      out_q <= piped;
-
-  wire [35:0] p_out = (REG_OUTPUT_CLK == "NONE") ? piped : out_q;
+    if (REG_OUTPUT_CLK == "NONE") begin : g_out_direct
+      assign p_out = piped;
+    end else begin : g_out_reg
+      reg [35:0] out_q;
+      always @(posedge CLK0)
+        if (RST0)
+          out_q <= 36'd0;
+        else if (CE0)
+          out_q <= piped;
+      assign p_out = out_q;
+    end
+  endgenerate
 
   assign {P35, P34, P33, P32, P31, P30, P29, P28, P27, P26, P25, P24, P23, P22, P21, P20, P19, P18, P17, P16, P15, P14, P13, P12, P11, P10, P9, P8, P7, P6, P5, P4, P3, P2, P1, P0} = p_out;
   assign SIGNEDP = sa_use | sb_use;
