@@ -33,6 +33,9 @@ manual under "Arithmetic of the data path". The units are:
    * - ``out_link``
      - ``u_out``
      - frame word, serializers, forwarded clock
+   * - ``raw_buffer``
+     - ``u_raw``
+     - raw-sample buffer of the last 512 crossings
 
 Pipeline
 --------
@@ -169,7 +172,9 @@ Bank selection
 ``bcr_pad`` and ``l1a_pad`` are sampled in the cycle whose ``xphase``
 equals ``TRIGGER_PHASE``. The value sampled in core crossing c is taken to
 be the pad state of input crossing c. A ``TRIGGER_PHASE`` of 3 never
-samples. The L1A sample has no reader yet.
+samples. Both samples pass through a line of three registers that shifts
+at phase 0, so ``bcr_link`` and ``l1a_link`` give the input crossing whose
+link words are presented in phase 0.
 
 The bunch counter runs two crossings ahead of the link words. It is zero
 in the crossing whose BCR was sampled and wraps after ``ORBIT_LENGTH`` - 1
@@ -247,11 +252,61 @@ counted. ``PEDESTAL_MEAN`` therefore reads zero until 256 empty windows
 have passed after power-up or a loss reset, which takes at least 6.4 µs
 and 256 / f crossings when a fraction f of the orbit is empty.
 
+Raw-sample buffer
+-----------------
+
+The buffer (``raw_buffer``) keeps the 24 link words of each input crossing
+as they arrive, before the pedestal subtraction. A row of 336 bits is
+written once per crossing into a 512-row block RAM, which Yosys maps to
+10 DP16KD.
+
+In phase 0 of core crossing j+4 the link words of input crossing j, the
+row index and ``l1a_link`` are captured into registers, and the row is
+written from these registers at the end of phase 1, so the RAM inputs are
+driven only by flip-flops. The row index then advances by one modulo 512.
+
+Once armed, the buffer accepts the first crossing whose row is written with
+its L1A sample set. Because the L1A of input crossing j is tested when row
+j is written, in crossing j+4, an L1A up to four crossings before the arm
+can be accepted. The accepted row is latched for ``RAW_STATUS`` and eight
+more rows are written. After the eighth the buffer is frozen, ``RAW_CTRL``
+bit 0 (armed) returns to zero and no further row is written. An arm while
+frozen is ignored, and writing ``RAW_CTRL`` with bit 0 clear before the
+accept disarms. A release (``RAW_CTRL`` bit 1) clears armed and frozen, and
+writing resumes at the row after the last one written. ``rst_loss`` clears
+armed and frozen and restarts the writes at row 0 with the first input
+crossing captured after the reset. The accepted row keeps its value through
+a release and is cleared by ``rst_loss``. The RAM contents are never
+cleared.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Input crossing
+     - Core cycle
+   * - link words and L1A sample captured
+     - j
+     - phase 0 of crossing j+4
+   * - row j written, accept or freeze decided
+     - j
+     - phase 1 of crossing j+4
+   * - last row written after an accept at j
+     - j+8
+     - phase 1 of crossing j+12
+
+``RAW_SAMPLE`` reads address the RAM directly from ``bus_addr`` in the
+request cycle, like ``PATTERN``. In the next cycle the registered channel
+number selects the 14-bit word from the RAM output, and ``core_regs``
+merges it with the other groups. Channels 24 to 31 give no hit, and writes
+to ``RAW_SAMPLE`` hit but are ignored. A read of the row that is written
+in the same cycle returns either the old or the new word.
+
 Registers
 ---------
 
 Every register below takes ``rst_cfg`` only, except ``PEDESTAL_MEAN``,
-which takes ``rst_loss``. The pipelines, the bunch
+``RAW_CTRL`` and ``RAW_STATUS``, which take ``rst_loss``. The pipelines, the bunch
 counter and the swap history take ``rst_loss``. The active bank and
 ``SWAP_COUNT`` are kept through a loss.
 
@@ -310,6 +365,18 @@ counter and the swap history take ``rst_loss``. The active bank and
      - ``PATTERN``
      - not cleared
      - block RAM, zero after configuration
+   * - 0x03000
+     - ``RAW_CTRL``
+     - 0
+     - bit 0 reads armed, bit 1 reads zero
+   * - 0x03001
+     - ``RAW_STATUS``
+     - 0
+     - writes are ignored
+   * - 0x04000 + 32·r + c
+     - ``RAW_SAMPLE``
+     - not cleared
+     - block RAM, c above 23 is unmapped, writes are ignored
    * - 0x10000 + ...
      - ``COEF``
      - not cleared
@@ -375,16 +442,22 @@ LUTs count LUT4 cells plus two per CCU2C carry cell.
      - 61
      - 0
      - 0
+   * - ``raw_buffer``
+     - 436
+     - 377
+     - 10
+     - 0
 
 The P sums feed the pedestal monitor, so all 96 multipliers are kept. A
 flattened ``synth_ecp5`` of ``calo_core`` gives 11,966 LUT4, 2,435 CCU2C,
-20,885 FF, 49 DP16KD and 96 MULT18X18D. The peak position and the L1A
-sample have no reader yet and are removed.
+20,885 FF, 49 DP16KD and 96 MULT18X18D without the raw-sample buffer,
+which adds 10 DP16KD. The peak position has no reader yet and is
+removed.
 
 Verification
 ------------
 
-``make core-unit`` runs two self-checking testbenches under Icarus
+``make core-unit`` runs three self-checking testbenches under Icarus
 Verilog, each against a reference written in the testbench from the
 design manual. ``core_engine_tb`` drives one engine with random weights
 and windows under eight shift sets, plus rounding probes at every shift
@@ -396,6 +469,16 @@ and frame words deserialized at the pins in crossing j+16. It covers
 illegal gains, frame errors, clipped samples, equal codes for the tie
 rule, four bank requests in trains and gaps, an unaligned link, a clock
 loss with the loss reset, and register read-back.
+
+``core_raw_tb`` drives link words that encode channel and input crossing
+and reads the raw-sample buffer once per cycle over the register bus. It
+checks rows of the running buffer, ignores L1As while disarmed, arms, and
+checks the accepted row in ``RAW_STATUS`` and all 512 rows of the frozen
+buffer (503 crossings before the accept, the accept and 8 after), again
+after 200 more crossings. It also checks an arm while frozen, unmapped
+channels, the release with the rows that follow it, a second accept at row
+507 so that the eight rows after it wrap, and the loss reset, which clears
+armed and frozen and restarts the writes at row 0.
 
 ``reg_pedestal_tb``, run by ``make clocks-unit``, checks the pedestal
 monitor. It drives 2,000 crossings of high-gain codes into ``calo_core``
@@ -409,5 +492,6 @@ shifted by 7, no loss reset of the sums and means) each make it fail.
 
 ``make core-mutants`` runs both testbenches on copies of the RTL with one
 planted fault each, among them rounding, saturation, address order,
-latency, the swap rule, parity, the tie rule and frame-error handling.
+latency, the swap rule, parity, the tie rule, frame-error handling and
+a buffer that freezes one crossing early.
 Every one must make its testbench fail.

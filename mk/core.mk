@@ -1,17 +1,19 @@
 CORE_BUILD := $(BUILD)/core
 CORE_RTL   := rtl/board_pkg.sv $(addprefix rtl/core/,core_regs.sv normalizer.sv engine_multiplier.sv wiener_engine.sv \
-              bank_select.sv core_delay.sv tower_sum.sv out_link.sv calo_core.sv)
+              bank_select.sv core_delay.sv tower_sum.sv out_link.sv raw_buffer.sv calo_core.sv)
 CORE_NEXTPNR := nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context
 
 TEST_TARGETS += core-unit core-mutants
 
 .PHONY: core-unit core-mutants ooc-engine ooc-core
 
-core-unit: $(CORE_BUILD)/engine.vvp $(CORE_BUILD)/top.vvp
+core-unit: $(CORE_BUILD)/engine.vvp $(CORE_BUILD)/top.vvp $(CORE_BUILD)/raw.vvp
 	vvp -n $(CORE_BUILD)/engine.vvp | tee $(CORE_BUILD)/engine.log
 	@grep -q "^PASS core_engine_tb" $(CORE_BUILD)/engine.log
 	vvp -n $(CORE_BUILD)/top.vvp | tee $(CORE_BUILD)/top.log
 	@grep -q "^PASS core_top_tb" $(CORE_BUILD)/top.log
+	vvp -n $(CORE_BUILD)/raw.vvp | tee $(CORE_BUILD)/raw.log
+	@grep -q "^PASS core_raw_tb" $(CORE_BUILD)/raw.log
 
 $(CORE_BUILD)/engine.vvp: sim/ecp5/MULT18X18D.v rtl/board_pkg.sv rtl/core/engine_multiplier.sv \
                           rtl/core/wiener_engine.sv tb/unit/core_engine_tb.sv
@@ -21,6 +23,10 @@ $(CORE_BUILD)/engine.vvp: sim/ecp5/MULT18X18D.v rtl/board_pkg.sv rtl/core/engine
 $(CORE_BUILD)/top.vvp: sim/ecp5/ODDRX2F.v sim/ecp5/MULT18X18D.v $(CORE_RTL) tb/unit/core_top_tb.sv
 	@mkdir -p $(@D)
 	iverilog -g2012 -s core_top_tb -o $@ $^
+
+$(CORE_BUILD)/raw.vvp: sim/ecp5/ODDRX2F.v sim/ecp5/MULT18X18D.v $(CORE_RTL) tb/unit/core_raw_tb.sv
+	@mkdir -p $(@D)
+	iverilog -g2012 -s core_raw_tb -o $@ $^
 
 core-mutants:
 	@mkdir -p $(CORE_BUILD)/mutants

@@ -22,36 +22,37 @@ module bank_select
   output logic [2:0]                  pattern_rdata,
 
   output logic                        bcr_link,
+  output logic                        l1a_link,
   output logic [NUM_ENGINES-1:0]      bank_tag,
   output logic                        bank_active,
   output logic [31:0]                 swap_count,
   output logic                        ref_filled
 );
 
-  // The l1a sample has no reader until the event builder exists.
-  logic bcr_sample;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic l1a_sample;
-  /* verilator lint_on UNUSEDSIGNAL */
-  logic [2:0] bcr_delay;
+  logic       bcr_sample, l1a_sample;
+  logic [2:0] bcr_delay, l1a_delay;
 
   always_ff @(posedge clk) begin
     if (rst_loss) begin
       bcr_sample <= 1'b0;
       l1a_sample <= 1'b0;
       bcr_delay  <= '0;
+      l1a_delay  <= '0;
     end else begin
       if (xphase == trigger_phase) begin
         bcr_sample <= bcr_pad;
         l1a_sample <= l1a_pad;
       end
-      if (xphase == 2'd0)
+      if (xphase == 2'd0) begin
         bcr_delay <= {bcr_delay[1:0], bcr_sample};
+        l1a_delay <= {l1a_delay[1:0], l1a_sample};
+      end
     end
   end
 
-  // bcr_delay[2] holds the crossing whose link words are presented now
+  // the last stages hold the crossing whose link words are presented now
   assign bcr_link = bcr_delay[2];
+  assign l1a_link = l1a_delay[2];
 
   // bunch counter, two crossings ahead of the link words
   logic [BCID_W-1:0] bcid;

@@ -58,13 +58,22 @@ module calo_core
 
   logic [NUM_CHANNELS-1:0][PED_W-1:0]       pedestal_mean;
 
+  logic                                     raw_ctrl_write, raw_read_en;
+  logic [1:0]                               raw_ctrl_data;
+  logic                                     raw_armed, raw_frozen;
+  logic [8:0]                               raw_accept_row, raw_read_row;
+  logic [4:0]                               raw_read_channel;
+  logic [WORD_W-1:0]                        raw_read_word;
+
   core_regs u_regs (
     .clk(core_clk), .rst_cfg,
     .bus_valid, .bus_write, .bus_addr, .bus_wdata, .bus_hit, .bus_rdata,
     .orbit_length, .bcid_offset, .trigger_phase, .pedestal, .shift_a, .shift_p,
     .bank_request, .tower_shift, .bank_active, .swap_count, .pedestal_mean,
     .pattern_en, .pattern_we, .pattern_addr, .pattern_wdata, .pattern_rdata,
-    .coef_we, .coef_engine, .coef_pos, .coef_entry, .coef_data
+    .coef_we, .coef_engine, .coef_pos, .coef_entry, .coef_data,
+    .raw_ctrl_write, .raw_ctrl_data, .raw_armed, .raw_frozen, .raw_accept_row,
+    .raw_read_en, .raw_read_row, .raw_read_channel, .raw_read_word
   );
 
   // Local copies of the crossing phase, loaded during the loss reset and
@@ -82,7 +91,7 @@ module calo_core
   end
 
   // bank selection
-  logic                   bcr_link;
+  logic                   bcr_link, l1a_link;
   logic [NUM_ENGINES-1:0] bank_tag;
   logic                   ref_filled;
 
@@ -90,7 +99,16 @@ module calo_core
     .clk(core_clk), .rst_cfg, .rst_loss, .xphase(bank_phase), .bcr_pad, .l1a_pad,
     .trigger_phase, .orbit_length, .bcid_offset, .bank_request,
     .pattern_en, .pattern_we, .pattern_addr, .pattern_wdata, .pattern_rdata,
-    .bcr_link, .bank_tag, .bank_active, .swap_count, .ref_filled
+    .bcr_link, .l1a_link, .bank_tag, .bank_active, .swap_count, .ref_filled
+  );
+
+  // raw-sample buffer
+  raw_buffer u_raw (
+    .clk(core_clk), .rst_loss, .xphase, .link_word, .l1a_link,
+    .ctrl_write(raw_ctrl_write), .ctrl_data(raw_ctrl_data),
+    .armed(raw_armed), .frozen(raw_frozen), .accept_row(raw_accept_row),
+    .read_en(raw_read_en), .read_row(raw_read_row), .read_channel(raw_read_channel),
+    .read_word(raw_read_word)
   );
 
   // normalizer

@@ -32,6 +32,17 @@ module core_regs
   output logic [2:0]                                 pattern_wdata,
   input  logic [2:0]                                 pattern_rdata,
 
+  // raw-sample buffer
+  output logic                                       raw_ctrl_write,
+  output logic [1:0]                                 raw_ctrl_data,
+  input  logic                                       raw_armed,
+  input  logic                                       raw_frozen,
+  input  logic [8:0]                                 raw_accept_row,
+  output logic                                       raw_read_en,
+  output logic [8:0]                                 raw_read_row,
+  output logic [4:0]                                 raw_read_channel,
+  input  logic [WORD_W-1:0]                          raw_read_word,
+
   // weight-loader port
   output logic                                       coef_we,
   output logic [2:0]                                 coef_engine,
@@ -49,6 +60,8 @@ module core_regs
   localparam logic [REG_ADDR_W-1:0] ADDR_BANK_ACTIVE   = REG_BANK_BASE + 20'h1;
   localparam logic [REG_ADDR_W-1:0] ADDR_SWAP_COUNT    = REG_BANK_BASE + 20'h2;
   localparam logic [REG_ADDR_W-1:0] ADDR_TOWER_SHIFT   = REG_TOWER_BASE;
+  localparam logic [REG_ADDR_W-1:0] ADDR_RAW_CTRL      = REG_RAW_BASE;
+  localparam logic [REG_ADDR_W-1:0] ADDR_RAW_STATUS    = REG_RAW_BASE + 20'h1;
 
   logic [COEF_W-1:0] stage_a, stage_p;
 
@@ -56,6 +69,7 @@ module core_regs
   logic [4:0] ped_channel, mean_channel;
   logic [1:0] ped_gain, shift_gain;
   logic       hit_ped, hit_shift_a, hit_shift_p, hit_mean, hit_pattern, hit_coef, hit_fixed;
+  logic       hit_raw;
   logic [31:0] fixed_data;
 
   assign ped_channel = bus_addr[6:2];
@@ -73,6 +87,8 @@ module core_regs
   assign hit_pattern = (bus_addr[REG_ADDR_W-1:BCID_W] == REG_PATTERN_BASE[REG_ADDR_W-1:BCID_W]);
   assign hit_coef    = (bus_addr[REG_ADDR_W-1:15] == REG_COEF_BASE[REG_ADDR_W-1:15]) &&
                        (bus_addr[11:9] < 3'(WINDOW));
+  assign hit_raw     = (bus_addr[REG_ADDR_W-1:14] == REG_RAW_SAMPLE_BASE[REG_ADDR_W-1:14]) &&
+                       (bus_addr[4:0] < 5'(NUM_CHANNELS));
 
   always_comb begin
     hit_fixed  = 1'b1;
@@ -87,6 +103,8 @@ module core_regs
       ADDR_BANK_ACTIVE:   fixed_data = 32'(bank_active);
       ADDR_SWAP_COUNT:    fixed_data = swap_count;
       ADDR_TOWER_SHIFT:   fixed_data = 32'(tower_shift);
+      ADDR_RAW_CTRL:      fixed_data = 32'(raw_armed);
+      ADDR_RAW_STATUS:    fixed_data = {7'b0, raw_accept_row, 14'b0, raw_frozen, raw_armed};
       default:            hit_fixed  = 1'b0;
     endcase
   end
@@ -178,8 +196,15 @@ module core_regs
   assign pattern_addr  = bus_addr[BCID_W-1:0];
   assign pattern_wdata = bus_wdata[2:0];
 
+  // raw-sample buffer port
+  assign raw_ctrl_write   = bus_valid && bus_write && (bus_addr == ADDR_RAW_CTRL) && !rst_cfg;
+  assign raw_ctrl_data    = bus_wdata[1:0];
+  assign raw_read_en      = bus_valid && !bus_write && hit_raw;
+  assign raw_read_row     = bus_addr[13:5];
+  assign raw_read_channel = bus_addr[4:0];
+
   // read data
-  logic pattern_q;
+  logic pattern_q, raw_q;
 
   // pedestal means, picked first within each engine's three channels
   logic [2:0]                         mean_engine;
@@ -217,6 +242,7 @@ module core_regs
       hit_q     <= 1'b0;
       hit_qq    <= 1'b0;
       pattern_q <= 1'b0;
+      raw_q     <= 1'b0;
       fixed_q   <= '0;
       table_q   <= '0;
       shift_q   <= '0;
@@ -225,6 +251,7 @@ module core_regs
       hit_q     <= bus_valid && (hit_fixed || hit_ped || hit_shift_a || hit_shift_p ||
                                  hit_mean || hit_pattern || hit_coef);
       pattern_q <= bus_valid && !bus_write && hit_pattern;
+      raw_q     <= raw_read_en;
       fixed_q   <= (bus_valid && !bus_write && hit_fixed) ? fixed_data : '0;
       table_q   <= (bus_valid && !bus_write && hit_ped) ?
                    32'(pedestal_copy[{ped_channel, ped_gain}]) : '0;
@@ -238,7 +265,27 @@ module core_regs
     end
   end
 
-  assign bus_hit   = hit_qq;
-  assign bus_rdata = rdata_qq;
+  // RAW_SAMPLE answers in the third cycle
+  logic        raw_hit_q, raw_hit_qq, raw_hit_qqq, raw_q2;
+  logic [31:0] raw_rdata_qqq;
+
+  always_ff @(posedge clk) begin
+    if (rst_cfg) begin
+      raw_hit_q     <= 1'b0;
+      raw_hit_qq    <= 1'b0;
+      raw_hit_qqq   <= 1'b0;
+      raw_q2        <= 1'b0;
+      raw_rdata_qqq <= '0;
+    end else begin
+      raw_hit_q     <= bus_valid && hit_raw;
+      raw_hit_qq    <= raw_hit_q;
+      raw_hit_qqq   <= raw_hit_qq;
+      raw_q2        <= raw_q;
+      raw_rdata_qqq <= raw_q2 ? 32'(raw_read_word) : 32'b0;
+    end
+  end
+
+  assign bus_hit   = hit_qq | raw_hit_qqq;
+  assign bus_rdata = rdata_qq | raw_rdata_qqq;
 
 endmodule

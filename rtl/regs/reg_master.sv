@@ -394,14 +394,13 @@ module reg_master
   // one bus request at a time in core_clk
   localparam logic [1:0] C_IDLE   = 2'd0;
   localparam logic [1:0] C_WAIT   = 2'd1;
-  localparam logic [1:0] C_SAMPLE = 2'd2;
   localparam logic [1:0] C_ACK    = 2'd3;
 
   logic       request_sync;
   logic       core_armed;
   logic [1:0] core_state;
 
-  localparam int WAIT_W = $clog2(BUS_STAGES + 2);
+  localparam int WAIT_W = $clog2(BUS_STAGES + 4);
   logic [WAIT_W-1:0] bus_wait;
 
   sync_level u_request_sync (.clk(core_clk), .d(request), .q(request_sync));
@@ -424,16 +423,15 @@ module reg_master
           core_state <= C_WAIT;
         end
 
+      // a unit answers BUS_STAGES + 1 or + 2 cycles after the request
       C_WAIT: begin
         bus_wait <= bus_wait + 1'b1;
-        if (bus_wait == WAIT_W'(BUS_STAGES))
-          core_state <= C_SAMPLE;
-      end
-
-      C_SAMPLE: begin
-        ack_ok     <= bus_hit;
-        ack_data   <= bus_rdata;
-        core_state <= C_ACK;
+        if (bus_wait >= WAIT_W'(BUS_STAGES + 1) &&
+            (bus_hit || bus_wait == WAIT_W'(BUS_STAGES + 2))) begin
+          ack_ok     <= bus_hit;
+          ack_data   <= bus_rdata;
+          core_state <= C_ACK;
+        end
       end
 
       default: begin

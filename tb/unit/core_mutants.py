@@ -33,10 +33,12 @@ MUTANTS = [
     ("pedestal_gain", "normalizer.sv",
      "(gain == GAIN_MEDIUM) ? pedestal[c][1]", "(gain == GAIN_MEDIUM) ? pedestal[c][2]",
      "core_top_tb", []),
+    ("raw_freeze_early", "raw_buffer.sv",
+     "remaining  <= 4'(AFTER);", "remaining  <= 4'(AFTER - 1);", "core_raw_tb", []),
 ]
 
 SOURCES = ["core_regs.sv", "normalizer.sv", "engine_multiplier.sv", "wiener_engine.sv", "bank_select.sv",
-           "core_delay.sv", "tower_sum.sv", "out_link.sv", "calo_core.sv"]
+           "core_delay.sv", "tower_sum.sv", "out_link.sv", "raw_buffer.sv", "calo_core.sv"]
 
 
 def run_mutant(root, work, mutant):
