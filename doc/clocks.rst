@@ -396,11 +396,13 @@ is handed to ``eth_clk`` only after its FCS has passed.
 
 ``eth_clk`` reads the records in order and hands each to ``core_clk``
 through a request and acknowledge handshake. Bit 31 of the address word
-selects a read. ``core_clk`` issues one bus access and samples ``bus_hit``
-and ``bus_rdata`` four cycles after ``bus_valid`` and returns both. The top
-level registers the request once on its way to each unit and the combined
-answer once on its way back, and the core answers one cycle later than the
-other units, whose answers are delayed to match. A record
+selects a read. ``core_clk`` issues one bus access and takes ``bus_hit``
+and ``bus_rdata`` in the first cycle from four to six after ``bus_valid``
+in which a unit has answered, or after six, and returns both. The top level registers the request
+once on its way to each unit and the combined answer once on its way back,
+and the core answers one cycle later than the other units, whose answers
+are delayed to match. ``RAW_SAMPLE`` is the one register that answers two
+cycles later still. A record
 takes about 0.12 µs. Each answered record writes its failed flag and data
 word into a 64 × 33 reply buffer in ``eth_clk``, which Yosys maps to one
 DP16KD.

@@ -297,8 +297,9 @@ cleared.
 
 ``RAW_SAMPLE`` reads address the RAM directly from ``bus_addr`` in the
 request cycle, like ``PATTERN``. In the next cycle the registered channel
-number selects the 14-bit word from the RAM output, and ``core_regs``
-merges it with the other groups. Channels 24 to 31 give no hit, and writes
+number is registered again with the RAM output, the select of the 14-bit
+word follows in the third cycle, and ``core_regs`` answers in the fourth
+cycle after the request, two cycles after the other core registers. Channels 24 to 31 give no hit, and writes
 to ``RAW_SAMPLE`` hit but are ignored. A read of the row that is written
 in the same cycle returns either the old or the new word.
 
@@ -386,7 +387,8 @@ counter and the swap history take ``rst_loss``. The active bank and
 after configuration but is not cleared by ``rst_cfg``.
 
 ``calo_core`` answers a register access in the second cycle after
-``bus_valid``, one cycle later than the other units. The first cycle selects
+``bus_valid`` (``RAW_SAMPLE`` in the fourth), one cycle later than the
+other units. The first cycle selects
 within each group of registers (pedestals, shifts, pedestal means, the
 fixed registers), which lie beside the units that use them, and the second
 combines the groups and the ``PATTERN`` RAM output. A single-cycle read mux

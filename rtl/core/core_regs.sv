@@ -204,7 +204,7 @@ module core_regs
   assign raw_read_channel = bus_addr[4:0];
 
   // read data
-  logic pattern_q, raw_q;
+  logic pattern_q;
 
   // pedestal means, picked first within each engine's three channels
   logic [2:0]                         mean_engine;
@@ -242,7 +242,6 @@ module core_regs
       hit_q     <= 1'b0;
       hit_qq    <= 1'b0;
       pattern_q <= 1'b0;
-      raw_q     <= 1'b0;
       fixed_q   <= '0;
       table_q   <= '0;
       shift_q   <= '0;
@@ -251,7 +250,6 @@ module core_regs
       hit_q     <= bus_valid && (hit_fixed || hit_ped || hit_shift_a || hit_shift_p ||
                                  hit_mean || hit_pattern || hit_coef);
       pattern_q <= bus_valid && !bus_write && hit_pattern;
-      raw_q     <= raw_read_en;
       fixed_q   <= (bus_valid && !bus_write && hit_fixed) ? fixed_data : '0;
       table_q   <= (bus_valid && !bus_write && hit_ped) ?
                    32'(pedestal_copy[{ped_channel, ped_gain}]) : '0;
@@ -265,27 +263,26 @@ module core_regs
     end
   end
 
-  // RAW_SAMPLE answers in the third cycle
-  logic        raw_hit_q, raw_hit_qq, raw_hit_qqq, raw_q2;
-  logic [31:0] raw_rdata_qqq;
+  // RAW_SAMPLE answers in the fourth cycle
+  logic [3:1]  raw_hit_line, raw_read_line;
+  logic        raw_hit;
+  logic [31:0] raw_rdata;
 
   always_ff @(posedge clk) begin
     if (rst_cfg) begin
-      raw_hit_q     <= 1'b0;
-      raw_hit_qq    <= 1'b0;
-      raw_hit_qqq   <= 1'b0;
-      raw_q2        <= 1'b0;
-      raw_rdata_qqq <= '0;
+      raw_hit_line  <= '0;
+      raw_read_line <= '0;
+      raw_hit       <= 1'b0;
+      raw_rdata     <= '0;
     end else begin
-      raw_hit_q     <= bus_valid && hit_raw;
-      raw_hit_qq    <= raw_hit_q;
-      raw_hit_qqq   <= raw_hit_qq;
-      raw_q2        <= raw_q;
-      raw_rdata_qqq <= raw_q2 ? 32'(raw_read_word) : 32'b0;
+      raw_hit_line  <= {raw_hit_line[2:1], bus_valid && hit_raw};
+      raw_read_line <= {raw_read_line[2:1], raw_read_en};
+      raw_hit       <= raw_hit_line[3];
+      raw_rdata     <= raw_read_line[3] ? 32'(raw_read_word) : 32'b0;
     end
   end
 
-  assign bus_hit   = hit_qq | raw_hit_qqq;
-  assign bus_rdata = rdata_qq | raw_rdata_qqq;
+  assign bus_hit   = hit_qq | raw_hit;
+  assign bus_rdata = rdata_qq | raw_rdata;
 
 endmodule

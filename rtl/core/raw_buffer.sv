@@ -99,11 +99,17 @@ module raw_buffer
     channel_q <= read_channel;
   end
 
-  // The selected word is registered once more, because the block RAM's
-  // clock-to-output leaves no room for the channel select and the reply
-  // merge in one cycle. channels 24 to 31 never hit, so their select needs
-  // no guard.
-  always_ff @(posedge clk)
-    read_word <= read_q[channel_q];
+  // The RAM output is registered before the channel select and the word
+  // after it, because the block RAM's clock-to-output leaves no room for the
+  // select in the same cycle. channels 24 to 31 never hit, so their select
+  // needs no guard.
+  logic [NUM_CHANNELS-1:0][WORD_W-1:0] row_q;
+  logic [4:0]                          channel_qq;
+
+  always_ff @(posedge clk) begin
+    row_q      <= read_q;
+    channel_qq <= channel_q;
+    read_word  <= row_q[channel_qq];
+  end
 
 endmodule

@@ -400,7 +400,7 @@ module reg_master
   logic       core_armed;
   logic [1:0] core_state;
 
-  localparam int WAIT_W = $clog2(BUS_STAGES + 4);
+  localparam int WAIT_W = $clog2(BUS_STAGES + 5);
   logic [WAIT_W-1:0] bus_wait;
 
   sync_level u_request_sync (.clk(core_clk), .d(request), .q(request_sync));
@@ -423,11 +423,12 @@ module reg_master
           core_state <= C_WAIT;
         end
 
-      // a unit answers BUS_STAGES + 1 or + 2 cycles after the request
+      // a unit answers from BUS_STAGES + 1 to BUS_STAGES + 3 cycles after
+      // the request
       C_WAIT: begin
         bus_wait <= bus_wait + 1'b1;
         if (bus_wait >= WAIT_W'(BUS_STAGES + 1) &&
-            (bus_hit || bus_wait == WAIT_W'(BUS_STAGES + 2))) begin
+            (bus_hit || bus_wait == WAIT_W'(BUS_STAGES + 3))) begin
           ack_ok     <= bus_hit;
           ack_data   <= bus_rdata;
           core_state <= C_ACK;

@@ -81,10 +81,12 @@ module core_raw_tb;
   sample_request request = '0;
   sample_request pending = '0;
   sample_request pending_late = '0;
+  sample_request pending_last = '0;
 
   task automatic check_reply();
     sample_request r;
-    r = pending_late;
+    r = pending_last;
+    pending_last = pending_late;
     pending_late = pending;
     pending = request;
     if (r.valid) begin
@@ -142,7 +144,7 @@ module core_raw_tb;
     bus_valid = 1'b0;
     tick();
     if (addr >= RAW_SAMPLE)
-      tick();
+      repeat (2) tick();
     hit  = bus_hit;
     data = bus_rdata;
     tick();
@@ -158,7 +160,7 @@ module core_raw_tb;
                      addr, got_hit, got, hit, expected));
   endtask
 
-  // sample reads go out once per cycle, each reply is checked three cycles later
+  // sample reads go out once per cycle, each reply is checked four cycles later
   task automatic check_sample(int row, int ch, int j);
     bus_valid = 1'b1;
     bus_write = 1'b0;
@@ -170,9 +172,7 @@ module core_raw_tb;
   endtask
 
   task automatic flush();
-    tick();
-    tick();
-    tick();
+    repeat (4) tick();
   endtask
 
   function automatic int status_of(bit armed, bit frozen, int row);
@@ -203,14 +203,14 @@ module core_raw_tb;
     flush();
   endtask
 
-  // bus replies only in the second cycle after a request, RAW_SAMPLE in the third
-  logic [2:0] valid_before = 3'b000;
+  // bus replies only in the second cycle after a request, RAW_SAMPLE in the fourth
+  logic [3:0] valid_before = 4'b0000;
   always @(posedge core_clk) begin
-    if (!rst_cfg && bus_hit && !valid_before[1] && !valid_before[2])
+    if (!rst_cfg && bus_hit && !valid_before[1] && !valid_before[3])
       fail("bus_hit without a request");
     if (!rst_cfg && !bus_hit && bus_rdata != 0)
       fail("bus_rdata not zero without bus_hit");
-    valid_before <= {valid_before[1:0], bus_valid};
+    valid_before <= {valid_before[2:0], bus_valid};
   end
 
   initial begin
