@@ -97,7 +97,7 @@ test exists and passes.
      - Memory re-derived per unit in the budgets manual, 158 of 208 DP16KD
        with 27 for the results buffer.
      - DP16KD count per unit from synthesis against the budgets manual
-     - open, 51 DP16KD for the units built so far
+     - open, 61 DP16KD for the units built so far
    * - DR-10
      - The bank tag was set at the window end, so the last bunches of a
        train were filtered with the new bin.

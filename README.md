@@ -42,14 +42,14 @@ Build outputs go to `build/`, which is never committed.
 
 ## Status
 
-Place-and-route figures come from commit 85a208e (`runs/pnr-full.md`), and
+Place-and-route figures come from commit 08f6820 (`runs/pnr-full.md`), and
 later commits changed no file under `rtl/` or `constraints/`. Simulation
 figures come from the landing commit's CI run unless a line names another.
 
 | Requirement | Status |
 | --- | --- |
 | every port with its pin, bank and I/O standard | met, `doc/pins.rst`, checked in CI |
-| main data path at full width (3 links, 24 channels, 8 engines, 48 coefficient RAMs, 96 multipliers, towers, output link) | built, 22,887 LUTs, 51 DP16KD, 96 MULT18X18D after synthesis |
+| main data path at full width (3 links, 24 channels, 8 engines, 48 coefficient RAMs, 96 multipliers, towers, output link) | built, 23,202 LUTs, 61 DP16KD, 96 MULT18X18D after synthesis, with the 512-crossing raw-sample buffer |
 | latency exactly 16 crossings at the pins, also after a reset and a relock | met in simulation, every compared word in every board case |
 | clock-lost frame at the output pins within 10 µs | met in simulation, 0.56 µs (board case dr8) |
 | relock and resume without host action | met in simulation with a shortened relock wait (10 µs instead of 1 ms) and PLL lock time |
@@ -58,26 +58,28 @@ figures come from the landing commit's CI run unless a line names another.
 | model: fixed-point resolution within 2% of double precision, every bin | met, worst ratio 1.00056 (commit 5362e84, `runs/model-statistics.md`) |
 | model: clipped pulses with three clean samples to 2% rms | met on the judged range, worst 0.208% (commit 5362e84) |
 | Murphi models of the register protocol and the SDRAM pipeline | pass, nine broken variants caught (`runs/murphi.md`) |
-| every clock met in place and route, hold too | met on the committed seed and on all three others, `core_clk` 132.1 to 135.6 MHz against 120 |
+| every clock met in place and route, hold too | met on the committed seed and on all three others, `core_clk` 120.1 to 131.7 MHz against 120 |
 | engine and link receiver timed alone, a third above their clocks | met, engine 175.8 MHz against 160 (`runs/ooc-engine.md`), link 198.3 MHz against 187 (`runs/ooc-link.md`) |
 | template fit, time and quality, event builder, SDRAM, UDP protocol, flash updater, covariance tracker | not built |
 
 ## Known issues
 
-1. The `core_clk` margin in the full place and route is 10 to 13 %, less
-   than the third that the unit-level runs aim at, and the units not yet
-   built will take some of it. The worst path is the normalizer's
-   peak-gain selection (`runs/pnr-full.md`).
+1. The `core_clk` margin in the full place and route is 0.1 % on seed 11
+   and 7 to 10 % on the other three seeds, far less than the third that
+   the unit-level runs aim at, and the units not yet built will take some
+   of it. The worst paths are the register read selects and the
+   normalizer's peak-gain selection (`runs/pnr-full.md`).
 2. The template fit is not built. Clipped windows set the tower flag and
    carry the filter's amplitude. The cycle budget and the context count
    are specified in `doc/budgets.rst` but not checked by RTL.
 3. Not built, with their ports tied off: the time, quality and event
-   builder with the results latency buffer and the derandomizer, the 512-
-   crossing raw-sample latency buffer, the covariance tracker and
+   builder with the results latency buffer and the derandomizer, the
+   covariance tracker and
    automatic bin choice, the SDRAM controller with capture ring and weight
    loader, the UDP register protocol with sessions, the MAC status packet
-   of DR-5, the flash updater and boot control. The `l1a` input is sampled
-   and unused.
+   of DR-5, the flash updater and boot control. The `l1a` input serves
+   only the freeze of the raw-sample buffer until the event builder
+   exists.
 4. Registers are reached over raw Ethernet frames (`doc/interface.rst`),
    not the UDP protocol with sessions that the Murphi model checks.
 5. The bank plan departs from the architecture (links 0 and 1 in bank 6,
@@ -134,3 +136,6 @@ figures come from the landing commit's CI run unless a line names another.
     through ECLKBRIDGECS. The clock-lost frame leaves the pins 0.56 µs
     after the last bunch clock edge and the link runs on from the local
     PLL, but the link is not free of gaps.
+22. `RAW_SAMPLE` reads, which answer two cycles after the other core
+    registers, are checked in the core unit testbench only. No board case
+    reads the raw-sample buffer through the register frames.
