@@ -59,7 +59,7 @@ figures come from the landing commit's CI run unless a line names another.
 | model: clipped pulses with three clean samples to 2% rms | met on the judged range, worst 0.208% (commit 5362e84) |
 | Murphi models of the register protocol and the SDRAM pipeline | pass, nine broken variants caught (`runs/murphi.md`) |
 | every clock met in place and route, hold too | met on the committed seed and on all three others, `core_clk` 120.1 to 131.7 MHz against 120 |
-| engine and link receiver timed alone, a third above their clocks | met, engine 175.8 MHz against 160 (`runs/ooc-engine.md`), link 198.3 MHz against 187 (`runs/ooc-link.md`) |
+| engine and link receiver timed alone, a third above their clocks | met, engine 171.2 MHz against 160 (commit 85a208e, `runs/ooc-engine.md`), link 198.3 MHz against 187 (`runs/ooc-link.md`) |
 | template fit, time and quality, event builder, SDRAM, UDP protocol, flash updater, covariance tracker | not built |
 
 ## Known issues
