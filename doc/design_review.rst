@@ -88,7 +88,7 @@ test exists and passes.
      - serious
      - The first place and route proves the switch. The alternative is DCSC
        on the primary network with an ODDRX1F serializer.
-     - full place and route (the bridge packs, places and routes), board testbench case dr8, clock-lost frame 0.56 µs after the last bunch edge
+     - full place and route (the bridge packs, places and routes), board testbench case dr8, clock-lost frame 0.20 µs after the last bunch edge in the CI run of commit 8d7abc4
      - pass
    * - DR-9
      - The results latency buffer alone needs more block RAM than its whole

@@ -51,7 +51,7 @@ figures come from the landing commit's CI run unless a line names another.
 | every port with its pin, bank and I/O standard | met, `doc/pins.rst`, checked in CI |
 | main data path at full width (3 links, 24 channels, 8 engines, 48 coefficient RAMs, 96 multipliers, towers, output link) | built, 23,202 LUTs, 61 DP16KD, 96 MULT18X18D after synthesis, with the 512-crossing raw-sample buffer |
 | latency exactly 16 crossings at the pins, also after a reset and a relock | met in simulation, every compared word in every board case |
-| clock-lost frame at the output pins within 10 µs | met in simulation, 0.56 µs (board case dr8) |
+| clock-lost frame at the output pins within 10 µs | met in simulation, 0.20 µs after the last bunch clock edge (board case dr8 in the CI run of commit 8d7abc4) |
 | relock and resume without host action | met in simulation with a shortened relock wait (10 µs instead of 1 ms) and PLL lock time |
 | DR-1, DR-7, DR-8, DR-10 board cases | pass |
 | each clock domain reset alone in traffic | pass for core, link, Ethernet, fit and SDRAM domains |
@@ -133,7 +133,7 @@ figures come from the landing commit's CI run unless a line names another.
     will have 4 cycles less slack.
 21. The output link pauses for 0.36 µs (board case dr8) while its edge
     clock is stopped and moved from the bunch PLL to the local PLL
-    through ECLKBRIDGECS. The clock-lost frame leaves the pins 0.56 µs
+    through ECLKBRIDGECS. The clock-lost frame leaves the pins 0.20 µs
     after the last bunch clock edge and the link runs on from the local
     PLL, but the link is not free of gaps.
 22. `RAW_SAMPLE` reads, which answer two cycles after the other core
