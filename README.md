@@ -139,3 +139,8 @@ figures come from the landing commit's CI run unless a line names another.
 22. `RAW_SAMPLE` reads, which answer two cycles after the other core
     registers, are checked in the core unit testbench only. No board case
     reads the raw-sample buffer through the register frames.
+23. At board level the register access after a forced core reset reaches
+    the bus about 0.6 µs after the release, after its request frame, not
+    in the first cycle. The first-cycle access after each reset is checked
+    in the unit testbenches of the link receiver, the register path and
+    the board registers.
