@@ -71,11 +71,12 @@ module board_top
   logic        link_hold;
   logic        links_aligned;
 
-  // for the template fit, SDRAM controller and boot control, not built yet
-  /* verilator lint_off UNUSEDSIGNAL */
   logic        fit_clk;
   logic        fit_rst;
   logic        fit_phase;
+
+  // for the SDRAM controller and boot control, not built yet
+  /* verilator lint_off UNUSEDSIGNAL */
   logic        sdram_clk;
   logic        sdram_rst;
   logic        ref_clk;
@@ -260,6 +261,21 @@ module board_top
 
   assign links_aligned = &link_aligned;
 
+  // weight loader port of the SDRAM unit, idle until the unit is built
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic        load_req;
+  logic [23:0] load_addr;
+  logic [15:0] load_count;
+  logic        load_word_ready;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic        load_ack;
+  logic [15:0] load_word;
+  logic        load_word_valid;
+
+  assign load_ack        = 1'b0;
+  assign load_word       = '0;
+  assign load_word_valid = 1'b0;
+
   // filter, towers and output link
   calo_core #(
     .OUT_TRIM_CYCLES (OUT_TRIM_CYCLES)
@@ -269,6 +285,9 @@ module board_top
     .rst_loss         (unit_rst_loss[CORE]),
     .xphase           (xphase),
     .clock_lost       (clock_lost),
+    .fit_clk          (fit_clk),
+    .fit_rst          (fit_rst),
+    .fit_phase        (fit_phase),
     .link_word        (link_word),
     .link_gain_error  (link_gain_error),
     .link_frame_error (link_frame_error),
@@ -279,6 +298,13 @@ module board_top
     .ol_lane          (ol_lane),
     .ol_frame         (ol_frame),
     .ol_clk           (ol_clk),
+    .load_req         (load_req),
+    .load_addr        (load_addr),
+    .load_count       (load_count),
+    .load_ack         (load_ack),
+    .load_word        (load_word),
+    .load_word_valid  (load_word_valid),
+    .load_word_ready  (load_word_ready),
     .bus_valid        (unit_valid[CORE]),
     .bus_write        (unit_write[CORE]),
     .bus_addr         (unit_addr[CORE]),

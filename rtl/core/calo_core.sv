@@ -9,6 +9,13 @@ module calo_core
   input  logic [1:0]                xphase,
   input  logic                      clock_lost,
 
+  // template-fit domain, same PLL as core_clk
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic                      fit_clk,
+  input  logic                      fit_rst,
+  input  logic                      fit_phase,
+  /* verilator lint_on UNUSEDSIGNAL */
+
   // links
   input  logic [NUM_LINKS-1:0][LANES-1:0][WORD_W-1:0] link_word,
   input  logic [NUM_LINKS-1:0][LANES-1:0] link_gain_error,
@@ -24,6 +31,17 @@ module calo_core
   output logic [NUM_TOWERS-1:0]     ol_lane,
   output logic                      ol_frame,
   output logic                      ol_clk,
+
+  // weight loader, words read from the SDRAM library
+  output logic                      load_req,
+  output logic [23:0]               load_addr,
+  output logic [15:0]               load_count,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic                      load_ack,
+  input  logic [15:0]               load_word,
+  input  logic                      load_word_valid,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic                      load_word_ready,
 
   // register bus
   input  logic                      bus_valid,
@@ -120,12 +138,18 @@ module calo_core
   logic [NUM_ENGINES-1:0][2:0]                      sel_peak_pos;
   /* verilator lint_on UNUSEDSIGNAL */
   logic                                             xing_bcr, xing_link_error, xing_unaligned;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [NUM_CHANNELS-1:0][WINDOW-1:0][SAMPLE_W-1:0] win_sample;
+  logic [NUM_CHANNELS-1:0][WINDOW-1:0][1:0]          win_gain;
+  logic [NUM_CHANNELS-1:0][WINDOW-1:0]               win_clip, win_error;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   normalizer u_norm (
     .clk(core_clk), .rst(rst_loss), .xphase,
     .link_word, .link_gain_error, .link_frame_error, .link_aligned, .bcr(bcr_link),
     .pedestal,
     .sel_valid, .sel_slot, .sel_peak_gain, .sel_gain, .sel_sample, .sel_flags, .sel_peak_pos,
+    .win_sample, .win_gain, .win_clip, .win_error,
     .xing_bcr, .xing_link_error, .xing_unaligned
   );
 
@@ -286,5 +310,11 @@ module calo_core
     .tower, .tower_flag, .frame_bcr, .frame_link_error,
     .ol_lane, .ol_frame, .ol_clk
   );
+
+  // weight loader not built yet
+  assign load_req        = 1'b0;
+  assign load_addr       = '0;
+  assign load_count      = '0;
+  assign load_word_ready = 1'b0;
 
 endmodule

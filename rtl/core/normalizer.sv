@@ -22,6 +22,12 @@ module normalizer
   output logic [NUM_ENGINES-1:0][1:0]                   sel_flags,
   output logic [NUM_ENGINES-1:0][2:0]                   sel_peak_pos,
 
+  // every channel's window after the shift, for the template fit
+  output logic [NUM_CHANNELS-1:0][WINDOW-1:0][SAMPLE_W-1:0] win_sample,
+  output logic [NUM_CHANNELS-1:0][WINDOW-1:0][1:0]      win_gain,
+  output logic [NUM_CHANNELS-1:0][WINDOW-1:0]           win_clip,
+  output logic [NUM_CHANNELS-1:0][WINDOW-1:0]           win_error,
+
   // per crossing, held from phase 1 to phase 0
   output logic                                          xing_bcr,
   output logic                                          xing_link_error,
@@ -49,9 +55,6 @@ module normalizer
   assign step = engine_step[0];
 
   // normalize and shift into the six-sample windows, position 5 newest
-  logic [NUM_CHANNELS-1:0][WINDOW-1:0][SAMPLE_W-1:0] win_sample;
-  logic [NUM_CHANNELS-1:0][WINDOW-1:0][1:0]          win_gain;
-  logic [NUM_CHANNELS-1:0][WINDOW-1:0]               win_clip, win_error;
   logic [NUM_LINKS-1:0][WINDOW-1:0]                  win_frame_error;
   logic [NUM_CHANNELS-1:0]                           new_error;
   logic [2:0]                                        fill;
