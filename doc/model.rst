@@ -162,9 +162,10 @@ design manual leaves four points open, which the model settles as follows:
 
 * A window whose six samples are all in error takes position 0 as its peak,
   with peak gain high. Its A and P are zero because every y is zero.
-* Frame bit 5 (link error) is set when any of the 24 windows of the crossing
-  is in error, so one illegal gain code sets it for six crossings. The links
-  are assumed aligned and free of frame errors throughout a case.
+* Frame bit 5 (link error) is set when a sample of the window's newest
+  crossing is in error, as the design manual states for the tower sums, so
+  one illegal gain code sets it in one crossing only. The links are assumed
+  aligned and free of frame errors throughout a case.
 * Frame bits 4 to 1 carry the flags of towers 3 to 0, tower 0 in bit 1.
 * A register write in ``events.txt`` at crossing n takes effect from the
   window of crossing n. The case checker refuses a ``BANK_REQUEST`` write
@@ -260,8 +261,105 @@ gave the same energy spread as three started at it. Sample c-1 is in low gain fo
 up to 25 times the clip energy, because it reads at least 0.040 of the
 peak.
 
-The RTL does not contain the fit yet. The vectors therefore carry the filter
-amplitude of a clipped window, with its tower flag set.
+Schedule
+~~~~~~~~
+
+The data path model runs the fit schedule of the budgets manual, section
+"Template fit", counted in fit cycles. Fit cycle 2x begins at the boundary
+of core crossing x, so the end of an even cycle is a fit phase 1 edge.
+
+A channel requests a fit in input crossing c when its sample c is clipped
+and sample c-1 is not. N counts the clean samples back from c-1, at most 5,
+and the operands are the y and own gains of those samples. Requests are
+assigned once, at the capture in core crossing x = c+5: first the requests
+of crossing c in ascending channel number, then the deferred queue, oldest
+first. Each takes the first free launch slot (d, p) in the order (0, 0),
+(0, 1), (1, 0), (1, 1), (2, 0), (2, 1), where d is the launch offset and p
+the loop pipeline. The slot launches at cycle L = 2x + d and is free when
+pipeline p has no launch at L, L-7 or L-14, because a fit occupies each
+loop stage at three cycles 7 apart. Offset 2 of one capture and offset 0 of
+the next fall on the same cycle.
+
+A fit writes its tower term at the end of cycle L+18, or of L+19 when L is
+odd, so every fit launched at its capture writes by the end of cycle
+2x+20. That edge is fit phase 1 of core crossing c+15, the last write that
+reaches the merge of window c+2. The fit finishes (t4) at the end of cycle
+L+22, or of L+21 when L is odd.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outcome
+     - Condition
+     - Tower contribution
+     - Counted in
+   * - fitted in time
+     - a slot is free, every row valid and every A above zero
+     - sat20(A3) in window c+2+min((k3+32)>>6, 3)
+     - ``FIT_LAUNCHED``
+   * - ended early
+     - a slot is free, an invalid row or an A of zero or less
+     - 524,287 in window c+3, word forced to 4095
+     - ``FIT_LAUNCHED``, ``FIT_UNFITTED``
+   * - not fitted
+     - N below 3, or ``FIT_CTRL`` bit 0 clear
+     - 524,287 in window c+3, word forced to 4095
+     - ``FIT_UNFITTED``
+   * - deferred
+     - no free slot, fewer than 8 requests queued
+     - 524,287 in window c+3, word forced to 4095
+     - ``FIT_DEFERRED``
+   * - dropped
+     - no free slot and the queue full, or the channel blocked
+     - 524,287 in window c+3, word forced to 4095
+     - ``FIT_DROPPED``
+
+A deferred request keeps its operands in the channel's record and launches
+at a later capture, in a slot left free by that capture's own requests.
+The channel is blocked while its request is queued, and for the capture
+after the queued request took an offset 2 slot, because that launch reads
+the record one crossing late. A new request of a blocked channel with N of
+at least 3 is dropped. The fit of a deferred request never reaches a
+tower. Its A3, t4 and success go to the late-fit table, a ring of 8 entries
+written in the order the fits finish, with the earlier launch and then
+pipeline 0 first among fits that finish on the same edge.
+``FIT_LAST_ENERGY`` and ``FIT_LAST_TIME`` hold the newest successful fit in
+time of each channel, in the same order.
+
+Tower sums
+~~~~~~~~~~
+
+A window that holds a clipped sample contributes none of its own filter
+amplitude. The tower of window w is the sum of the filter amplitudes of
+its unclipped windows and of every fit contribution aimed at window w of
+one of its channels. It is then rounded, shifted and clamped as before.
+A tower that received 524,287 is forced to 4095. The tower flag is set as
+before, and always where a fit contribution lands, because windows c+2 to
+c+5 all hold sample c. Every other window of a clipped run carries zero
+with the flag.
+
+Two requests of one channel can aim at the same window, so a tower window
+can receive more than six fit contributions, and eight results of 524,287
+exceed the 23-bit signed tower sum of the design manual. The model adds
+without a width limit, and no case puts more than six fit contributions
+into one tower window.
+
+Resets
+~~~~~~
+
+The vectors of a case have no resets. For the test of ``fit_rst`` alone,
+the model takes a range of core crossings in which ``fit_rst`` is asserted
+(``--fit-reset FIRST,LAST`` of the vector writer) and applies the template
+fit manual, section "Resets". Core crossing w+14 takes the fit total of
+window w, so a tower term whose window w has w+14 after FIRST is lost, and
+its window carries zero with the clipped flag. A fit that finishes at or
+after the fit phase 1 edge of FIRST reaches neither the late-fit table nor
+``FIT_LAST_*``. The marks of requests that were not fitted, deferred or
+dropped are kept. The deferred queue is emptied and the pipelines start
+free. A request captured within the range counts as launched (N of at
+least 3) or not fitted and contributes no term. The reset test keeps its
+range away from such requests, because the request side sees ``fit_rst``
+three ``core_clk`` cycles late.
 
 Time, quality and event records
 -------------------------------
@@ -413,9 +511,20 @@ back, reruns the data path from ``regs.txt``, ``events.txt`` and
 
 ``regs.txt`` writes ``ORBIT_LENGTH``, ``BCID_OFFSET``, ``TRIGGER_PHASE``
 (1), the 72 pedestals, ``SHIFT_A``, ``SHIFT_P``, ``TOWER_SHIFT``, the
-pattern of one orbit, ``BANK_REQUEST`` and then, for both banks, all 27
-entries of each of the 48 coefficient RAMs as ``COEF_STAGE_A``,
-``COEF_STAGE_P`` and ``COEF`` (data 0).
+pattern of one orbit, ``BANK_REQUEST``, the 72 values of ``FIT_KAPPA``
+(``round(1024 / G(c, g))`` of the calibration), ``FIT_CTRL`` (1 unless the
+case sets ``fit_enable: 0``) and then, for both banks, all 27 entries of
+each of the 48 coefficient RAMs as ``COEF_STAGE_A``, ``COEF_STAGE_P`` and
+``COEF`` (data 0).
+
+``fit.txt`` holds one ``ADDR DATA`` line per fit register that a testbench
+reads after the run, in address order: ``FIT_CTRL``, the four counters,
+``FIT_LATE_NEXT``, ``FIT_LAST_ENERGY`` and ``FIT_LAST_TIME`` of every
+channel (zero for a channel without a fit in time) and the 16 words of
+``FIT_LATE``. The crossing label in ``FIT_LAST_TIME`` and ``FIT_LATE`` is
+the input crossing of the case, so a testbench adds the board's crossing
+count at input crossing 0. A folder written with ``--fit-reset`` has a line
+``fit_reset=FIRST,LAST`` in ``meta.txt``.
 
 .. list-table::
    :header-rows: 1
@@ -458,6 +567,21 @@ entries of each of the 48 coefficient RAMs as ``COEF_STAGE_A``,
      - 64
      - random pulses and five illegal gain codes, two on consecutive
        crossings of one lane
+   * - ``dr2_clip_tower``
+     - 256
+     - 64
+     - one, two and six clipped channels in tower 0 with five clean
+       samples, the same with three (an illegal gain code four crossings
+       before the clip), one request with two, and twelve channels clipped
+       in crossing 230, six of them deferred
+   * - ``dr18_fit_overlap``
+     - 256
+     - 64
+     - channels 0 to 5 clipped in crossing 40 and channel 6 in 41 with
+       three clean samples, six and six in crossings 76 and 77, twelve and
+       twelve in crossings 140 and 141 (six dropped with the queue full),
+       twelve and four in crossings 200 and 201, and channel 11 again in
+       207 while still queued (dropped) beside channel 16 (deferred)
 
 Statistics
 ----------
@@ -569,3 +693,8 @@ Commands
    * - ``make model-tables``
      - weight library, bin thresholds, fit tables and time and quality
        tables in ``$(BUILD)/model/tables``
+   * - ``make fit-tables``
+     - the power-up contents of the fit tables, ``rtl/fit/*.mem``, from
+       ``python3 -m model.calo.fit_rom``. ``make fit-tables-check`` (in
+       ``make test``) fails when the committed files differ from a fresh
+       generation.

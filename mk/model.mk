@@ -2,7 +2,7 @@ MODEL_SOURCES := $(wildcard model/*.py model/calo/*.py)
 MODEL_CASES   := $(basename $(notdir $(wildcard tests/cases/*.yaml)))
 MODEL_VECTORS := $(MODEL_CASES:%=$(BUILD)/vectors/%/meta.txt)
 
-.PHONY: model-test vectors model-stats model-tables
+.PHONY: model-test vectors model-stats model-tables fit-tables
 TEST_TARGETS += model-test
 
 model-test:
@@ -23,3 +23,7 @@ model-stats: $(MODEL_SOURCES)
 
 model-tables: $(MODEL_SOURCES)
 	$(PYTHON) -m model.calo.tables --out $(BUILD)/model/tables
+
+# power-up contents of the fit tables, committed
+fit-tables: $(MODEL_SOURCES)
+	$(PYTHON) -m model.calo.fit_rom --out rtl/fit

@@ -1,7 +1,7 @@
 import numpy as np
 import yaml
 
-from . import frontend, regmap, weights
+from . import fit, frontend, regmap, weights
 from .frontend import CHANNELS, GAINS
 
 BANK_GUARD = 16
@@ -27,6 +27,7 @@ def load(path):
     case.setdefault("errors", [])
     case.setdefault("events", [])
     case.setdefault("codes", None)
+    case.setdefault("fit_enable", 1)
     if not 16 <= case["orbit"] <= 4095:
         raise CaseError(f"{path}: orbit out of range")
     return case
@@ -93,6 +94,11 @@ def register_writes(case, calibration, coefficients):
     for index, filled in enumerate(pattern(case)):
         writes.append((regmap.PATTERN + index, int(filled)))
     writes.append((regmap.BANK_REQUEST, case["bank_request"]))
+    kappa = fit.kappa_table(calibration)
+    for channel in range(CHANNELS):
+        for gain in range(GAINS):
+            writes.append((regmap.fit_kappa(channel, gain), int(kappa[channel, gain])))
+    writes.append((regmap.FIT_CTRL, case.get("fit_enable", 1)))
 
     mask = (1 << 18) - 1
     for bank in range(2):

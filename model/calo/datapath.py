@@ -1,6 +1,6 @@
 import numpy as np
 
-from . import regmap
+from . import fit, fit_schedule, regmap
 from .fixed import round_shift, saturate, signed, parity
 
 CHANNELS = 24
@@ -33,6 +33,8 @@ class RegisterFile:
         shape = (regmap.ENGINES, WINDOW, regmap.RAM_WORDS)
         self.coef_a = np.zeros(shape, dtype=np.int64)
         self.coef_p = np.zeros(shape, dtype=np.int64)
+        self.fit_enable = 1
+        self.kappa = np.zeros((CHANNELS, 4), dtype=np.int64)
 
     def write(self, address, data):
         if address == regmap.ORBIT_LENGTH:
@@ -58,6 +60,11 @@ class RegisterFile:
             self.tower_shift = data & 0xF
         elif regmap.PATTERN <= address < regmap.PATTERN + 4096:
             self.pattern[address - regmap.PATTERN] = data & 0x7
+        elif address == regmap.FIT_CTRL:
+            self.fit_enable = data & 1
+        elif regmap.FIT_KAPPA <= address < regmap.FIT_KAPPA + 4 * CHANNELS:
+            offset = address - regmap.FIT_KAPPA
+            self.kappa[offset // 4, offset % 4] = data & 0x1FFFF
         elif regmap.COEF <= address < regmap.COEF + regmap.ENGINES * 0x1000:
             offset = address - regmap.COEF
             engine, position, entry = offset >> 12, (offset >> 9) & 7, offset & 0x1FF
@@ -113,11 +120,20 @@ def filter_windows(words, channels, banks, regs):
     }
 
 
-def towers(amplitude, clipped, tower_shift):
-    sums = np.asarray(amplitude, dtype=np.int64).reshape(amplitude.shape[:-1] + (TOWERS, 6)).sum(axis=-1)
+def towers(amplitude, clipped, tower_shift, fit_amplitude=None, forced=None):
+    """clipped windows add nothing of their own, the fit adds its results and may force the word"""
+    clipped = np.asarray(clipped, dtype=bool)
+    own = np.where(clipped, 0, np.asarray(amplitude, dtype=np.int64))
+    if fit_amplitude is not None:
+        own = own + np.asarray(fit_amplitude, dtype=np.int64)
+    sums = own.reshape(own.shape[:-1] + (TOWERS, 6)).sum(axis=-1)
     scaled = round_shift(sums, tower_shift)
     word = np.clip(scaled, 0, TOWER_MAX)
-    flag = (scaled > TOWER_MAX) | np.asarray(clipped).reshape(sums.shape + (6,)).any(axis=-1)
+    flag = (scaled > TOWER_MAX) | clipped.reshape(sums.shape + (6,)).any(axis=-1)
+    if forced is not None:
+        forced = np.asarray(forced, dtype=bool).reshape(sums.shape + (6,)).any(axis=-1)
+        word = np.where(forced, TOWER_MAX, word)
+        flag = flag | forced
     return word, flag
 
 
@@ -129,7 +145,32 @@ def frame_word(bcr, link_error, tower_flags, clock_lost=0, busy=0):
     return word | int(parity(word))
 
 
-def run(words, bcr, regs, events=()):
+def fit_registers(scheduler, regs):
+    """FIT_* read-back after a run, address to data"""
+    reads = {
+        regmap.FIT_CTRL: regs.fit_enable,
+        regmap.FIT_LAUNCHED: scheduler.counters["launched"],
+        regmap.FIT_DEFERRED: scheduler.counters["deferred"],
+        regmap.FIT_DROPPED: scheduler.counters["dropped"],
+        regmap.FIT_UNFITTED: scheduler.counters["unfitted"],
+    }
+    for channel in range(CHANNELS):
+        _, energy, time, crossing = scheduler.last.get(channel, (0, 0, 0, 0))
+        reads[regmap.FIT_LAST_ENERGY + channel] = energy & 0xFFFFFF
+        reads[regmap.FIT_LAST_TIME + channel] = ((crossing & 0xFFF) << 16) | (time & 0xFFFF)
+    table, following = scheduler.late_table()
+    reads[regmap.FIT_LATE_NEXT] = following
+    for entry, fitted in enumerate(table):
+        first, second = 0, 0
+        if fitted is not None:
+            first = (1 << 31) | (int(fitted["ok"]) << 30) | (fitted["channel"] << 24) | (fitted["energy"] & 0xFFFFFF)
+            second = ((fitted["crossing"] & 0xFFF) << 16) | (fitted["time"] & 0xFFFF)
+        reads[regmap.FIT_LATE + 2 * entry] = first
+        reads[regmap.FIT_LATE + 2 * entry + 1] = second
+    return reads
+
+
+def run(words, bcr, regs, events=(), tables=None, fit_resets=()):
     words = np.asarray(words, dtype=np.int64)
     crossings = words.shape[0]
     padded = np.concatenate([np.repeat(words[:1], WINDOW - 1, axis=0), words])
@@ -138,7 +179,9 @@ def run(words, bcr, regs, events=()):
     active = 0
     previous_filled = False
     bcid = 0
-    out = {key: [] for key in ("A", "P", "peak_gain", "bank", "clipped", "error", "towers", "frame", "bcid", "filled")}
+    arrivals = {}
+    fit_setting = {}
+    out = {key: [] for key in ("A", "P", "peak_gain", "bank", "clipped", "error", "link_error", "bcr", "bcid", "filled")}
     for j in range(crossings):
         while pending and pending[0][0] <= j:
             _, address, data = pending.pop(0)
@@ -153,14 +196,55 @@ def run(words, bcr, regs, events=()):
 
         window = padded[j:j + WINDOW].T
         result = filter_windows(window, channels, np.full(CHANNELS, active), regs)
-        tower_word, tower_flag = towers(result["A"], result["clipped"], regs.tower_shift)
-        frame = frame_word(bcr[j], result["error"].any(), tower_flag)
+        _, _, _, sample_clipped, sample_error = normalize(window, channels, regs)
+        arrivals[j] = fit_schedule.requests(result["y"], result["own"], sample_clipped, sample_error, j)
+        fit_setting[j] = (regs.fit_enable, regs.kappa.copy())
 
         for key in ("A", "P", "peak_gain", "clipped", "error"):
             out[key].append(result[key])
+        out["link_error"].append(sample_error[:, -1].any())
         out["bank"].append(np.full(CHANNELS, active))
-        out["towers"].append(tower_word)
-        out["frame"].append(frame)
+        out["bcr"].append(bcr[j])
         out["bcid"].append(bcid)
         out["filled"].append(filled)
-    return {key: np.array(value) for key, value in out.items()}
+    out = {key: np.array(value) for key, value in out.items()}
+
+    # requests of crossing c are assigned at capture c + 5, the queue drains after the input ends
+    scheduler = fit_schedule.Scheduler(tables or fit_tables())
+    last_capture = crossings + fit_schedule.CAPTURE_DELAY
+    capture = 0
+    while capture <= last_capture or scheduler.queue:
+        crossing = capture - fit_schedule.CAPTURE_DELAY
+        resets = [(first, last) for first, last in fit_resets if first <= capture <= last]
+        if resets:
+            scheduler.reset(*resets[0], arrivals.get(crossing, []))
+        else:
+            enable, kappa = fit_setting.get(crossing, (regs.fit_enable, regs.kappa))
+            scheduler.capture(capture, arrivals.get(crossing, []), enable, kappa)
+        capture += 1
+    scheduler.finish()
+
+    fit_amplitude = np.zeros((crossings, CHANNELS), dtype=np.int64)
+    forced = np.zeros((crossings, CHANNELS), dtype=bool)
+    for window, channel in scheduler.contributions:
+        if window < crossings:
+            fit_amplitude[window, channel], forced[window, channel] = scheduler.window_terms(window, channel)
+
+    tower_word, tower_flag = towers(out["A"], out["clipped"], regs.tower_shift, fit_amplitude, forced)
+    out["towers"] = tower_word
+    out["frame"] = np.array([frame_word(out["bcr"][j], out["link_error"][j], tower_flag[j]) for j in range(crossings)])
+    out["fit_amplitude"] = fit_amplitude
+    out["forced"] = forced
+    out["fit"] = scheduler
+    out["fit_reads"] = fit_registers(scheduler, regs)
+    del out["bcr"]
+    return out
+
+
+_TABLES = []
+
+
+def fit_tables():
+    if not _TABLES:
+        _TABLES.append(fit.Tables())
+    return _TABLES[0]

@@ -50,6 +50,13 @@ def _row_exponent(values):
     return exponent
 
 
+def kappa_table(calibration):
+    kappa = np.rint(2.0 ** KAPPA_SHIFT / calibration.gain).astype(np.int64)
+    if kappa.max() > WEIGHT_MAX:
+        raise ValueError("gain calibration table out of range")
+    return kappa
+
+
 def reciprocal_table():
     index = np.arange(1 << RECIPROCAL_BITS)
     return np.rint(2.0 ** RECIPROCAL_SHIFT / (1.0 + (index + 0.5) / (1 << RECIPROCAL_BITS))).astype(np.int64)
@@ -83,7 +90,7 @@ def start_address(y_last, y_before, gain_before):
 
 
 class Tables:
-    def __init__(self, calibration):
+    def __init__(self, calibration=None):
         rows = np.arange(STEPS)
         peak_after = step_time(rows)
         self.weights = {}
@@ -120,10 +127,7 @@ class Tables:
         self.start = self._start_table()
         self.reciprocal = RECIPROCAL
 
-        scale = 2.0 ** KAPPA_SHIFT
-        self.kappa = np.rint(scale / calibration.gain).astype(np.int64)
-        if self.kappa.max() > WEIGHT_MAX:
-            raise ValueError("gain calibration table out of range")
+        self.kappa = None if calibration is None else kappa_table(calibration)
 
     def _start_table(self):
         """
@@ -168,11 +172,12 @@ def leading_edge(clipped, error):
     return first, clean
 
 
-def fit(y, own, channel, clean, tables):
+def fit(y, own, channel, clean, tables, kappa=None):
     """
     fixed-point leading-edge fit. y and own hold the `clean` samples before the first clipped
     sample, oldest first, one fit per row. returns the fitted energy (24 bits), the row of t3,
-    the time t4 in steps with TIME_FRACTION bits, and whether the fit succeeded.
+    the time t4 in steps with TIME_FRACTION bits, and whether the fit succeeded. kappa is the
+    register table by channel and gain, the calibration's own by default.
     """
     y = np.atleast_2d(np.asarray(y, dtype=np.int64))
     own = np.atleast_2d(np.asarray(own, dtype=np.int64))
@@ -180,7 +185,8 @@ def fit(y, own, channel, clean, tables):
     count = y.shape[0]
 
     # rescale to units of four energy units
-    u = round_shift(y * tables.kappa[channel[:, None], own], KAPPA_SHIFT + UNIT_SHIFT)
+    kappa = tables.kappa if kappa is None else np.asarray(kappa, dtype=np.int64)
+    u = round_shift(y * kappa[channel[:, None], own], KAPPA_SHIFT + UNIT_SHIFT)
 
     address = start_address(y[:, -1], y[:, -2], own[:, -2])
     time = tables.start[address] << TIME_FRACTION

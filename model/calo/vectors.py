@@ -12,25 +12,26 @@ def _hex(value, digits=0):
     return f"{int(value):0{digits}x}"
 
 
-def build(case, calibration=None):
+def build(case, calibration=None, fit_resets=()):
     calibration = calibration or Calibration()
     cases.check_events(case)
     coefficients = cases.bank_coefficients(case, calibration)
     writes = cases.register_writes(case, calibration, coefficients)
     events = cases.event_writes(case)
     words, bcr, l1a, pulses = cases.stimulus(case, calibration)
-    result = simulate(writes, events, words, bcr)
+    result = simulate(writes, events, words, bcr, fit_resets)
     return {
         "case": case, "writes": writes, "events": events, "words": words, "bcr": bcr, "l1a": l1a,
         "pulses": pulses, "result": result, "coefficients": coefficients, "calibration": calibration,
+        "fit_resets": list(fit_resets),
     }
 
 
-def simulate(writes, events, words, bcr):
+def simulate(writes, events, words, bcr, fit_resets=()):
     regs = datapath.RegisterFile()
     for address, data in writes:
         regs.write(address, data)
-    return datapath.run(words, bcr, regs, events)
+    return datapath.run(words, bcr, regs, events, fit_resets=fit_resets)
 
 
 def write(vectors, folder):
@@ -63,9 +64,14 @@ def write(vectors, folder):
                 out.write(f"{_hex(j)} {_hex(c)} {_hex(result['A'][j, c] & 0xFFFFF, 5)} {_hex(result['P'][j, c] & 0xFFFF, 4)} "
                           f"{result['peak_gain'][j, c]:x} {result['bank'][j, c]:x} {flags:x}\n")
 
+    with open(os.path.join(folder, "fit.txt"), "w") as out:
+        out.writelines(f"{_hex(a, 5)} {_hex(d, 8)}\n" for a, d in sorted(result["fit_reads"].items()))
+
     # meta.txt goes last and marks a complete folder for make
     with open(os.path.join(folder, "meta.txt"), "w") as out:
         out.write(f"crossings={_hex(crossings)}\norbit={_hex(case['orbit'])}\nseed={_hex(case['seed'])}\n")
+        for first, last in vectors.get("fit_resets", []):
+            out.write(f"fit_reset={_hex(first)},{_hex(last)}\n")
 
 
 def _parse(path, fields=None):
@@ -81,25 +87,31 @@ def _parse(path, fields=None):
 
 def read(folder):
     meta = {}
+    fit_resets = []
     with open(os.path.join(folder, "meta.txt")) as handle:
         for line in handle:
             key, value = line.strip().split("=")
-            meta[key] = int(value, 16)
+            if key == "fit_reset":
+                fit_resets.append(tuple(int(part, 16) for part in value.split(",")))
+            else:
+                meta[key] = int(value, 16)
     writes = [tuple(r) for r in _parse(os.path.join(folder, "regs.txt"), 2)]
     events = [tuple(r) for r in _parse(os.path.join(folder, "events.txt"), 3)]
     lines = np.array(_parse(os.path.join(folder, "input.txt"), 2 + CHANNELS), dtype=np.int64).reshape(-1, 2 + CHANNELS)
     towers = np.array(_parse(os.path.join(folder, "towers.txt"), 5), dtype=np.int64).reshape(-1, 5)
     channels = np.array(_parse(os.path.join(folder, "channels.txt"), 7), dtype=np.int64).reshape(-1, 7)
+    fit_reads = dict(tuple(r) for r in _parse(os.path.join(folder, "fit.txt"), 2))
     if not (len(lines) == len(towers) == meta["crossings"] and len(channels) == CHANNELS * meta["crossings"]):
         raise ValueError(f"{folder}: line counts do not match meta.txt")
     return {"meta": meta, "writes": writes, "events": events, "bcr": lines[:, 0], "l1a": lines[:, 1],
-            "words": lines[:, 2:], "towers": towers, "channels": channels}
+            "words": lines[:, 2:], "towers": towers, "channels": channels, "fit_reads": fit_reads,
+            "fit_resets": fit_resets}
 
 
 def check(folder):
     """rerun the data path from the written registers and input, compare with the written outputs"""
     vectors = read(folder)
-    result = simulate(vectors["writes"], vectors["events"], vectors["words"], vectors["bcr"])
+    result = simulate(vectors["writes"], vectors["events"], vectors["words"], vectors["bcr"], vectors["fit_resets"])
     expected = np.column_stack([result["frame"], result["towers"]])
     mismatches = int((expected != vectors["towers"]).any(axis=1).sum())
     channel_rows = np.column_stack([
@@ -108,6 +120,9 @@ def check(folder):
         result["bank"].ravel(), (result["clipped"] | (result["error"] << 1)).ravel(),
     ])
     mismatches += int((channel_rows != vectors["channels"]).any(axis=1).sum())
+    expected_reads = result["fit_reads"]
+    mismatches += sum(vectors["fit_reads"].get(address) != data for address, data in expected_reads.items())
+    mismatches += len(set(vectors["fit_reads"]) - set(expected_reads))
     return mismatches
 
 
@@ -116,6 +131,8 @@ def main(argv=None):
     parser.add_argument("--case", help="case file")
     parser.add_argument("--out", help="output folder")
     parser.add_argument("--check", metavar="FOLDER", help="rerun a written folder and compare")
+    parser.add_argument("--fit-reset", metavar="FIRST,LAST", action="append", default=[],
+                        help="fit_rst asserted alone over these core crossings")
     args = parser.parse_args(argv)
     if args.check:
         mismatches = check(args.check)
@@ -123,12 +140,14 @@ def main(argv=None):
         return 1 if mismatches else 0
     if not (args.case and args.out):
         parser.error("--case and --out are needed")
-    vectors = build(cases.load(args.case))
+    resets = [tuple(int(part) for part in text.split(",")) for text in args.fit_reset]
+    vectors = build(cases.load(args.case), fit_resets=resets)
     write(vectors, args.out)
     result = vectors["result"]
     print(f"{args.out}: {len(result['frame'])} crossings, {len(vectors['pulses'])} pulses, "
           f"{int(result['clipped'].any(axis=1).sum())} crossings with a clipped window, "
           f"{int(((result['frame'] >> 5) & 1).sum())} with a link error, "
+          f"fit {result['fit'].counters}, "
           f"bank swaps at windows {(np.flatnonzero(np.diff(result['bank'][:, 0])) + 1).tolist()}")
     return 0
 

@@ -76,5 +76,5 @@ def test_lane_errors_set_the_link_error_bit(built):
     frame = case["result"]["frame"]
     expected = np.zeros(len(frame), dtype=bool)
     for crossing, _, _ in case["case"]["errors"]:
-        expected[crossing:crossing + 6] = True
+        expected[crossing] = True
     assert (((frame >> 5) & 1) == 1).tolist() == expected.tolist()

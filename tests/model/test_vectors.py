@@ -59,6 +59,8 @@ def test_register_list_is_complete():
         assert addresses.count(needed) == 1
     assert sum(regmap.PEDESTAL <= a < regmap.PEDESTAL + 96 for a in addresses) == 72
     assert sum(regmap.PATTERN <= a < regmap.PATTERN + 4096 for a in addresses) == 40
+    assert sum(regmap.FIT_KAPPA <= a < regmap.FIT_KAPPA + 96 for a in addresses) == 72
+    assert addresses.count(regmap.FIT_CTRL) == 1 and dict(built["writes"])[regmap.FIT_CTRL] == 1
     coef = [a for a in addresses if a >= regmap.COEF]
     assert len(coef) == len(set(coef)) == 2 * 27 * 48
     # every coefficient write is preceded by its two staging writes
@@ -98,3 +100,21 @@ def test_every_case_file_builds_and_checks(tmp_path):
         folder = tmp_path / os.path.basename(name)[:-5]
         vectors.write(vectors.build(cases.load(name)), str(folder))
         assert vectors.check(str(folder)) == 0, name
+
+
+def test_check_finds_a_changed_fit_register(tmp_path):
+    vectors.write(vectors.build(small_case()), str(tmp_path))
+    path = tmp_path / "fit.txt"
+    lines = path.read_text().splitlines()
+    assert lines[0].split() == [f"{regmap.FIT_CTRL:05x}", "00000001"]
+    address, data = lines[1].split()
+    lines[1] = f"{address} {int(data, 16) + 1:08x}"
+    path.write_text("\n".join(lines) + "\n")
+    assert vectors.check(str(tmp_path)) == 1
+
+
+def test_fit_reset_is_kept_in_the_folder(tmp_path):
+    vectors.write(vectors.build(small_case(), fit_resets=[(20, 21)]), str(tmp_path))
+    assert "fit_reset=14,15" in (tmp_path / "meta.txt").read_text().split()
+    assert vectors.read(str(tmp_path))["fit_resets"] == [(20, 21)]
+    assert vectors.check(str(tmp_path)) == 0
