@@ -374,7 +374,7 @@ counter and the swap history take ``rst_loss``. The active bank and
      - ``RAW_STATUS``
      - 0
      - writes are ignored
-   * - 0x04000 + 32·r + c
+   * - 0x08000 + 32·r + c
      - ``RAW_SAMPLE``
      - not cleared
      - block RAM, c above 23 is unmapped, writes are ignored

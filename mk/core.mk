@@ -1,6 +1,7 @@
 CORE_BUILD := $(BUILD)/core
-CORE_RTL   := rtl/board_pkg.sv $(addprefix rtl/core/,core_regs.sv normalizer.sv engine_multiplier.sv wiener_engine.sv \
-              bank_select.sv core_delay.sv tower_sum.sv out_link.sv raw_buffer.sv calo_core.sv)
+FIT_RTL    := $(sort $(wildcard rtl/fit/*.sv))
+FIT_RTL    := $(filter %_pkg.sv,$(FIT_RTL)) $(filter-out %_pkg.sv,$(FIT_RTL))
+CORE_RTL   := rtl/board_pkg.sv $(FIT_RTL) $(sort $(wildcard rtl/core/*.sv))
 CORE_NEXTPNR := nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context
 
 TEST_TARGETS += core-unit core-mutants

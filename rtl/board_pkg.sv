@@ -47,7 +47,7 @@ package board_pkg;
   localparam logic [19:0] REG_PED_MEAN_BASE = 20'h01400;
   localparam logic [19:0] REG_PATTERN_BASE = 20'h02000;
   localparam logic [19:0] REG_RAW_BASE     = 20'h03000;
-  localparam logic [19:0] REG_RAW_SAMPLE_BASE = 20'h04000;
+  localparam logic [19:0] REG_RAW_SAMPLE_BASE = 20'h08000;
   localparam logic [19:0] REG_COEF_BASE    = 20'h10000;
 
 endpackage

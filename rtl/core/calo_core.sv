@@ -10,11 +10,9 @@ module calo_core
   input  logic                      clock_lost,
 
   // template-fit domain, same PLL as core_clk
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic                      fit_clk,
   input  logic                      fit_rst,
   input  logic                      fit_phase,
-  /* verilator lint_on UNUSEDSIGNAL */
 
   // links
   input  logic [NUM_LINKS-1:0][LANES-1:0][WORD_W-1:0] link_word,
@@ -36,11 +34,9 @@ module calo_core
   output logic                      load_req,
   output logic [23:0]               load_addr,
   output logic [15:0]               load_count,
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic                      load_ack,
   input  logic [15:0]               load_word,
   input  logic                      load_word_valid,
-  /* verilator lint_on UNUSEDSIGNAL */
   output logic                      load_word_ready,
 
   // register bus
@@ -69,10 +65,12 @@ module calo_core
   logic                                     pattern_en, pattern_we;
   logic [BCID_W-1:0]                        pattern_addr;
   logic [2:0]                               pattern_wdata, pattern_rdata;
-  logic                                     coef_we;
-  logic [2:0]                               coef_engine, coef_pos;
-  logic [COEF_ADDR_W-1:0]                   coef_entry;
-  logic [2*COEF_W-1:0]                      coef_data;
+  logic                                     coef_we, regs_coef_we;
+  logic [2:0]                               coef_engine, coef_pos, regs_coef_engine, regs_coef_pos;
+  logic [COEF_ADDR_W-1:0]                   coef_entry, regs_coef_entry;
+  logic [2*COEF_W-1:0]                      coef_data, regs_coef_data;
+  logic                                     bin_hit, coef_refused;
+  logic [31:0]                              bin_rdata;
 
   logic [NUM_CHANNELS-1:0][PED_W-1:0]       pedestal_mean;
 
@@ -83,13 +81,18 @@ module calo_core
   logic [4:0]                               raw_read_channel;
   logic [WORD_W-1:0]                        raw_read_word;
 
+  logic        regs_hit, fit_hit;
+  logic [31:0] regs_rdata, fit_rdata;
+
   core_regs u_regs (
     .clk(core_clk), .rst_cfg,
-    .bus_valid, .bus_write, .bus_addr, .bus_wdata, .bus_hit, .bus_rdata,
+    .bus_valid, .bus_write, .bus_addr, .bus_wdata, .bus_hit(regs_hit), .bus_rdata(regs_rdata),
     .orbit_length, .bcid_offset, .trigger_phase, .pedestal, .shift_a, .shift_p,
-    .bank_request, .tower_shift, .bank_active, .swap_count, .pedestal_mean,
+    .bank_request(), .bank_request_now(bank_request), .tower_shift, .bank_active, .swap_count,
+    .pedestal_mean,
     .pattern_en, .pattern_we, .pattern_addr, .pattern_wdata, .pattern_rdata,
-    .coef_we, .coef_engine, .coef_pos, .coef_entry, .coef_data,
+    .coef_we(regs_coef_we), .coef_engine(regs_coef_engine), .coef_pos(regs_coef_pos),
+    .coef_entry(regs_coef_entry), .coef_data(regs_coef_data),
     .raw_ctrl_write, .raw_ctrl_data, .raw_armed, .raw_frozen, .raw_accept_row,
     .raw_read_en, .raw_read_row, .raw_read_channel, .raw_read_word
   );
@@ -138,11 +141,9 @@ module calo_core
   logic [NUM_ENGINES-1:0][2:0]                      sel_peak_pos;
   /* verilator lint_on UNUSEDSIGNAL */
   logic                                             xing_bcr, xing_link_error, xing_unaligned;
-  /* verilator lint_off UNUSEDSIGNAL */
   logic [NUM_CHANNELS-1:0][WINDOW-1:0][SAMPLE_W-1:0] win_sample;
   logic [NUM_CHANNELS-1:0][WINDOW-1:0][1:0]          win_gain;
   logic [NUM_CHANNELS-1:0][WINDOW-1:0]               win_clip, win_error;
-  /* verilator lint_on UNUSEDSIGNAL */
 
   normalizer u_norm (
     .clk(core_clk), .rst(rst_loss), .xphase,
@@ -258,6 +259,98 @@ module calo_core
     assign pedestal_mean[c] = mean;
   end
 
+  // template fit
+  // fit_rst seen in core_clk, to hold the launches and the queue
+  (* async_reg = "true" *)
+  logic [2:0] fit_rst_sync;
+  logic       fit_held;
+
+  always_ff @(posedge core_clk)
+    fit_rst_sync <= {fit_rst_sync[1:0], fit_rst};
+
+  assign fit_held = fit_rst_sync[2];
+
+  logic                                                         fit_enable, fit_idle;
+  logic [fit_pkg::PIPELINES-1:0]       first_valid, first_late, first_second, mid_valid, mid_late;
+  logic [fit_pkg::PIPELINES-1:0][4:0]  first_channel, mid_channel;
+  logic [fit_pkg::PIPELINES-1:0][11:0] first_crossing, mid_crossing;
+  logic [fit_pkg::PIPELINES-1:0][7:0]  first_row, mid_row;
+  fit_pkg::record_t [NUM_CHANNELS-1:0]                          fit_record;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [11:0]                                                  fit_crossing;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [1:0]                                                   fit_xphase;
+  logic [NUM_TOWERS-1:0]                                        core_forced;
+  logic                                                         count_step;
+  logic [4:0]                 launched_step, deferred_step, dropped_step, unfitted_step;
+  logic                       kappa_we, table_we, start_we;
+  logic [4:0]                 kappa_channel;
+  logic [1:0]                 kappa_gain, table_select;
+  logic [16:0]                kappa_data;
+  logic [9:0]                 table_addr;
+  logic [10:0]                start_waddr;
+  logic [7:0]                 start_wdata;
+  logic [191:0]               table_data;
+
+  fit_request u_fit_request (
+    .clk(core_clk), .rst_cfg, .rst_loss, .fit_held, .xphase, .enable(fit_enable),
+    .link_word, .win_sample, .win_gain, .win_clip, .win_error,
+    .start_we, .start_waddr, .start_wdata,
+    .first_valid, .first_channel, .first_crossing, .first_late, .first_second, .first_row,
+    .mid_valid, .mid_channel, .mid_crossing, .mid_late, .mid_row,
+    .request(fit_record), .crossing(fit_crossing), .phase(fit_xphase), .forced(core_forced),
+    .count_step, .launched_step, .deferred_step, .dropped_step, .unfitted_step, .idle(fit_idle)
+  );
+
+  logic [NUM_TOWERS-1:0][fit_pkg::FIT_SUM_W-1:0] window_total;
+  logic [NUM_TOWERS-1:0]                         window_forced;
+  logic [3:0]                 result_valid, result_ok, result_late;
+  logic [3:0][4:0]            result_channel;
+  logic [3:0][11:0]           result_crossing;
+  logic [3:0][23:0]           result_energy;
+  logic [3:0][15:0]           result_time;
+
+  template_fit u_fit (
+    .fit_clk, .fit_rst, .fit_phase,
+    .first_valid, .first_channel, .first_crossing, .first_late, .first_second, .first_row,
+    .mid_valid, .mid_channel, .mid_crossing, .mid_late, .mid_row,
+    .request(fit_record), .core_window(fit_crossing[2:0]),
+    .kappa_we, .kappa_channel, .kappa_gain, .kappa_data,
+    .table_we, .table_select, .table_addr, .table_data,
+    .window_total, .window_forced,
+    .result_valid, .result_ok, .result_late, .result_channel, .result_crossing,
+    .result_energy, .result_time
+  );
+
+  fit_regs u_fit_regs (
+    .clk(core_clk), .rst_cfg, .rst_loss, .fit_held,
+    .boundary(fit_xphase == 2'd2), .phase(fit_xphase),
+    .bus_valid, .bus_write, .bus_addr, .bus_wdata, .bus_hit(fit_hit), .bus_rdata(fit_rdata),
+    .enable(fit_enable),
+    .count_step, .launched_step, .deferred_step, .dropped_step, .unfitted_step, .idle(fit_idle),
+    .result_valid, .result_ok, .result_late, .result_channel, .result_crossing,
+    .result_energy, .result_time,
+    .kappa_we, .kappa_channel, .kappa_gain, .kappa_data,
+    .table_we, .table_select, .table_addr, .table_data, .start_we, .start_waddr, .start_wdata
+  );
+
+  // a COEF write refused while the loader writes gives no hit
+  assign bus_hit   = (regs_hit && !coef_refused) | fit_hit | bin_hit;
+  assign bus_rdata = regs_rdata | fit_rdata | bin_rdata;
+
+  // fit totals of the window rounded in the next crossing, taken at the boundary
+  logic [NUM_TOWERS-1:0][fit_pkg::FIT_SUM_W-1:0] fit_sum;
+  logic [NUM_TOWERS-1:0]                         fit_forced;
+
+  always_ff @(posedge core_clk)
+    if (rst_loss) begin
+      fit_sum    <= '0;
+      fit_forced <= '0;
+    end else if (fit_xphase == 2'd2) begin
+      fit_sum    <= window_total;
+      fit_forced <= window_forced;
+    end
+
   // crossing status follows the slot-0 results
   logic [SIDE_CYCLES-1:0][2:0] side_pipe;
 
@@ -299,7 +392,8 @@ module calo_core
     .clk(core_clk), .rst(rst_loss),
     .amp_valid(valid_late), .amp_slot(slot_late), .amp(late_amp), .amp_clipped(late_clipped),
     .xing_bcr(side_late[2]), .xing_link_error(side_late[1]), .xing_unaligned(side_late[0]),
-    .tower_shift, .tower, .tower_flag, .frame_bcr, .frame_link_error
+    .tower_shift, .fit_sum, .fit_forced(fit_forced | core_forced),
+    .tower, .tower_flag, .frame_bcr, .frame_link_error
   );
 
   // output link
@@ -311,10 +405,16 @@ module calo_core
     .ol_lane, .ol_frame, .ol_clk
   );
 
-  // weight loader not built yet
-  assign load_req        = 1'b0;
-  assign load_addr       = '0;
-  assign load_count      = '0;
-  assign load_word_ready = 1'b0;
+  // covariance tracker, bin choice and weight loader
+  bin_control u_bins (
+    .clk(core_clk), .rst_cfg, .rst_loss, .xphase,
+    .bus_valid, .bus_write, .bus_addr, .bus_wdata, .bus_hit(bin_hit), .bus_rdata(bin_rdata),
+    .coef_refused,
+    .ref_filled, .bank_active, .derand_tags(2'b00), .bank_request,
+    .sel_valid, .sel_gain, .sel_sample, .sel_flags,
+    .regs_coef_we, .regs_coef_engine, .regs_coef_pos, .regs_coef_entry, .regs_coef_data,
+    .coef_we, .coef_engine, .coef_pos, .coef_entry, .coef_data,
+    .load_req, .load_addr, .load_count, .load_ack, .load_word, .load_word_valid, .load_word_ready
+  );
 
 endmodule

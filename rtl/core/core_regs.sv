@@ -22,6 +22,7 @@ module core_regs
   output logic                                       bank_request,
   output logic [3:0]                                 tower_shift,
 
+  input  logic                                       bank_request_now,
   input  logic                                       bank_active,
   input  logic [31:0]                                swap_count,
   input  logic [NUM_CHANNELS-1:0][PED_W-1:0]         pedestal_mean,
@@ -70,7 +71,6 @@ module core_regs
   logic [1:0] ped_gain, shift_gain;
   logic       hit_ped, hit_shift_a, hit_shift_p, hit_mean, hit_pattern, hit_coef, hit_fixed;
   logic       hit_raw;
-  logic [31:0] fixed_data;
 
   assign ped_channel = bus_addr[6:2];
   assign ped_gain    = bus_addr[1:0];
@@ -90,24 +90,18 @@ module core_regs
   assign hit_raw     = (bus_addr[REG_ADDR_W-1:14] == REG_RAW_SAMPLE_BASE[REG_ADDR_W-1:14]) &&
                        (bus_addr[4:0] < 5'(NUM_CHANNELS));
 
-  always_comb begin
-    hit_fixed  = 1'b1;
-    fixed_data = '0;
-    case (bus_addr)
-      ADDR_ORBIT_LENGTH:  fixed_data = 32'(orbit_length);
-      ADDR_BCID_OFFSET:   fixed_data = 32'(bcid_offset);
-      ADDR_TRIGGER_PHASE: fixed_data = 32'(trigger_phase);
-      ADDR_COEF_STAGE_A:  fixed_data = 32'(stage_a);
-      ADDR_COEF_STAGE_P:  fixed_data = 32'(stage_p);
-      ADDR_BANK_REQUEST:  fixed_data = 32'(bank_request);
-      ADDR_BANK_ACTIVE:   fixed_data = 32'(bank_active);
-      ADDR_SWAP_COUNT:    fixed_data = swap_count;
-      ADDR_TOWER_SHIFT:   fixed_data = 32'(tower_shift);
-      ADDR_RAW_CTRL:      fixed_data = 32'(raw_armed);
-      ADDR_RAW_STATUS:    fixed_data = {7'b0, raw_accept_row, 14'b0, raw_frozen, raw_armed};
-      default:            hit_fixed  = 1'b0;
-    endcase
-  end
+  localparam int NUM_FIXED = 11;
+
+  logic [NUM_FIXED-1:0] fixed_match;
+
+  assign fixed_match = {
+    bus_addr == ADDR_RAW_STATUS,   bus_addr == ADDR_RAW_CTRL,      bus_addr == ADDR_TOWER_SHIFT,
+    bus_addr == ADDR_SWAP_COUNT,   bus_addr == ADDR_BANK_ACTIVE,   bus_addr == ADDR_BANK_REQUEST,
+    bus_addr == ADDR_COEF_STAGE_P, bus_addr == ADDR_COEF_STAGE_A,  bus_addr == ADDR_TRIGGER_PHASE,
+    bus_addr == ADDR_BCID_OFFSET,  bus_addr == ADDR_ORBIT_LENGTH
+  };
+
+  assign hit_fixed = |fixed_match;
 
   // writes
   always_ff @(posedge clk) begin
@@ -166,8 +160,10 @@ module core_regs
   // Pedestals are read back from a LUT RAM copy beside this block, because
   // the registers themselves lie beside their channels across the die. The
   // copy is zero at configuration like the registers, and rst_cfg comes
-  // only at power-up, so the two always agree.
-  logic [CODE_W-1:0] pedestal_copy [0:127];
+  // only at power-up, so the two always agree. The copy is kept out of
+  // block RAM, whose 4.26 ns clock-to-output leaves too little of the
+  // second cycle for the combine.
+  (* ram_style = "distributed" *) logic [CODE_W-1:0] pedestal_copy [0:127];
 
   initial
     for (int i = 0; i < 128; i++)
@@ -206,60 +202,97 @@ module core_regs
   // read data
   logic pattern_q;
 
-  // pedestal means, picked first within each engine's three channels
-  logic [2:0]                         mean_engine;
-  logic [1:0]                         mean_slot;
-  logic [NUM_ENGINES-1:0][PED_W-1:0]  mean_pick_q;
-  logic [2:0]                         mean_engine_q;
-  logic                               mean_q;
-
-  // engine and slot of a channel, as a table rather than a divider
-  function automatic logic [4:0] engine_slot(input logic [4:0] channel);
-    engine_slot = '0;
-    for (int e = 0; e < NUM_ENGINES; e++)
-      for (int k = 0; k < SLOTS; k++)
-        if (channel == 5'(SLOTS * e + k))
-          engine_slot = {3'(e), 2'(k)};
-  endfunction
-
-  assign {mean_engine, mean_slot} = engine_slot(mean_channel);
+  // The pedestal means are copied here every cycle, so the route from the
+  // channels across the die ends in a register. The channel is picked from
+  // the copy in the second cycle, through a one-hot select.
+  logic [NUM_CHANNELS-1:0][PED_W-1:0] mean_copy;
+  logic [NUM_CHANNELS-1:0]            mean_select_q;
+  logic [PED_W-1:0]                   mean_data;
 
   always_ff @(posedge clk) begin
-    for (int e = 0; e < NUM_ENGINES; e++)
-      mean_pick_q[e] <= pedestal_mean[SLOTS * e + int'(mean_slot)];
-    mean_engine_q <= mean_engine;
-    mean_q        <= bus_valid && !bus_write && hit_mean;
+    mean_copy <= pedestal_mean;
+    for (int c = 0; c < NUM_CHANNELS; c++)
+      mean_select_q[c] <= bus_valid && !bus_write && hit_mean && (mean_channel == 5'(c));
+  end
+
+  always_comb begin
+    mean_data = '0;
+    for (int c = 0; c < NUM_CHANNELS; c++)
+      mean_data |= mean_select_q[c] ? mean_copy[c] : '0;
+  end
+
+  // The fixed registers are decoded in the first cycle and read in the
+  // second. A configuration register cannot change between the two, since
+  // only this bus writes it. Status inputs are sampled in the first cycle.
+  logic [NUM_FIXED-1:0] fixed_read_q;
+  logic [31:0]          swap_count_q;
+  logic                 bank_active_q, raw_armed_q, raw_frozen_q;
+  logic [8:0]           raw_accept_row_q;
+  logic [NUM_FIXED-1:0][31:0] fixed_value;
+  logic [31:0]          fixed_data;
+
+  always_ff @(posedge clk) begin
+    swap_count_q     <= swap_count;
+    bank_active_q    <= bank_active;
+    raw_armed_q      <= raw_armed;
+    raw_frozen_q     <= raw_frozen;
+    raw_accept_row_q <= raw_accept_row;
+  end
+
+  assign fixed_value = {
+    {7'b0, raw_accept_row_q, 14'b0, raw_frozen_q, raw_armed_q},
+    32'(raw_armed_q),
+    32'(tower_shift),
+    swap_count_q,
+    32'(bank_active_q),
+    32'(bank_request_now),
+    32'(stage_p),
+    32'(stage_a),
+    32'(trigger_phase),
+    32'(bcid_offset),
+    32'(orbit_length)
+  };
+
+  always_comb begin
+    fixed_data = '0;
+    for (int k = 0; k < NUM_FIXED; k++)
+      fixed_data |= fixed_read_q[k] ? fixed_value[k] : '0;
   end
 
   // Reads answer in the second cycle after the request. The first stage
-  // selects within each group of registers, and the second combines the
-  // groups.
+  // decodes and selects within the pedestal and shift groups, and the second
+  // combines the groups.
   logic        hit_q, hit_qq;
-  logic [31:0] fixed_q, table_q, shift_q, rdata_qq;
+  logic [31:0] table_q, shift_q, rdata_qq;
+
+  // The PATTERN RAM output arrives 4.1 ns into the second cycle, so the
+  // other groups are combined first and kept apart, and the RAM output
+  // enters at the last LUT.
+  (* keep *) logic [31:0] register_data;
+
+  assign register_data = fixed_data | table_q | shift_q | 32'(mean_data);
 
   always_ff @(posedge clk) begin
     if (rst_cfg) begin
-      hit_q     <= 1'b0;
-      hit_qq    <= 1'b0;
-      pattern_q <= 1'b0;
-      fixed_q   <= '0;
-      table_q   <= '0;
-      shift_q   <= '0;
-      rdata_qq  <= '0;
+      hit_q        <= 1'b0;
+      hit_qq       <= 1'b0;
+      pattern_q    <= 1'b0;
+      fixed_read_q <= '0;
+      table_q      <= '0;
+      shift_q      <= '0;
+      rdata_qq     <= '0;
     end else begin
-      hit_q     <= bus_valid && (hit_fixed || hit_ped || hit_shift_a || hit_shift_p ||
-                                 hit_mean || hit_pattern || hit_coef);
-      pattern_q <= bus_valid && !bus_write && hit_pattern;
-      fixed_q   <= (bus_valid && !bus_write && hit_fixed) ? fixed_data : '0;
-      table_q   <= (bus_valid && !bus_write && hit_ped) ?
-                   32'(pedestal_copy[{ped_channel, ped_gain}]) : '0;
-      shift_q   <= (bus_valid && !bus_write && hit_shift_a) ? 32'(shift_a[shift_gain]) :
-                   (bus_valid && !bus_write && hit_shift_p) ? 32'(shift_p[shift_gain]) : '0;
+      hit_q        <= bus_valid && (hit_fixed || hit_ped || hit_shift_a || hit_shift_p ||
+                                    hit_mean || hit_pattern || hit_coef);
+      pattern_q    <= bus_valid && !bus_write && hit_pattern;
+      fixed_read_q <= (bus_valid && !bus_write) ? fixed_match : '0;
+      table_q      <= (bus_valid && !bus_write && hit_ped) ?
+                      32'(pedestal_copy[{ped_channel, ped_gain}]) : '0;
+      shift_q      <= (bus_valid && !bus_write && hit_shift_a) ? 32'(shift_a[shift_gain]) :
+                      (bus_valid && !bus_write && hit_shift_p) ? 32'(shift_p[shift_gain]) : '0;
 
-      hit_qq    <= hit_q;
-      rdata_qq  <= fixed_q | table_q | shift_q |
-                   (mean_q ? 32'(mean_pick_q[mean_engine_q]) : 32'b0) |
-                   (pattern_q ? 32'(pattern_rdata) : 32'b0);
+      hit_qq       <= hit_q;
+      rdata_qq     <= register_data | (pattern_q ? 32'(pattern_rdata) : 32'b0);
     end
   end
 

@@ -59,15 +59,30 @@ module normalizer
   logic [NUM_CHANNELS-1:0]                           new_error;
   logic [2:0]                                        fill;
 
+  function automatic logic [1:0] gain_max(logic [WINDOW-1:0][1:0] gains);
+    gain_max = '0;
+    for (int i = 0; i < WINDOW; i++)
+      if (gains[i] > gain_max)
+        gain_max = gains[i];
+  endfunction
+
+  // The peak gain and the window flags are kept in registers of their own,
+  // updated with the shift, so that the select stage below reduces nothing
+  // over the window.
+  logic [NUM_CHANNELS-1:0][1:0] win_peak;
+  logic [NUM_CHANNELS-1:0]      win_any_clip, win_any_error;
+  logic [NUM_LINKS-1:0]         frame_seen;
+
   for (genvar c = 0; c < NUM_CHANNELS; c++) begin : g_channel
     logic [WORD_W-1:0]   word;
-    logic [1:0]          gain;
+    logic [1:0]          gain, new_gain;
     logic                clip;
     logic [SAMPLE_W-1:0] sample;
     assign word = link_word[c / LANES][c % LANES];
     assign gain = word[WORD_W-1:CODE_W];
     assign clip = (gain == GAIN_LOW) && (word[CODE_W-1:0] == {CODE_W{1'b1}});
     assign new_error[c] = (gain == GAIN_ILLEGAL) || link_gain_error[c / LANES][c % LANES];
+    assign new_gain = new_error[c] ? GAIN_HIGH : gain;
 
     logic [CODE_W-1:0]   ped;
 
@@ -77,20 +92,28 @@ module normalizer
 
     always_ff @(posedge clk) begin
       if (rst) begin
-        win_sample[c] <= '0;
-        win_gain[c]   <= '0;
-        win_clip[c]   <= '0;
-        win_error[c]  <= '0;
+        win_sample[c]    <= '0;
+        win_gain[c]      <= '0;
+        win_clip[c]      <= '0;
+        win_error[c]     <= '0;
+        win_peak[c]      <= '0;
+        win_any_clip[c]  <= 1'b0;
+        win_any_error[c] <= 1'b0;
       end else if (engine_step[c / SLOTS]) begin
-        win_sample[c] <= {new_error[c] ? SAMPLE_W'(0) : sample, win_sample[c][WINDOW-1:1]};
-        win_gain[c]   <= {new_error[c] ? GAIN_HIGH : gain,      win_gain[c][WINDOW-1:1]};
-        win_clip[c]   <= {clip,         win_clip[c][WINDOW-1:1]};
-        win_error[c]  <= {new_error[c], win_error[c][WINDOW-1:1]};
+        win_sample[c]    <= {new_error[c] ? SAMPLE_W'(0) : sample, win_sample[c][WINDOW-1:1]};
+        win_gain[c]      <= {new_gain,     win_gain[c][WINDOW-1:1]};
+        win_clip[c]      <= {clip,         win_clip[c][WINDOW-1:1]};
+        win_error[c]     <= {new_error[c], win_error[c][WINDOW-1:1]};
+        win_peak[c]      <= gain_max({new_gain, win_gain[c][WINDOW-1:1]});
+        win_any_clip[c]  <= clip || (|win_clip[c][WINDOW-1:1]);
+        win_any_error[c] <= new_error[c] || (|win_error[c][WINDOW-1:1]) || frame_seen[c / LANES];
       end
     end
   end
 
   for (genvar n = 0; n < NUM_LINKS; n++) begin : g_link
+    assign frame_seen[n] = link_frame_error[n] || (|win_frame_error[n][WINDOW-1:1]);
+
     always_ff @(posedge clk)
       if (rst)
         win_frame_error[n] <= '0;
@@ -126,32 +149,56 @@ module normalizer
   endfunction
 
   for (genvar e = 0; e < NUM_ENGINES; e++) begin : g_engine
-    logic [WINDOW-1:0][SAMPLE_W-1:0] pick_sample;
-    logic [WINDOW-1:0][1:0]          pick_gain;
-    logic [WINDOW-1:0]               pick_clip, pick_error, pick_frame_error;
-    logic [1:0]                      pick_peak;
+    logic [WINDOW-1:0][SAMPLE_W-1:0] hold_sample, pick_sample;
+    logic [WINDOW-1:0][1:0]          hold_gain, pick_gain;
+    logic [WINDOW-1:0]               hold_error, pick_error;
+    logic [1:0]                      hold_peak, pick_peak;
+    logic                            hold_clip, pick_clip;
+    logic                            hold_bad, pick_bad;
+    logic                            second;
     logic [WINDOW-1:0]               sel_legal;
 
     localparam int C0 = SLOTS * e;
+    localparam int C1 = C0 + 1;
+    localparam int C2 = C0 + 2;
 
-    assign pick_sample = (phase[e] == 2'd1) ? win_sample[C0+1] :
-                         (phase[e] == 2'd2) ? win_sample[C0+2] : win_sample[C0];
-    assign pick_gain   = (phase[e] == 2'd1) ? win_gain[C0+1] :
-                         (phase[e] == 2'd2) ? win_gain[C0+2] : win_gain[C0];
-    assign pick_clip   = (phase[e] == 2'd1) ? win_clip[C0+1] :
-                         (phase[e] == 2'd2) ? win_clip[C0+2] : win_clip[C0];
-    assign pick_error  = (phase[e] == 2'd1) ? win_error[C0+1] :
-                         (phase[e] == 2'd2) ? win_error[C0+2] : win_error[C0];
-    assign pick_frame_error = (phase[e] == 2'd1) ? win_frame_error[(C0+1) / LANES] :
-                              (phase[e] == 2'd2) ? win_frame_error[(C0+2) / LANES] :
-                                                 win_frame_error[C0 / LANES];
+    // Slots 2 and 0 are picked a cycle after their window last changed, so
+    // they wait in a hold register and only slot 1 comes straight from the
+    // window. The hold register clears with the window to stay exact
+    // through a reset.
+    assign second = (phase[e] == 2'd1);
 
-    always_comb begin
-      pick_peak = '0;
-      for (int i = 0; i < WINDOW; i++)
-        if (pick_gain[i] > pick_peak)
-          pick_peak = pick_gain[i];
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        hold_sample <= '0;
+        hold_gain   <= '0;
+        hold_error  <= '0;
+        hold_peak   <= '0;
+        hold_clip   <= 1'b0;
+        hold_bad    <= 1'b0;
+      end else if (second) begin
+        hold_sample <= win_sample[C2];
+        hold_gain   <= win_gain[C2];
+        hold_error  <= win_error[C2];
+        hold_peak   <= win_peak[C2];
+        hold_clip   <= win_any_clip[C2];
+        hold_bad    <= win_any_error[C2];
+      end else begin
+        hold_sample <= win_sample[C0];
+        hold_gain   <= win_gain[C0];
+        hold_error  <= win_error[C0];
+        hold_peak   <= win_peak[C0];
+        hold_clip   <= win_any_clip[C0];
+        hold_bad    <= win_any_error[C0];
+      end
     end
+
+    assign pick_sample = second ? win_sample[C1]    : hold_sample;
+    assign pick_gain   = second ? win_gain[C1]      : hold_gain;
+    assign pick_error  = second ? win_error[C1]     : hold_error;
+    assign pick_peak   = second ? win_peak[C1]      : hold_peak;
+    assign pick_clip   = second ? win_any_clip[C1]  : hold_clip;
+    assign pick_bad    = second ? win_any_error[C1]  : hold_bad;
 
     always_ff @(posedge clk) begin
       sel_slot[e]      <= phase[e];
@@ -164,7 +211,7 @@ module normalizer
         sel_flags[e] <= '0;
       end else begin
         sel_valid[e] <= (fill == 3'(WINDOW)) && (phase[e] != 2'd3);
-        sel_flags[e] <= {(|pick_error) || (|pick_frame_error), |pick_clip};
+        sel_flags[e] <= {pick_bad, pick_clip};
       end
     end
 

@@ -14,6 +14,10 @@ module tower_sum
 
   input  logic [3:0]                             tower_shift,
 
+  // template fit, held for the crossing in which the window is rounded
+  input  logic [NUM_TOWERS-1:0][22:0]            fit_sum,
+  input  logic [NUM_TOWERS-1:0]                  fit_forced,
+
   output logic [NUM_TOWERS-1:0][TOWER_W-1:0]     tower,
   output logic [NUM_TOWERS-1:0]                  tower_flag,
   output logic                                   frame_bcr,
@@ -32,8 +36,8 @@ module tower_sum
   always_ff @(posedge clk) begin
     for (int k = 0; k < NUM_TOWERS; k++) begin
       logic [SUM_W-1:0] left, right;
-      left  = amp_valid ? SUM_W'($signed(amp[2*k]))   : '0;
-      right = amp_valid ? SUM_W'($signed(amp[2*k+1])) : '0;
+      left  = (amp_valid && !amp_clipped[2*k])   ? SUM_W'($signed(amp[2*k]))   : '0;
+      right = (amp_valid && !amp_clipped[2*k+1]) ? SUM_W'($signed(amp[2*k+1])) : '0;
       pair[k]      <= left + right;
       pair_clip[k] <= amp_valid && (amp_clipped[2*k] || amp_clipped[2*k+1]);
     end
@@ -78,21 +82,25 @@ module tower_sum
       total_valid <= pair_last;
   end
 
-  // round, shift, clamp
+  // fit amplitudes join at the rounding step, then shift and clamp
   logic [NUM_TOWERS-1:0][SUM_W-1:0] rounded, scaled;
   logic [NUM_TOWERS-1:0]            rounded_clip, scaled_clip;
+  logic [NUM_TOWERS-1:0]            rounded_forced, scaled_forced;
   logic                             rounded_valid, scaled_valid;
   logic [2:0]                       rounded_side, scaled_side;
   logic [3:0]                       rounded_shift;
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < NUM_TOWERS; k++) begin
-      rounded[k] <= total[k] + ((tower_shift == 0) ? '0 : SUM_W'(1) << (tower_shift - 4'd1));
+      rounded[k] <= total[k] + SUM_W'(fit_sum[k]) +
+                    ((tower_shift == 0) ? '0 : SUM_W'(1) << (tower_shift - 4'd1));
       scaled[k]  <= $signed(rounded[k]) >>> rounded_shift;
     end
     rounded_shift <= tower_shift;
     rounded_clip  <= total_clip;
     scaled_clip   <= rounded_clip;
+    rounded_forced <= fit_forced;
+    scaled_forced  <= rounded_forced;
     rounded_side  <= {total_bcr, total_link_error, total_unaligned};
     scaled_side   <= rounded_side;
     if (rst) begin
@@ -123,8 +131,9 @@ module tower_sum
           tower[k]      <= '0;
           tower_flag[k] <= 1'b0;
         end else begin
-          tower[k]      <= (value < 0) ? '0 : over ? {TOWER_W{1'b1}} : value[TOWER_W-1:0];
-          tower_flag[k] <= over || scaled_clip[k];
+          tower[k]      <= (over || scaled_forced[k]) ? {TOWER_W{1'b1}} : (value < 0) ? '0 :
+                           value[TOWER_W-1:0];
+          tower_flag[k] <= over || scaled_clip[k] || scaled_forced[k];
         end
       end
       frame_bcr        <= scaled_side[2];

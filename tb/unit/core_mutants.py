@@ -29,7 +29,7 @@ MUTANTS = [
     ("peak_tie", "normalizer.sv", "if (right > left) begin", "if (right >= left) begin",
      "core_top_tb", []),
     ("frame_error_ignored", "normalizer.sv",
-     "(|pick_error) || (|pick_frame_error)", "(|pick_error)", "core_top_tb", []),
+     "(|win_error[c][WINDOW-1:1]) || frame_seen[c / LANES];", "(|win_error[c][WINDOW-1:1]);", "core_top_tb", []),
     ("pedestal_gain", "normalizer.sv",
      "(gain == GAIN_MEDIUM) ? pedestal[c][1]", "(gain == GAIN_MEDIUM) ? pedestal[c][2]",
      "core_top_tb", []),
@@ -37,8 +37,10 @@ MUTANTS = [
      "remaining  <= 4'(AFTER);", "remaining  <= 4'(AFTER - 1);", "core_raw_tb", []),
 ]
 
-SOURCES = ["core_regs.sv", "normalizer.sv", "engine_multiplier.sv", "wiener_engine.sv", "bank_select.sv",
-           "core_delay.sv", "tower_sum.sv", "out_link.sv", "raw_buffer.sv", "calo_core.sv"]
+def sources(root):
+    """the fit and core RTL as make compiles it, packages first"""
+    fit = sorted((root / "rtl/fit").glob("*.sv"), key=lambda path: (not path.name.endswith("_pkg.sv"), path.name))
+    return fit + sorted((root / "rtl/core").glob("*.sv"))
 
 
 def run_mutant(root, work, mutant):
@@ -46,8 +48,8 @@ def run_mutant(root, work, mutant):
     folder = work / name
     shutil.rmtree(folder, ignore_errors=True)
     folder.mkdir(parents=True)
-    for source in SOURCES:
-        shutil.copy(root / "rtl/core" / source, folder / source)
+    for source in sources(root):
+        shutil.copy(source, folder / source.name)
     if target:
         path = folder / target
         body = path.read_text()
@@ -56,7 +58,7 @@ def run_mutant(root, work, mutant):
         path.write_text(body.replace(text, replacement))
     files = [str(root / "sim/ecp5/ODDRX2F.v"), str(root / "sim/ecp5/MULT18X18D.v"),
              str(root / "rtl/board_pkg.sv")]
-    files += [str(folder / source) for source in SOURCES]
+    files += [str(folder / source.name) for source in sources(root)]
     files.append(str(root / "tb/unit" / (bench + ".sv")))
     image = folder / "sim.vvp"
     build = subprocess.run(["iverilog", "-g2012", *options, "-s", bench, "-o", str(image),

@@ -18,11 +18,22 @@ module core_top_tb;
   localparam int SHIFT_P0 = 11, SHIFT_P1 = 9, SHIFT_P2 = 0;
   localparam int TSHIFT   = 9;
 
-  // clocks, eclk rises with core_clk
-  logic core_clk = 1'b0;
-  logic eclk = 1'b1;
-  always #4.166 core_clk = ~core_clk;
-  always #2.083 eclk = ~eclk;
+  // core_clk, eclk and fit_clk share their edges on a grid of twelve steps per crossing
+  logic   core_clk = 1'b1, eclk = 1'b1, fit_clk = 1'b1;
+  int     step = 0;
+  longint steps = 0;
+
+  initial
+    forever begin
+      steps++;
+      #(steps * 25.0 / 12.0 - $realtime);
+      step = int'(steps % 12);
+      eclk = (step % 2 == 0);
+      if (step % 2 == 0)
+        core_clk = (step % 4 == 0);
+      if (step % 3 == 0)
+        fit_clk = (step % 6 == 0);
+    end
 
   logic        rst_cfg = 1'b1, rst_loss = 1'b1, clock_lost = 1'b0;
   logic [1:0]  xphase = '0;
@@ -38,10 +49,22 @@ module core_top_tb;
   logic        bus_hit;
   logic [31:0] bus_rdata;
 
+  // fit phase 0 in the cycle that starts a crossing, fit_rst follows the loss reset
+  logic fit_phase = 1'b0, fit_rst = 1'b1;
+
+  always @(posedge fit_clk) begin
+    #0.5;
+    fit_phase = (step == 6);
+    fit_rst   = rst_loss;
+  end
+
   calo_core #(.OUT_TRIM_CYCLES(TRIM)) dut (
     .core_clk, .rst_cfg, .rst_loss, .xphase, .clock_lost,
+    .fit_clk, .fit_rst, .fit_phase,
     .link_word, .link_gain_error, .link_frame_error, .link_aligned,
     .bcr_pad, .l1a_pad, .eclk, .ol_lane, .ol_frame, .ol_clk,
+    .load_req(), .load_addr(), .load_count(), .load_ack(1'b0), .load_word('0),
+    .load_word_valid(1'b0), .load_word_ready(),
     .bus_valid, .bus_write, .bus_addr, .bus_wdata, .bus_hit, .bus_rdata
   );
 
@@ -165,6 +188,19 @@ module core_top_tb;
     ref_ped = saturate(round_shift(sum_p, shift_p_of(ref_peak_gain)), PED_W);
   endfunction
 
+  // With FIT_KAPPA at its power-up value of zero every launched fit ends
+  // early, so each request puts 524,287 into window c+3 and forces the word,
+  // whatever slot, queue or drop it meets.
+  localparam longint NOT_FITTED = 524287;
+
+  function automatic int clipped_at(int x, int c);
+    return int'(words[crossing(x)][c] == {2'd2, 12'hfff});
+  endfunction
+
+  function automatic int fit_request(int x, int c);
+    return (x >= 0 && clipped_at(x, c) && !clipped_at(x - 1, c)) ? 1 : 0;
+  endfunction
+
   // reference output words of window j
   logic [TOWER_W-1:0] ref_tower [NUM_TOWERS];
   logic [TOWER_W-1:0] ref_frame;
@@ -178,21 +214,30 @@ module core_top_tb;
     for (int c = 0; c < NUM_CHANNELS; c++)
       if (words[j][c][13:12] == 2'b11) link_error = 1'b1;
     for (int k = 0; k < NUM_TOWERS; k++) begin
-      int clipped;
+      int clipped, forced;
       total = 0;
       clipped = 0;
+      forced = 0;
       for (int c = TOWER_CHANNELS * k; c < TOWER_CHANNELS * (k + 1); c++) begin
         reference_channel(j, c);
-        total += ref_amp;
+        if (!ref_clipped)
+          total += ref_amp;
         clipped |= ref_clipped;
+        if (fit_request(j - 3, c)) begin
+          total += NOT_FITTED;
+          forced = 1;
+        end
       end
       value = round_shift(total, TSHIFT);
       if (unaligned) begin
         ref_tower[k] = '0;
         flags[k] = 1'b0;
       end else begin
-        ref_tower[k] = (value < 0) ? '0 : (value > 4095) ? 12'hfff : TOWER_W'(value);
-        flags[k] = (value > 4095) || (clipped != 0);
+        if (forced)
+          ref_tower[k] = 12'hfff;
+        else
+          ref_tower[k] = (value < 0) ? '0 : (value > 4095) ? 12'hfff : TOWER_W'(value);
+        flags[k] = (value > 4095) || (clipped != 0) || (forced != 0);
       end
     end
     ref_frame = {3'b110, bcr_in[j], 1'b0, 1'b0, link_error, flags, 1'b0};

@@ -12,10 +12,22 @@ module reg_pedestal_tb;
   localparam int LOSS_TO   = RELEASE + 18 * ORBIT;
   localparam int READ_EVERY = 40;
 
-  logic core_clk = 1'b0;
-  logic eclk = 1'b1;
-  always #4.166 core_clk = ~core_clk;
-  always #2.083 eclk = ~eclk;
+  // core_clk, eclk and fit_clk share their edges on a grid of twelve steps per crossing
+  logic   core_clk = 1'b1, eclk = 1'b1, fit_clk = 1'b1;
+  int     step = 0;
+  longint steps = 0;
+
+  initial
+    forever begin
+      steps++;
+      #(steps * 25.0 / 12.0 - $realtime);
+      step = int'(steps % 12);
+      eclk = (step % 2 == 0);
+      if (step % 2 == 0)
+        core_clk = (step % 4 == 0);
+      if (step % 3 == 0)
+        fit_clk = (step % 6 == 0);
+    end
 
   logic        rst_cfg = 1'b1, rst_loss = 1'b1;
   logic [1:0]  xphase = '0;
@@ -29,10 +41,22 @@ module reg_pedestal_tb;
   logic        bus_hit;
   logic [31:0] bus_rdata;
 
+  // fit phase 0 in the cycle that starts a crossing, fit_rst follows the loss reset
+  logic fit_phase = 1'b0, fit_rst = 1'b1;
+
+  always @(posedge fit_clk) begin
+    #0.5;
+    fit_phase = (step == 6);
+    fit_rst   = rst_loss;
+  end
+
   calo_core dut (
     .core_clk, .rst_cfg, .rst_loss, .xphase, .clock_lost(1'b0),
+    .fit_clk, .fit_rst, .fit_phase,
     .link_word, .link_gain_error('0), .link_frame_error('0), .link_aligned('1),
     .bcr_pad, .l1a_pad(1'b0), .eclk, .ol_lane, .ol_frame, .ol_clk,
+    .load_req(), .load_addr(), .load_count(), .load_ack(1'b0), .load_word('0),
+    .load_word_valid(1'b0), .load_word_ready(),
     .bus_valid, .bus_write, .bus_addr, .bus_wdata, .bus_hit, .bus_rdata
   );
 
