@@ -10,6 +10,9 @@ Calorimeter back-end board
    clocks
    link
    core
+   fit
+   bins
+   sdram
    budgets
    protocols
    model

@@ -190,8 +190,8 @@ the frame word.
      - event derandomizer full (zero until the event builder exists)
    * - 5
      - link error
-     - a link is not aligned, or one of the 24 windows of this word is in
-       error (see the design manual)
+     - a link is not aligned, or in the input crossing of this word a link
+       had a frame error or a sample had an illegal gain
    * - 4:1
      - tower flags
      - bit 1+k is set when tower k saturated or one of its windows holds a
@@ -203,14 +203,26 @@ the frame word.
 During a bunch-clock loss the frame word is 110 0 1 0 0 0000 and its
 parity bit, and the towers are zero.
 
+At a bunch-clock loss the frame word changes to the clock-lost frame about
+0.2 µs after the last bunch-clock edge. While the edge clock moves from the
+bunch PLL to the local PLL, ``ol_clk`` stops for up to 0.4 µs and the lanes
+stay at a fixed level. After the stop the word boundary can lie two bits
+(one ``ol_clk`` period) later than before, so a receiver finds it again
+from the header and parity of the frame word. From then on every word is
+the clock-lost frame until the bunch PLL has locked again, and the first
+whole word after the stop leaves within 1 µs of the last bunch-clock edge.
+The clock stops in the same way when the edge clock moves back at the
+relock.
+
 Registers
 ---------
 
 Registers are 32 bits wide at word addresses of 20 bits. Unused bits read
 as zero. A read of an unmapped address, or of a unit held in reset, returns
 an error. Every register below sits in the ``core_clk`` domain. Configuration
-registers are cleared only at power-up, status registers and counters also
-by the loss reset.
+registers are cleared only at power-up, status registers and counters of the
+core also by the loss reset. The registers of the SDRAM unit take only the
+power-up reset, so a ring frozen by a clock loss keeps its freeze record.
 
 .. list-table::
    :header-rows: 1
@@ -253,14 +265,15 @@ by the loss reset.
      - ``LINK_CTRL``
      - RW
      - bit 0 retrain (reads zero), 1 calibrated phase valid, 2 clear counters
-       (reads zero)
+       (reads zero), 3 hold link n's domain in reset, bits 15:8 hold count
+       in ``core_clk`` cycles (reads the cycles left)
    * - 0x00101 + 0x80·n
      - ``LINK_STATUS``
      - RO
-     - bit 0 aligned, 1 link clock running, 2 FIFO read error, bits 14:8
-       frame-lane delay tap, bits 19:16 measured arrival phase in bit
-       periods (0 to 13), bits 26:24 presented crossing less the measured
-       arrival crossing
+     - bit 0 aligned, 1 link clock running, 2 FIFO read error, 3 link domain
+       reset requested, bits 14:8 frame-lane delay tap, bits 19:16 measured
+       arrival phase in bit periods (0 to 13), bits 26:24 presented crossing
+       less the measured arrival crossing
    * - 0x00102 + 0x80·n
      - ``LINK_CAL_PHASE``
      - RW
@@ -309,6 +322,75 @@ by the loss reset.
      - ``SWAP_COUNT``
      - RO
      - swaps since power-up
+   * - 0x01203
+     - ``BIN_CTRL``
+     - RW
+     - bit 0 automatic bin choice by the covariance tracker
+   * - 0x01204
+     - ``BIN_FORCE``
+     - RW
+     - bits 1:0, a write requests a load of that bin into the shadow half
+       and clears ``BIN_CTRL`` bit 0
+   * - 0x01205
+     - ``BIN_STATUS``
+     - RO
+     - bits 1:0 bin of the active half, 5:4 bin of the shadow half, 6 shadow
+       half holds a checked bin, 8 loading, 9 waiting for the guard, 11:10
+       the tracker's chosen bin, 12 the last load had a checksum error
+   * - 0x01206
+     - ``LOAD_COUNT``
+     - RO
+     - loads completed with a good checksum
+   * - 0x01207
+     - ``LOAD_ERRORS``
+     - RO
+     - loads with a bad checksum
+   * - 0x01208
+     - ``LOAD_TIME``
+     - RO
+     - ``core_clk`` cycles of the last load
+   * - 0x01209
+     - ``LOAD_GUARD``
+     - RW
+     - crossings after a swap before the old half may be written, 1632 at
+       power-up
+   * - 0x0120A
+     - ``LOAD_BASE``
+     - RW
+     - bits 23:0, SDRAM address of bin 0, 0x900000 at power-up
+   * - 0x01210
+     - ``TRACKER_PERIOD``
+     - RW
+     - bits 4:0, a period ends after 2^n used windows, 14 at power-up
+   * - 0x01211 + l − 1
+     - ``TRACKER_WEIGHT``
+     - RW
+     - weight W_l of lag l = 1 to 5, bits 11:0, 584, 454, 299, 161 and 56
+       at power-up
+   * - 0x01216
+     - ``TRACKER_DWELL``
+     - RW
+     - bits 7:0, periods that must agree on a move, 4 at power-up
+   * - 0x01218 + b
+     - ``TRACKER_UP``
+     - RW
+     - threshold from bin b to b+1, b = 0 to 2, 0xFFFFFFFF at power-up
+   * - 0x0121C + b
+     - ``TRACKER_DOWN``
+     - RW
+     - threshold from bin b+1 to b, b = 0 to 2, 0 at power-up
+   * - 0x01220
+     - ``TRACKER_STAT``
+     - RO
+     - the statistic of the last period, signed
+   * - 0x01221
+     - ``TRACKER_PERIODS``
+     - RO
+     - periods completed
+   * - 0x01228 + l
+     - ``TRACKER_ACF``
+     - RO
+     - autocorrelation at lag l = 0 to 5 of the last period, signed
    * - 0x01300
      - ``TOWER_SHIFT``
      - RW
@@ -329,11 +411,90 @@ by the loss reset.
      - RO
      - bit 0 armed, bit 1 frozen, bits 24:16 buffer row of the accepted
        crossing
-   * - 0x04000 + 32·r + c
+   * - 0x08000 + 32·r + c
      - ``RAW_SAMPLE``
      - RO
      - the 14-bit word of channel c in row r of the raw-sample buffer,
        bits 13:0, r from 0 to 511
+   * - 0x05000
+     - ``FIT_CTRL``
+     - RW
+     - bit 0 enable, 1 at power-up
+   * - 0x05001
+     - ``FIT_LAUNCHED``
+     - RO
+     - fits launched in time
+   * - 0x05002
+     - ``FIT_DEFERRED``
+     - RO
+     - requests deferred
+   * - 0x05003
+     - ``FIT_DROPPED``
+     - RO
+     - requests dropped with the deferred queue full
+   * - 0x05004
+     - ``FIT_UNFITTED``
+     - RO
+     - requests with fewer than three clean samples, with the fit
+       disabled, or ended early
+   * - 0x05100 + 4·c + g
+     - ``FIT_KAPPA``
+     - RW
+     - rescale factor κ of channel c at gain g, bits 16:0
+   * - 0x05200 + c
+     - ``FIT_LAST_ENERGY``
+     - RO
+     - fitted energy of channel c's newest fit in time, signed, bits 23:0
+   * - 0x05220 + c
+     - ``FIT_LAST_TIME``
+     - RO
+     - bits 15:0 its time t4, bits 27:16 the low bits of the crossing of
+       its first clipped sample
+   * - 0x05240 + e
+     - ``FIT_LATE``
+     - RO
+     - entry e of the late-fit table (see the template fit manual)
+   * - 0x06000
+     - ``CAPTURE_CTRL``
+     - RW
+     - bit 0 run, bit 1 freeze (reads zero), bit 2 release (reads zero),
+       bits 12:8 channel A, bits 20:16 channel B
+   * - 0x06001
+     - ``CAPTURE_STATUS``
+     - RO
+     - bit 0 SDRAM port open (initialized and out of reset), 1 capturing,
+       2 frozen, 3 frozen by a clock loss, 4 capture FIFO overflow, bits
+       31:16 worst capture FIFO fill since the release
+   * - 0x06002
+     - ``FREEZE_ADDR``
+     - RO
+     - ring address of the last sample word written before the freeze
+   * - 0x06003, 0x06004
+     - ``FREEZE_XING_LO``, ``FREEZE_XING_HI``
+     - RO
+     - crossing count of that sample, 48 bits
+   * - 0x06008
+     - ``HOST_ADDR``
+     - RW
+     - bits 23:0, first SDRAM word of the next host transfer
+   * - 0x06009
+     - ``HOST_CTRL``
+     - RW
+     - a write starts a transfer, bit 31 write (1) or read (0), bits 6:0
+       the word count less one. Reads give bit 0 busy, bit 1 refused, bit 2
+       aborted by an SDRAM reset
+   * - 0x0600C
+     - ``SDRAM_REFRESHES``
+     - RO
+     - refresh commands since the last ``sdram_rst``
+   * - 0x0600D
+     - ``CAPTURE_WORDS``
+     - RO
+     - sample words written since the release
+   * - 0x06080 + i
+     - ``HOST_BUF``
+     - RW
+     - word i of the host transfer, i = 0 to 127, bits 15:0
    * - 0x02000 + b
      - ``PATTERN``
      - RW
@@ -367,6 +528,44 @@ crossings and then stops, so it holds the 503 crossings before the
 accepted one, the accepted one and the 8 after it. ``RAW_STATUS`` gives
 the row of the accepted crossing. Writing ``RAW_CTRL`` bit 1 restarts the
 writes and clears the frozen state. The loss reset also clears it.
+
+SDRAM contents
+--------------
+
+The SDRAM holds 16 M words of 16 bits. The host reaches any word through
+``HOST_ADDR``, ``HOST_CTRL`` and ``HOST_BUF``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Words
+     - Contents
+   * - 0x000000 to 0x7FFFFF
+     - capture ring, one pair of sample words per crossing
+   * - 0x800000 + 4·i
+     - timestamp record of ring block i, i from 0 to 16,383
+   * - 0x900000 + 0x10000·b + 0x4000·p
+     - weight library of bin b (0 to 3) and train position p (0 in this
+       release)
+
+The pair of crossing k of a capture sits at words 2k (channel A) and 2k+1
+(channel B), counted from the last release. A sample word holds the link
+word in bits 13:0, 0 for channel A or 1 for channel B in bit 14, and zero
+in bit 15. Block i is the 512 sample words from 512·i, 256 crossings. Its
+timestamp record is written with the block's first pair and holds the
+crossing count of that pair (48 bits in words 0 to 2, least significant
+first) and 0xA000 + 32·B + A in word 3, where A and B are the two captured
+channels. The crossing count advances once per crossing and is cleared
+only at power-up.
+
+A library block of one bin and train position holds 1,296 entries of
+10 words. Entry n = ((3·c + g)·3 + o)·6 + i, for channel c, peak gain g,
+own gain o and sample position i (0 oldest), starts at word 10·n and holds
+the weights a, p, b, g and g′. Each weight is 18 bits signed and takes two
+words, bits 15:0 first and then bits 17:16 sign-extended. The α and β
+of channel c and gain g follow at word 12,960 + 4·(3·c + g), again two
+words each. Words 13,248 and 13,249 hold the checksum, the sum modulo 2^32
+of words 0 to 13,247 taken as unsigned, least significant word first.
 
 Register frames
 ---------------
@@ -443,6 +642,23 @@ memory, the outcome is as follows.
    * - ``PEDESTAL_MEAN``
      - host read and the latch of a new mean
      - the read returns the old or the new mean, the order is free
+   * - ``HOST_BUF``
+     - host register access and the transfer engine on one word
+     - the order is free
+   * - SDRAM ring
+     - host write and running capture
+     - the transfer is refused (``HOST_CTRL`` bit 1) and nothing is written
+   * - SDRAM ring
+     - host read and running capture, one address
+     - the read returns the last word captured before the ``HOST_CTRL``
+       write, or a later one
+   * - SDRAM library
+     - host write and a load of the same bin
+     - the order is free, the loader reads the old or the new word and the
+       checksum shows a mixture
+   * - ``COEF`` entry
+     - host write while the weight loader writes
+     - the host write fails
 
 Resets of one domain
 --------------------
@@ -466,16 +682,29 @@ while the logic behind it is in reset.
      - Power-up only. Every register returns to its reset value. Records
        that arrive meanwhile fail, and the first record after the release
        executes.
-   * - ``link_clk[n]``, ``link_hold`` or a stopped bit clock
-     - Link n drops alignment and retrains when its clock runs. Its
-       registers stay reachable in ``core_clk`` and report the link not
-       aligned. Towers are zero with the link error bit set meanwhile.
+   * - ``link_clk[n]``, ``link_hold``, a stopped bit clock or ``LINK_CTRL``
+       bit 3
+     - Link n drops alignment and retrains when its clock runs and the hold
+       has ended. Its registers stay reachable in ``core_clk`` and report
+       the link not aligned. Towers are zero with the link error bit set
+       meanwhile. A hold set with a count in bits 15:8 ends that many
+       ``core_clk`` cycles after the write, and the reset request of the
+       link domain drops in the next cycle.
    * - ``fit_clk``, ``fit_rst``
-     - No effect on the outputs in this release.
+     - Fits in flight are abandoned. Their windows carry zero with the
+       clipped flag, and requests made meanwhile are not fitted (template
+       fit manual, section Resets).
    * - ``sdram_clk``, ``sdram_rst``
      - The bunch-clock monitor restarts its window and keeps its last
        verdict until the window has filled again (2.5 µs), so a running
-       bunch clock is not flagged as lost.
+       bunch clock is not flagged as lost. The SDRAM controller restarts
+       and initializes the SDRAM again without the power-up wait. The SDRAM
+       registers keep answering, but a ``HOST_CTRL`` write fails until the
+       port is open again (``CAPTURE_STATUS`` bit 0). A host transfer in
+       progress ends with ``HOST_CTRL`` bit 2 set. Capture pauses and
+       restarts the ring at word 0 with its freeze and status bits kept.
+       The weight loader port delivers the words of its request in full
+       and in order once the SDRAM is ready again.
    * - ``eth_clk`` and ``rgmii_rx_clk``, ``eth_rst``
      - A request frame in progress is dropped without a reply, frames that
        arrive during the reset are dropped, and the first frame after the

@@ -75,10 +75,11 @@ module board_top
   logic        fit_rst;
   logic        fit_phase;
 
-  // for the SDRAM controller and boot control, not built yet
-  /* verilator lint_off UNUSEDSIGNAL */
   logic        sdram_clk;
   logic        sdram_rst;
+
+  // for boot control, not built yet
+  /* verilator lint_off UNUSEDSIGNAL */
   logic        ref_clk;
   /* verilator lint_on UNUSEDSIGNAL */
 
@@ -121,6 +122,8 @@ module board_top
   logic [31:0]           core_rdata;
   logic                  board_hit;
   logic [31:0]           board_rdata;
+  logic                  sdram_hit;
+  logic [31:0]           sdram_rdata;
 
   reg_master #(
     .BUS_STAGES (3)
@@ -146,9 +149,12 @@ module board_top
   // own, so each address decode stays beside its unit. The request and the
   // resets take the same cycle, so an access in the first cycle after a
   // reset still finds its unit out of reset.
-  localparam int UNITS = NUM_LINKS + 2;
+  localparam int UNITS = NUM_LINKS + 3;
   localparam int BOARD = 0;
   localparam int CORE  = 1;
+  localparam int SDRAM = NUM_LINKS + 2;
+
+  localparam logic [REG_ADDR_W-1:0] SDRAM_BASE = 20'h06000;
 
   logic [UNITS-1:0]                 unit_valid, unit_write;
   logic [UNITS-1:0][REG_ADDR_W-1:0] unit_addr;
@@ -164,7 +170,8 @@ module board_top
     unit_select[BOARD] = (bus_addr < REG_ADDR_W'(4));
     for (int n = 0; n < NUM_LINKS; n++)
       unit_select[CORE+1+n] = (bus_addr[REG_ADDR_W-1:7] == 13'((32'(REG_LINK_BASE) + 32'(REG_LINK_STRIDE) * n) >> 7));
-    unit_select[CORE] = !unit_select[BOARD] && (unit_select[UNITS-1:CORE+1] == '0);
+    unit_select[SDRAM] = (bus_addr[REG_ADDR_W-1:8] == 12'(SDRAM_BASE >> 8));
+    unit_select[CORE]  = !unit_select[BOARD] && (unit_select[UNITS-1:CORE+1] == '0);
   end
 
   always_ff @(posedge core_clk) begin
@@ -196,7 +203,8 @@ module board_top
     .bus_rdata  (board_rdata)
   );
 
-  // the core answers a cycle after the other units, which are delayed to match
+  // the core and the SDRAM unit answer a cycle after the other units, which
+  // are delayed to match
   logic                       board_hit_q;
   logic [31:0]                board_rdata_q;
   logic [NUM_LINKS-1:0]       link_hit_q;
@@ -213,8 +221,8 @@ module board_top
   logic [31:0] any_rdata;
 
   always_comb begin
-    any_hit   = board_hit_q | core_hit;
-    any_rdata = board_rdata_q | core_rdata;
+    any_hit   = board_hit_q | core_hit | sdram_hit;
+    any_rdata = board_rdata_q | core_rdata | sdram_rdata;
     for (int n = 0; n < NUM_LINKS; n++) begin
       any_hit   = any_hit | link_hit_q[n];
       any_rdata = any_rdata | link_rdata_q[n];
@@ -261,20 +269,14 @@ module board_top
 
   assign links_aligned = &link_aligned;
 
-  // weight loader port of the SDRAM unit, idle until the unit is built
-  /* verilator lint_off UNUSEDSIGNAL */
+  // weight loader port between the core and the SDRAM unit
   logic        load_req;
   logic [23:0] load_addr;
   logic [15:0] load_count;
   logic        load_word_ready;
-  /* verilator lint_on UNUSEDSIGNAL */
   logic        load_ack;
   logic [15:0] load_word;
   logic        load_word_valid;
-
-  assign load_ack        = 1'b0;
-  assign load_word       = '0;
-  assign load_word_valid = 1'b0;
 
   // filter, towers and output link
   calo_core #(
@@ -313,6 +315,45 @@ module board_top
     .bus_rdata        (core_rdata)
   );
 
+  // SDRAM controller, capture ring and host access. Read data come back one
+  // cycle later than in a simulation without board delays, because the clock
+  // and data round trip moves them past the next falling edge.
+  sdram_unit #(
+    .READ_DELAY (8)
+  ) u_sdram (
+    .core_clk        (core_clk),
+    .rst_cfg         (unit_rst_cfg[SDRAM]),
+    .rst_loss        (unit_rst_loss[SDRAM]),
+    .xphase          (xphase),
+    .clock_lost      (clock_lost),
+    .link_word       (link_word),
+    .load_req        (load_req),
+    .load_addr       (load_addr),
+    .load_count      (load_count),
+    .load_ack        (load_ack),
+    .load_word       (load_word),
+    .load_word_valid (load_word_valid),
+    .load_word_ready (load_word_ready),
+    .bus_valid       (unit_valid[SDRAM]),
+    .bus_write       (unit_write[SDRAM]),
+    .bus_addr        (unit_addr[SDRAM]),
+    .bus_wdata       (unit_wdata[SDRAM]),
+    .bus_hit         (sdram_hit),
+    .bus_rdata       (sdram_rdata),
+    .sdram_clk       (sdram_clk),
+    .sdram_rst       (sdram_rst),
+    .sd_clk          (sd_clk),
+    .sd_cke          (sd_cke),
+    .sd_cs_n         (sd_cs_n),
+    .sd_ras_n        (sd_ras_n),
+    .sd_cas_n        (sd_cas_n),
+    .sd_we_n         (sd_we_n),
+    .sd_ba           (sd_ba),
+    .sd_a            (sd_a),
+    .sd_dqm          (sd_dqm),
+    .sd_dq           (sd_dq)
+  );
+
   // RGMII transmit clock, forwarded 90 degrees late
   ODDRX1F u_tx_clk (
     .SCLK (eth_clk90),
@@ -326,27 +367,13 @@ module board_top
     phy_reset_n <= !eth_rst;
 
   // A constant 'z on an inout is read as X by the synthesis front end, so the
-  // idle buses are written as tristate buffers with their enables tied low.
+  // idle bus is written as a tristate buffer with its enable tied low.
   logic phy_mdio_enable;
-  logic sd_dq_enable;
 
   assign phy_mdio_enable = 1'b0;
-  assign sd_dq_enable    = 1'b0;
 
   assign phy_mdc  = 1'b0;
   assign phy_mdio = phy_mdio_enable ? 1'b0 : 1'bz;
-
-  // SDRAM held inactive
-  assign sd_clk   = 1'b0;
-  assign sd_cke   = 1'b0;
-  assign sd_cs_n  = 1'b1;
-  assign sd_ras_n = 1'b1;
-  assign sd_cas_n = 1'b1;
-  assign sd_we_n  = 1'b1;
-  assign sd_ba    = 2'b00;
-  assign sd_a     = 13'h0000;
-  assign sd_dqm   = 2'b11;
-  assign sd_dq    = sd_dq_enable ? 16'h0000 : 16'hzzzz;
 
   // flash reached later through the configuration clock pin
   USRMCLK u_flash_clk (
