@@ -58,3 +58,54 @@ A double-precision prototype of the leading-edge fit (noise of 3 × 10⁻⁴ of 
 - The resolution runs use in-time pulses only. Off-phase pulses are exercised only by the clipped-pulse runs.
 - The bin thresholds assume pileup in every crossing. Neither the statistic nor the thresholds were run on samples of empty crossings.
 - Time, quality and event records are modelled bit-exactly and unit-tested, but no vector file carries them, and the fitted energy is not yet merged into the tower stream.
+
+# Luminosity bins and the tracker's choice
+
+Command, from the top of the checkout:
+
+    make model-stats-bins
+
+which runs `python3 -m model.calo.bin_stats --json build/model/bin_statistics.json` with seed 2024, periods of 2^14 windows and 200,000 pulses per rate. It ran on commit 6e07cfa with the tracker, library and bin statistics modules of this change added, took 105 s and exited with 0. `make model-stats` was rerun on the same tree, took 4.3 s, exited with 0 and gave every figure of the section above unchanged (worst σ ratio 1.00056, worst clipped row 0.208%).
+
+## Result
+
+The statistic on empty crossings of the nominal 3,564-crossing orbit, 24 periods per bin (lines from the report):
+
+    bin  rate   expected       mean    sigma     low    high  margin_up  margin_down
+      0  0.02       58.3       57.3      4.7      50      75       27.4            -
+      1  0.1       370.5      368.3     10.2     345     388       88.5         24.6
+      2  0.4      2669.0     2688.0     52.4    2546    2755      178.1         36.4
+      3  1.6     29668.3    29793.8    265.0   29159   30207          -         87.6
+    UP [185, 1273, 12024]  DOWN [117, 777, 6585]
+
+Resolution with the tracker's choice, high gain (the full table has every gain and the three midpoint rates):
+
+    rate    chosen  gain  windows  sigma_fixed  sigma_double  ratio    fixed bin 0..3 sigma          result
+    0.0200       0     0   109676        7.557         7.552  1.00074    7.557   7.860   8.348   9.162  pass
+    0.1000       1     0   109897       14.661        14.658  1.00020   15.088  14.661  14.806  15.235  pass
+    0.4000       2     0   109844       27.803        27.803  1.00002   29.375  27.983  27.803  27.943  pass
+    1.6000       3     0   110192       54.602        54.601  1.00002   58.301  55.346  54.737  54.602  pass
+
+The tracker chose the bin of each of the four rates and the lower neighbour at each midpoint. All 21 rows of rate and gain are within 1.00074 of double precision against the limit of 1.02, with the weights taken from the library image and the shifts that the four bins share.
+
+## Thresholds, cause and fix
+
+The thresholds in the model manual were the geometric means of ν·E[e²] for adjacent bins, 35.8, 160 and 640 counts², which assume pileup in every crossing. The tracker measures only where the reference crossing is empty. There part of the pileup has decayed, and because its products are not corrected for the mean, the square of the baseline shift after a train enters as well. On the nominal orbit the expected statistic of bin 3 is 1.45 times the stationary value and that of bin 0 0.23 times. With the old thresholds bin 1 would have read as bin 0, and bin 2 would have sat 4% above its threshold.
+
+The expected statistic is now computed from the pattern, with the covariance and the baseline term summed over the filled crossings that reach each empty window, and it agrees with the simulated tracker within 2% in every bin. The thresholds lie around the geometric means of these levels with a hysteresis band of a quarter of the log spacing each way.
+
+| Quantity | Before | After |
+|---|---|---|
+| basis of the thresholds | pileup in every crossing | empty crossings of the pattern in use |
+| statistic, bin 0 to 3 (in STAT units, 16 per count²) | 256, 1,280, 5,120, 20,480 | 58, 371, 2,669, 29,668 on the nominal orbit |
+| thresholds up | 573, 2,560, 10,240 | 185, 1,273, 12,024 |
+| thresholds down | same as up | 117, 777, 6,585 |
+| smallest margin, σ of one period | not simulated | 24.6 (bin 1 to its down threshold) |
+| resolution with the tracker's choice | not run | worst ratio 1.00074 |
+
+## Misses and open points
+
+- Every tracker run uses a steady deposit rate. A rate that changes within a period, a pattern change and a loss reset in mid-period were not simulated.
+- The nominal orbit only resembles a standard filling scheme. A host must compute its thresholds for the real pattern (`tracker.expected_statistic`).
+- The test orbit of the bin testbench uses periods of 2^7 windows, where one period spreads by about 14%, so its bin choice in that testbench rests on the wide spacing of the levels, not on these margins.
+- α of the quality limit does not fit the 18-bit signed library word of the interface manual. The image stores bits 23:16 in its second word.
