@@ -483,7 +483,11 @@ SDRAM
    * - Left for the weight loader and the host
      - 31.4
 
-The capture has priority, then the loader, then the host. While the ring is
+Refresh comes first, then capture while it is urgent (from 64 words in its
+FIFO until fewer than 32 remain), then the host, the loader, and capture
+below the urgent level. With capture, a bin load and host block reads
+together the full-length run (``make sdram-rate``) reaches 0.78 useful
+words per cycle and loads a bin in 280 µs. While the ring is
 frozen, capture stops and the host may use the whole 112 M words/s.
 
 One bin of the library holds a, p, b, g and g′ for 24 channels × 3 peak

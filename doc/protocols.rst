@@ -267,15 +267,23 @@ routes it to the requester.
 Priority
 ~~~~~~~~
 
-Stage A takes the first requester in this list that has a request, skipping
-a host request that waits for its fence:
+Capture turns urgent when the FIFO holds ``URGENT`` words or more, and stays
+urgent until the FIFO holds fewer than ``RELEASE`` words. Stage A takes the
+first requester in this list that has a request, skipping a host request
+that waits for its fence:
 
 1. the requester that holds the grant
 2. refresh
-3. capture, when the FIFO holds ``URGENT`` words or more
+3. capture, while urgent
 4. host
 5. weight loader
-6. capture, when the FIFO holds fewer than ``URGENT`` words
+6. capture, while not urgent
+
+Once urgent, capture thus drains ``URGENT`` − ``RELEASE`` words in one
+burst, and the bus turns from reads to writes once per burst. A single
+threshold would let the loader take the bus back whenever the level falls
+one word below ``URGENT``, and every few capture words would then cost a
+read to write turnaround.
 
 Requests on one address or bank
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -292,8 +300,8 @@ Requests on one address or bank
      - the host reads the last capture word accepted before its request,
        or a later one
    * - host access and capture, one bank, other rows
-     - host first while the FIFO is below ``URGENT``, then the grant is
-       held until the host's column command
+     - host first while capture is not urgent, then the grant is held
+       until the host's column command
      - capture waits, and the FIFO absorbs the wait
    * - host write and loader read, one address
      - priority (host first unless the loader holds the grant)
@@ -303,8 +311,8 @@ Requests on one address or bank
      - priority, then the grant is held
      - both complete (not in the model)
    * - loader read and capture write
-     - capture first at ``URGENT`` and above, write waits CL + 2 cycles after
-       the last read
+     - capture first while urgent, write waits CL + 2 cycles after the
+       last read
      - no shared address (library and ring are disjoint)
    * - refresh and any request
      - refresh first, after any grant in progress
@@ -360,13 +368,19 @@ data sheet.
      -
      - 64 words
      - 2 words
+   * - ``RELEASE``
+     -
+     - 32 words
+     - 1 word
    * - capture FIFO depth
      -
-     - 512 words
+     - 1,022 words (511 pairs)
      - 10 words
 
 The longest wait of capture begins when the FIFO is just below ``URGENT``
-and the host takes the grant for another row of the capture bank. Capture
+and the host takes the grant for another row of the capture bank. The
+urgent state only keeps capture ahead of the host and the loader for
+longer, so it lengthens no wait. Capture
 then reopens its row and writes one word before a refresh falls due:
 
 .. list-table::
@@ -393,11 +407,74 @@ then reopens its row and writes one word before a refresh falls due:
 
 At most 20 words arrive in 38 cycles (one every two cycles, two back to
 back at most) and one is written, so the FIFO must hold ``URGENT`` + 19 =
-83 words. The 512-word FIFO leaves 429 words of margin. Capture needs half
-of the cycles and refresh 1%, so the FIFO drains between such waits. With
-the model's figures the same chain is 21 cycles and bounds the depth at 11
-words. The checker finds the exact smallest depth of the model, 10 words
-(9 overflows), so the bound is one word pessimistic.
+83 words, far below the FIFO's 1,022 words. The quiet cycles of the
+controller and the timestamp records lengthen the wait, and the SDRAM unit
+chapter gives that bound. Capture needs half of the cycles and refresh 1%,
+so the FIFO drains between such waits. With the model's figures the same
+chain is 21 cycles and bounds the depth at 11 words. The checker finds the
+exact smallest depth of the model, 10 words (9 overflows), so the bound is
+one word pessimistic.
+
+Bus efficiency
+~~~~~~~~~~~~~~
+
+The efficiency is lowest while capture, a bin load and host block reads
+run together. The loader then always has a read to issue, so capture
+writes only while urgent, and the level swings between ``RELEASE`` and
+``URGENT``. Capture brings a = 0.504 words per cycle (an entry of two words
+every four cycles and a record of four words every 512 sample words). The
+swing is H = ``URGENT`` − ``RELEASE`` = 32 words.
+
+While capture is not urgent it writes nothing, and the level rises by H in
+N = H / a = 64 cycles. These cycles hold the read to write turnaround (4
+cycles), the loader's reads, and at most one host word, because a host word
+waits for its fence and only an urgent burst meets it. A host read on
+another row of the loader's bank costs a ``PRE`` and an ``ACT`` for the
+host and again for the loader, which is 22 cycles with no word. While
+urgent, capture writes one word per cycle and the level falls by H in
+B = H / (1 − a) = 64 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Derivation
+     - Value
+   * - period
+     - N + B
+     - 128 cycles
+   * - loader reads per period
+     - N − 4 − 22 − 1
+     - 37
+   * - words per cycle, host reading
+     - (B + 37 + 1) / 128
+     - 0.80
+   * - words per cycle, no host
+     - (B + N − 4) / 128
+     - 0.97
+   * - refresh and row changes
+     - 25 cycles per 1,248, about 30 per 1,024 for the ring and record
+       rows, one loader row per 512 reads
+     - about 5% of the cycles
+   * - efficiency, host reading
+     - 0.80 − 0.05
+     - 0.75
+   * - loader rate
+     - 37 reads per 128 cycles less 5%, at 160 MHz
+     - 44 M words/s
+   * - bin load of 13,250 words
+     - 13,250 / 44 M words/s
+     - 300 µs
+   * - host word during a bin load
+     - one period
+     - about 0.8 µs
+
+The requirement is 70%. The pointer synchronizers and the registered
+comparison delay the level that the controller sees by a few cycles, so
+each swing is somewhat larger than H and each period longer. The fixed cost
+of a period then weighs a little less, and the full-length run (``make
+sdram-rate``) measures 0.78. A lower ``RELEASE`` lengthens the period,
+which raises the efficiency and slows host words by the same ratio.
 
 Model of the SDRAM pipeline
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -411,7 +488,8 @@ writes the library word, with at least four cycles between requests. The
 loader reads the library word. A capture word arrives when a credit that
 grows by one per cycle reaches two, and must arrive when it reaches three,
 so the stream averages one word every two cycles, has at most two words
-back to back, and never pauses.
+back to back, and never pauses. Capture turns urgent at two words and stays
+urgent until the FIFO is empty.
 
 The device model checks every command against its own bank state and
 timers, and checks that a read returns a word that the ordering rules
@@ -453,7 +531,11 @@ capture at full rate.
    * - no grant hold
      - The host needs another row of the capture bank. Capture becomes
        urgent between the host's ``PRE`` and its read, reopens the ring row,
-       and this repeats, so the host and then the loader never finish.
+       and this repeats, so the host and then the loader never finish. The
+       urgent state does not remove it from the model, where capture drains
+       to empty and turns urgent again two words later. In the device the
+       swing of 32 words leaves 64 cycles, so the RTL testbench checks the
+       hold itself instead of waiting for the host to starve.
      - the grant is held from ``PRE`` or ``ACT`` to the column command
    * - loader over capture
      - With the loader placed above urgent capture, a loader read every
@@ -464,6 +546,11 @@ capture at full rate.
      - A host row change in the capture bank, the capture row opened again
        for one word, and a refresh overflow the FIFO.
      - depth of at least ``URGENT`` + 19 words in the device
+   * - no release (``RELEASE`` of 0 words)
+     - Capture turns urgent at two words and nothing ends the urgent state,
+       so capture takes every cycle it can use and the host never finishes.
+     - ``RELEASE`` of at least one word, so that an urgent burst ends once
+       the FIFO has drained
 
 The first version of the model also showed that a refresh every 16 cycles
 against the model's tRFC leaves too few cycles for capture, the host and

@@ -150,6 +150,17 @@ the choice never moves away from a requester between its PRE or ACT and
 its column command. A requester that withdraws its request while it holds
 the grant (only at a port reset) releases it.
 
+``sdram_ports`` keeps the urgent flag of capture. The FIFO level is
+compared with ``URGENT`` (64 words, 32 entries) and ``RELEASE`` (32 words,
+16 entries) in one register stage, and the flag follows in the next, so the
+comparisons stay off the path from the pointer subtraction. The flag is
+set at ``URGENT`` and cleared below ``RELEASE``.
+
+In simulation ``sdram_ctrl`` also checks the grant hold. Once a requester
+has fired PRE or ACT, no other requester may fire before the column command
+or REF that it opened for, unless the holder has withdrawn its request. A
+breach stops the run.
+
 A requester whose row or bank changes waits two cycles until the row
 comparison has caught up. Capture changes row every 512 words and twice
 around each timestamp record, the loader every 512 words, and the host at
@@ -189,11 +200,41 @@ first pair of a block also pushes its crossing count and the two channel
 numbers into an eight-entry timestamp FIFO in LUT RAM.
 
 The capture FIFO holds 511 crossings, because its full flag is registered
-and comes one entry early. The longest wait of capture in the protocols
-chapter takes 38 cycles, and the quiet cycles and the one-cycle-old order
-of stage A stretch it to about 49 cycles. In that time up to 25 words
-arrive, so the FIFO needs ``URGENT`` + 24 = 88 words (44 entries) and has
-467 entries of margin.
+and comes one entry early. Capture waits longest when the level has just
+reached ``URGENT`` and a refresh falls due right before a block start, so
+that it must also open the next ring row and the record row in bank 2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - push to the order of stage A (pointer synchronizer, Gray decoding,
+       comparison, urgent flag, order register)
+     - about 7
+   * - read to write timer after the last loader read
+     - 4
+   * - rest of tRAS before PRECHARGE ALL
+     - 7
+   * - PRECHARGE ALL to REF, with the quiet cycles
+     - 5
+   * - REF to the next command (tRFC)
+     - 10
+   * - capture ACT to WR, with the row comparison wait
+     - 7
+   * - next ring row, PRE and ACT with the waits
+     - 14
+   * - record row in bank 2, PRE and ACT with the waits
+     - 14
+   * - total
+     - 68
+
+Up to 34 words arrive in that time, so the FIFO needs ``URGENT`` + 34 = 98
+words (49 entries) and has 462 entries of margin. The chain of the
+protocols chapter, a host row change in the capture bank, is about 12
+cycles shorter in the controller. The urgent flag only keeps capture
+ahead for longer, so ``RELEASE`` does not enter the bound. The full-length
+run (``make sdram-rate``) sees at most 43 entries.
 
 Capture runs while ``CAPTURE_CTRL`` bit 0 is set, the ring is not frozen,
 the SDRAM port is open and ``rst_loss`` is low. A pair that finds the FIFO
@@ -229,7 +270,10 @@ capture FIFO pointer takes, and fences it behind every capture entry it
 has seen. A host read of the ring therefore returns the last word pushed
 before the ``HOST_CTRL`` write, or a later one. Each word costs about
 0.13 µs, mostly in the synchronizers of the handshake, so 128 words take
-about 16 µs.
+about 16 µs. While a bin load runs, a host word waits for the next urgent
+burst of capture to meet its fence, which comes once per swing of the
+capture FIFO between ``URGENT`` and ``RELEASE`` (about 1 µs), so 128 words
+take up to about 130 µs.
 
 A transfer is refused, and sets ``HOST_CTRL`` bit 1, when it would write a
 word of the ring (0x000000 to 0x7FFFFF, counting the wrap past 0xFFFFFF)

@@ -9,6 +9,7 @@ const
 const
   DEPTH: 10;
   URGENT: 2;
+  RELEASE: 1;
   LOADER_DEPTH: 2;
   REFI: 32;
   HOST_GAP: 4;
@@ -102,6 +103,7 @@ var
 
   -- capture
   level: level_t;
+  urgent: boolean;
   ring_pointer: count_t;
   credit: count_t;
 
@@ -380,7 +382,7 @@ begin
   if held then return held_who; end;
   if refresh_due then return REFRESH; end;
   if LOADER_OVER_CAPTURE & eligible(LOADER) then return LOADER; end;
-  if level >= URGENT then return CAPTURE; end;
+  if urgent then return CAPTURE; end;
   if eligible(HOST) then return HOST; end;
   if eligible(LOADER) then return LOADER; end;
   return CAPTURE;
@@ -570,6 +572,7 @@ begin
   since_ref := T_RFC;
 
   level := 0;
+  urgent := false;
   ring_pointer := 0;
   credit := 0;
 
@@ -653,6 +656,9 @@ ruleset arrive: boolean; host_choice: 0..4; loader_request: boolean do
       credit := credit - 2;
     end;
     if credit < 3 then credit := credit + 1; end;
+
+    -- capture turns urgent at URGENT words and stays so down to RELEASE
+    urgent := level >= URGENT | (urgent & level >= RELEASE);
 
     -- host and loader requests
     if host_gap > 0 then host_gap := host_gap - 1; end;

@@ -30,4 +30,6 @@ model-variants:
 	  --expect "capture fifo overflow" formal/sdram_pipeline.m || status=1; \
 	$(RUN_MODEL) --name shallow_fifo --set DEPTH=9 \
 	  --expect "capture fifo overflow" formal/sdram_pipeline.m || status=1; \
+	$(RUN_MODEL) --name no_release --set RELEASE=0 \
+	  --expect "host request completes" formal/sdram_pipeline.m || status=1; \
 	exit $$status

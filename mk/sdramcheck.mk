@@ -106,15 +106,17 @@ SDRAM_NO_HOLD   := s/held       <= held ? (!held_end && held_still) : held_start
 SDRAM_LOADER_UP := s/(capture_urgent || (!request\[HOST\]/((capture_urgent \&\& !request[LOADER]) || (!request[HOST]/; \
                    s/order\[LOADER\]  <= !refresh_due && !capture_urgent &&/order[LOADER]  <= !refresh_due \&\&/
 SDRAM_SHALLOW   := s/CAPTURE_DEPTH_LOG2 = 9;/CAPTURE_DEPTH_LOG2 = 5;/
+SDRAM_NO_RELEASE := s/RELEASE      = 32,/RELEASE      = 0,/
 SDRAM_NO_LOSS   := s/frozen_by_loss <= 1.b1;/frozen_by_loss <= 0;/
 SDRAM_XING      := s/fixed_data = last_crossing\[31:0\];/fixed_data = last_crossing[31:0] + 1;/
 SDRAM_NO_ABORT  := s/host_aborted <= 1.b1;/host_aborted <= 0;/
 
 $(eval $(call sdram_mutant,no_bypass,sdram_ctrl.sv,$(SDRAM_NO_QUIET),1,activate.of.an.open.bank))
 $(eval $(call sdram_mutant,no_fence,sdram_ports.sv,$(SDRAM_NO_FENCE),2,fence.broken))
-$(eval $(call sdram_mutant,no_grant_hold,sdram_ctrl.sv,$(SDRAM_NO_HOLD),1,host.transfer.did.not.end))
+$(eval $(call sdram_mutant,no_grant_hold,sdram_ctrl.sv,$(SDRAM_NO_HOLD),1,grant.moved))
 $(eval $(call sdram_mutant,loader_over_capture,sdram_ctrl.sv,$(SDRAM_LOADER_UP),2,capture.FIFO.overflow))
 $(eval $(call sdram_mutant,shallow_fifo,sdram_unit.sv,$(SDRAM_SHALLOW),1,capture.FIFO.overflow))
+$(eval $(call sdram_mutant,no_release,sdram_ports.sv,$(SDRAM_NO_RELEASE),1,host.transfer.did.not.end))
 
 # and three register faults
 $(eval $(call sdram_mutant,loss_bit,sdram_unit.sv,$(SDRAM_NO_LOSS),1,loss.bit.wrong))
@@ -150,10 +152,20 @@ $(SDRAMCHECK)/unit_verilator.ok: $(SDRAMCHECK)/verilator/sdram_unit_tb
 sdram-unit: $(SDRAMCHECK)/unit_verilator.ok
 
 # full length, outside CI: one orbit and more with capture, a full bin load
-# and back-to-back host block reads
+# and back-to-back host block reads, held to the efficiency of the
+# requirements and the bin load time of the budget
+SDRAM_RATE_EFFICIENCY := 0.70
+SDRAM_RATE_LOAD_US    := 420
+
 sdram-rate: $(SDRAMCHECK)/verilator/sdram_unit_tb
 	-@timeout 600 $< +scenario=rate > $(SDRAMCHECK)/rate.log 2>&1; echo $$? > $(SDRAMCHECK)/rate.rc
 	@grep '^RATE\|rate run' $(SDRAMCHECK)/rate.log || true
 	@if [ "$$(cat $(SDRAMCHECK)/rate.rc)" = 0 ] && grep -q '^PASS' $(SDRAMCHECK)/rate.log && \
 	  ! grep -q 'ERROR\|FAIL' $(SDRAMCHECK)/rate.log; then grep '^PASS' $(SDRAMCHECK)/rate.log; \
 	else echo "sdram-rate: FAIL"; grep -m 10 'ERROR\|FAIL' $(SDRAMCHECK)/rate.log; exit 1; fi
+	@awk -v least=$(SDRAM_RATE_EFFICIENCY) -v most=$(SDRAM_RATE_LOAD_US) \
+	  '/^RATE load window/ { efficiency = $$(NF-3); seen++ } /^RATE bin load/ { load = $$(NF-1); seen++ } \
+	   END { if (seen != 2) { print "sdram-rate: FAIL, rate lines missing"; exit 1 } \
+	         if (efficiency + 0 < least) { print "sdram-rate: FAIL, " efficiency " words per cycle, below " least; exit 1 } \
+	         if (load + 0 > most) { print "sdram-rate: FAIL, bin load " load " us, above " most; exit 1 } \
+	         print "sdram-rate: " efficiency " words per cycle, bin load " load " us" }' $(SDRAMCHECK)/rate.log

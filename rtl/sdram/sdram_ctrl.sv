@@ -427,6 +427,31 @@ module sdram_ctrl #(
         $error("sdram_ctrl: REF with a bank open");
     end
   end
+
+  // Simulation check of the grant hold: after a PRE or ACT no other
+  // requester fires before the column command or REF that it opened for,
+  // unless the holder has withdrawn its request.
+  logic       change_open;
+  logic [3:0] change_who;
+
+  always @(posedge clk) begin
+    if (!initialized) begin
+      change_open <= 1'b0;
+    end else begin
+      if (change_open && (fire & ~change_who) != '0) begin
+        $error("sdram_ctrl: grant moved from requester %b to %b before its column command", change_who, fire);
+        $fatal(1, "FAIL sdram_ctrl: grant hold broken");
+      end
+      if (change_open && (change_who & {refresh_due, request}) == '0)
+        change_open <= 1'b0;
+      if ((fire[2:0] & go_change) != '0 || (fire[REFRESH] && refresh_all)) begin
+        change_open <= 1'b1;
+        change_who  <= fire;
+      end else if (issue != '0 || (fire[REFRESH] && !refresh_all)) begin
+        change_open <= 1'b0;
+      end
+    end
+  end
 `endif
 
   // read return: one tag per RD, moved along with the data

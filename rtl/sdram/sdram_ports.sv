@@ -248,14 +248,19 @@ module sdram_ports #(
     end
   end
 
-  // Once urgent, capture stays urgent until the FIFO has drained to RELEASE
-  // words, so that the bus turns from loader reads to capture writes once
-  // per long burst instead of once every few words.
+  // Once urgent, capture stays urgent until the FIFO holds fewer than
+  // RELEASE words, so that the bus turns from loader reads to capture writes
+  // once per long burst instead of once every few words. The level is
+  // compared a cycle ahead, off the path from the pointer subtraction.
+  logic at_urgent, at_release;
+
   always_ff @(posedge clk) begin
+    at_urgent  <= capture_level >= 10'(URGENT / 2);
+    at_release <= capture_level >= 10'(RELEASE / 2);
     if (capture_urgent)
-      capture_urgent <= active && capture_level >= 10'(RELEASE / 2);
+      capture_urgent <= active && at_release;
     else
-      capture_urgent <= active && capture_level >= 10'(URGENT / 2);
+      capture_urgent <= active && at_urgent;
   end
 
   always_ff @(posedge clk) begin

@@ -12,10 +12,14 @@ with a limit of 300 s, and keeps the checker's output in `build/formal/NAME.log`
 
 ## Deciding runs
 
-`make model`, final versions of both models (3 min 44 s in all):
+`make model`, final versions of both models, run on two cores (3 min 30 s
+in all):
 
-    register_protocol: PASS, 2819929 states, 11075182 rules, 64.8 s
-    sdram_pipeline: PASS, 1817401 states, 4038101 rules, 153.1 s
+    register_protocol: PASS, 2819929 states, 11075182 rules, 69.6 s
+    sdram_pipeline: PASS, 1658479 states, 3650826 rules, 137.0 s
+
+The SDRAM figure is that of the model with the urgent state of capture. The
+model before it passed with 1,817,401 states in 153.1 s on all cores.
 
 `make model-variants` (1 min 55 s in all):
 
@@ -28,6 +32,18 @@ with a limit of 300 s, and keeps the checker's output in `build/formal/NAME.log`
     no_grant_hold: CAUGHT, 801008 states, 1839783 rules, 88.0 s, liveness property "host request completes" violated
     loader_over_capture: CAUGHT, 84215 states, 130675 rules, 0.1 s, Assertion failed: ...:649.7-50: capture fifo overflow
     shallow_fifo: CAUGHT, 83236 states, 158863 rules, 0.1 s, Assertion failed: ...:649.7-50: capture fifo overflow
+
+The SDRAM variants of `make model-variants` with the urgent state, run on
+two cores, and the new `no_release` (`--set RELEASE=0 --expect "host
+request completes"`), run by the runner alone because the target does not
+list it yet:
+
+    no_bypass: CAUGHT, 32 states, 33 rules, 0.0 s, Assertion failed: ...:240.5-58: activate of an open bank
+    no_fence: CAUGHT, 1510 states, 2526 rules, 0.0 s, Assertion failed: ...:271.5-84: read returns a word other than the last write
+    no_grant_hold: CAUGHT, 698684 states, 1602300 rules, 68.6 s, liveness property "host request completes" violated
+    loader_over_capture: CAUGHT, 34655 states, 51190 rules, 0.2 s, Assertion failed: ...:652.7-50: capture fifo overflow
+    shallow_fifo: CAUGHT, 334505 states, 719095 rules, 2.2 s, Assertion failed: ...:652.7-50: capture fifo overflow
+    no_release: CAUGHT, 374903 states, 854698 rules, 32.5 s, liveness property "host request completes" violated
 
 The checker runs in several threads, so the state count at which a variant
 fails, and the trace it prints, change from run to run. The traces read for
@@ -75,10 +91,28 @@ the overdue and overflow assertions).
 | 8 | reduced environment, host gap 4, depth 8 and 9 | overflow |
 | 9 | reduced environment, host gap 4, depth 10 | pass, 1,817,401 states, 142 s |
 | 10 | run 9 with a host write to the library's second row | timed out at 300 s |
+| 11 | run 9 with the urgent state, `RELEASE` 1 word | pass, 1,658,479 states, 152 s on one core |
+| 12 | run 11 at depth 9 | overflow |
+| 13 | run 11 with `RELEASE` 0 | host starves, 374,903 states |
 
 Run 10 was also tried with that write in place of the host's library read,
-and timed out as well. The final model is run 9, so host and loader meet on
-different rows of one bank only through the priority rule.
+and timed out as well, so host and loader meet on different rows of one
+bank only through the priority rule.
+
+The full-length RTL run measured 0.67 useful words per cycle with a bin
+load, because the loader took the bus back from capture one word below
+`URGENT`. Capture therefore stays urgent until the FIFO falls below
+`RELEASE`, and run 11 added that rule as one flag, set at `URGENT` and
+cleared below `RELEASE` at the end of each cycle. With `URGENT` at 2 words
+and `RELEASE` at 1, capture drains to empty once it is urgent. The state
+count fell by 9%, because the level now returns to zero after every
+urgent burst. Depth 9 still overflows and 10 passes, so the bound of the
+protocols chapter stands. The grant hold is still needed in the model. The
+host's write to bank 0 row 1 needs about six cycles from its `PRE`, while
+capture turns urgent again within four cycles of draining and reopens the
+ring row, so in `no_grant_hold` the trace ends in a state from which the
+host cannot finish. A release level of 0 never ends the urgent state and
+starves the host (run 13). The final model is run 11.
 
 ## Runner checks
 

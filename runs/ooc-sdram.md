@@ -28,7 +28,7 @@ The block RAMs are real.
 ## Runs
 
 Each run changed the logic on the critical path that the run before it
-reported. Of the 33 runs on seed 1, the table keeps those whose change
+reported. Of the 35 runs on seed 1, the table keeps those whose change
 moved the result most. Seeds alone move `sdram_clk` by up to 9 MHz, which is
 as much as most single changes gained.
 
@@ -55,6 +55,8 @@ as much as most single changes gained.
 | 31 | host transfer start decided a cycle after its register write | 199.60 | 149.84 |
 | 32 | two output registers between the loader FIFO and `load_word_ready` | 182.82 | 165.73 |
 | 33 | capture multiplexer in two register stages (see In board_top) | 189.18 | 164.77 |
+| 34 | urgent state of capture with a release level | 188.86 | 168.78 |
+| 35 | level compared with `URGENT` and `RELEASE` a cycle ahead of the urgent flag | 206.74 | 170.01 |
 
 Run 1 went from the capture FIFO's block RAM output (4.26 ns
 clock-to-output without its output register) through the word generator.
@@ -74,20 +76,28 @@ host engine and from `load_word_valid` through the loader's ready back into
 the block RAM's output enable. On the board the second of these runs
 through `calo_core`.
 
-The final logic with three seeds:
+Run 34 added the urgent state that the protocols chapter now gives
+capture. On seeds 2 and 3 it fell to 183.32 and 186.39 MHz, and the
+critical path ran from the synchronized write pointer of the capture FIFO
+through the level subtraction and both comparisons into the urgent flag,
+two carry chains and 5.5 ns in all. Run 35 registers the two comparisons and
+lets the flag follow a cycle later, which takes the path out.
 
-| Seed | `sdram_clk` (MHz) | `core_clk` (MHz) |
-|---|---|---|
-| 1 | 189.18 | 164.77 |
-| 2 | 192.46 | 170.10 |
-| 3 | 201.90 | 169.09 |
+The logic before and after the urgent state, each with three seeds (run 33
+repeated with the same tools gives the same figures):
+
+| Seed | `sdram_clk`, run 33 (MHz) | `core_clk`, run 33 (MHz) | `sdram_clk`, run 35 (MHz) | `core_clk`, run 35 (MHz) |
+|---|---|---|---|---|
+| 1 | 189.18 | 164.77 | 206.74 | 170.01 |
+| 2 | 192.46 | 170.10 | 199.96 | 171.61 |
+| 3 | 201.90 | 169.09 | 188.61 | 169.89 |
 
 ```
-ERROR: Max frequency for clock 'sdram_clk': 189.18 MHz (FAIL at 213.36 MHz)
-Info: Max frequency for clock  'core_clk': 164.77 MHz (PASS at 160.00 MHz)
+ERROR: Max frequency for clock 'sdram_clk': 206.74 MHz (FAIL at 213.36 MHz)
+Info: Max frequency for clock  'core_clk': 170.01 MHz (PASS at 160.00 MHz)
 ```
 
-The same netlist at the board's own clocks (`SDRAM_OOC_MHZ=160
+The run 33 netlist at the board's own clocks (`SDRAM_OOC_MHZ=160
 CORE_OOC_MHZ=120`, seed 1) passes, 189.18 and 164.77 MHz, so the check was
 seen to pass and to fail.
 
@@ -114,11 +124,13 @@ cells in use in all).
 
 ## Result and what is left
 
-`sdram_clk` misses 213 MHz by 5 to 11 % and meets 160 MHz with 18 to 26 %
-margin. `core_clk` meets 160 MHz on every seed. The last critical paths
-have five or six LUT levels and spend 3.5 to 4.0 ns of their 4.9 to 5.5 ns
-in routing: from the go of a requester through its issue into the capture
-queue's next state, and through the choice into the chip select.
+`sdram_clk` misses 213 MHz by 3 to 12 % and meets 160 MHz with 18 to 29 %
+margin. The mean of the three seeds rose from 194.5 to 198.4 MHz, while the
+worst seed stayed at 189 MHz. `core_clk` meets 160 MHz on every seed. The
+last critical paths spend most of their time in routing. On seed 1 the path runs from the host address through the
+row comparison into `ready_read`, on seed 3 from `refresh_due` through the
+refresh go and the choice into the chip select.
 
-Resources of the last run: 1,615 LUT4, 237 CCU2C, 1,645 flip-flops,
-3 DP16KD and 15 DPR16X4.
+Resources of run 35 (Yosys statistics): 1,606 LUT4, 240 CCU2C, 1,647
+flip-flops and 3 DP16KD, against 1,615 LUT4, 237 CCU2C and 1,645
+flip-flops for run 33.

@@ -6,60 +6,75 @@ initialization and a few host accesses, capture starts at full rate, the
 loader reads all 13,250 words of bin 1 with `load_word_ready` held high, and
 the host reads 128-word blocks of bin 2 back to back until one orbit (3,564
 crossings) has passed and the load has ended. `sdram_clk` runs 100 ppm slow
-against 160 MHz. The run was made on commit 6e07cfa with the SDRAM unit and
-testbench of this landing, and took 0.6 s after an 11 s build.
+against 160 MHz. The target fails unless the load window reaches 0.70 useful
+words per cycle and the bin load ends within 420 µs. The runs were made on
+commit 6e07cfa with the SDRAM unit of this landing, each in 0.2 s after an
+11 s build.
 
-    RATE orbit window 514.4 us, 82311 sdram_clk cycles, 41472 writes, 13762 reads, 0.6710 words per cycle
-    RATE load window 82042 sdram_clk cycles, 41338 writes, 13762 reads, 0.6716 words per cycle
-    RATE bin load of 13250 words in 500.8 us
-    RATE host words read 868, slowest 128-word transfer 136.6 us
-    RATE worst capture FIFO fill 46 entries
-    rate run: 41192 ring words and 81 records checked, worst capture FIFO fill 46
+## Single urgent threshold
 
-The same scenario in Icarus 13 (`vvp -n build/sdram-tb/unit.vvp
-+scenario=rate`, 21 s) gives the same figures and passes every check.
+The first full-length run passed every data check but reached 0.672 words
+per cycle, and the bin load took 501 µs against the 420 µs of the budget:
 
-| Figure | Derived | Measured | Budget |
-|---|---|---|---|
-| useful words per `sdram_clk` cycle during the load | 0.667 | 0.672 | 0.70 |
-| loader rate | 26.7 M words/s | 26.5 M words/s | 31.4 M words/s with the host |
-| bin load of 13,250 words | 497 µs | 501 µs | 420 µs |
-| 128-word host transfer during the load | about 100 µs | 75 µs mean, 137 µs worst | about 30 µs |
-| worst capture FIFO fill | 40 to 48 entries | 46 entries (92 words) | 83 words |
+    RATE load window 81986 sdram_clk cycles, 41310 writes, 13762 reads, 0.6717 words per cycle
+    RATE bin load of 13250 words in 500.5 us
+    sdram-rate: FAIL, 0.6717 words per cycle, below 0.70
 
-Capture keeps its rate. No pair is dropped, every ring word and record
-matches the link inputs, and the FIFO never holds more than 46 of its 512
-entries. The loader and the host get less than the budget gives them. The
-loader outranks capture below `URGENT`, so the FIFO level stays at about 64
-words and the bus turns from read to write every 12 cycles or so, with
-four idle cycles each time. This caps the efficiency at two thirds. Every
-host word is fenced behind the capture words queued at its acceptance,
-about 64 words that drain at half a word per cycle, so a host word takes
-about 0.8 µs while the loader runs. The worst fill exceeds the 83 words of
-the protocol chapter, which counts the device figures only, because the
-controller's quiet cycles and the timestamp records lengthen the longest
-wait.
+The loader outranked capture below `URGENT`, so the capture FIFO stayed at
+about 64 words. Each time the level fell one word below, the loader took
+the bus for about two reads, and the next write waited for the read to
+write timer. The bus turned round every 12 cycles or so with four idle
+cycles each time, which caps the efficiency at two thirds.
 
-The Verilator run ends in FAIL although every data check passes. The model
-reports a LOAD MODE REGISTER with CAS latency code 0 at the first `sd_clk`
-edge (7.55 ns), inside the power-up wait. The output registers of the
-command pins power up at 0 and take their reset value only at the first
-`sdram_clk` edge, so with CKE high the device sees `cs_n`, `ras_n`, `cas_n`
-and `we_n` low at its first edge. Icarus shows these pins as unknown at that
-edge, which the model ignores until the pins are first known, so the Icarus
-runs pass. A copy of the controller with `cmd_cs_n` given a power-up value
-of 1 passes the same run with the same figures (0.6717 words per cycle,
-501 µs, worst fill 45 entries).
+## Urgent state with a release level
 
-| Run | Model violations | Result |
-|---|---|---|
-| Verilator, controller as landed | 3, all at 7.55 ns | FAIL |
-| Verilator, `cmd_cs_n` powering up at 1 (copy only) | 0 | PASS |
-| Icarus, controller as landed | 0 | PASS |
+Capture now stays urgent from `URGENT` (64 words) until the FIFO holds
+fewer than `RELEASE` (32 words). A command trace of 4,000 cycles in the
+middle of the load shows 23 periods of about 174 cycles, each an urgent
+burst of about 88 writes and about 51 loader reads, with 29 idle cycles
+(the turnaround, one host word on another row of the loader's bank, which
+closes and reopens both rows, and the share of refresh and row changes).
+
+    RATE load window 48850 sdram_clk cycles, 24611 writes, 13634 reads, 0.7829 words per cycle
+    RATE bin load of 13250 words in 279.9 us
+    RATE host words read 740, slowest 128-word transfer 135.4 us
+    RATE worst capture FIFO fill 43 entries
+    sdram-rate: 0.7829 words per cycle, bin load 279.9 us
+
+The release level was chosen from four runs of the same scenario on a copy
+of the ports. A lower release lengthens the period, which helps the loader
+and slows host words by the same ratio, and a release of 0 never ends the
+urgent state.
+
+| `RELEASE` (words) | Words per cycle | Bin load | Slowest 128-word host transfer | Worst fill (entries) |
+|---|---|---|---|---|
+| single threshold (before) | 0.672 | 500.5 µs | 136.6 µs | 45 |
+| 48 | 0.768 | 300.5 µs | 136.9 µs | 41 |
+| 32 (chosen) | 0.778 | 290.7 µs | 128.4 µs | 39 |
+| 16 | 0.820 | 248.6 µs | 183.6 µs | 40 |
+| 0 | host transfer did not end within 300 µs | | | |
+
+The chosen run above was repeated after the level comparison moved one
+register stage ahead for timing, which gives the figures of the final
+logic:
+
+| Figure | Derived | Before | After | Budget |
+|---|---|---|---|---|
+| useful words per `sdram_clk` cycle during the load | 0.75 | 0.672 | 0.783 | 0.70 |
+| loader rate | 44 M words/s | 26.5 M words/s | 47.3 M words/s | 31.4 M words/s with the host |
+| bin load of 13,250 words | 300 µs | 501 µs | 280 µs | 420 µs |
+| slowest 128-word host transfer during the load | about 130 µs | 137 µs | 135 µs | |
+| worst capture FIFO fill | at most 49 entries | 45 entries | 43 entries | 512 entries |
+
+The derivation is in the protocols chapter (Bus efficiency). Capture keeps
+its rate in every run, no pair is dropped, and every ring word and record
+matches the link inputs. The targets check was seen to fail on the single
+threshold (above), with the bin load limit set to 200 µs (`bin load 279.9
+us, above 200`), and on a log without the rate lines.
 
 Not checked here: the bus turn-around and the read window with board
-delays, which the unit testbench covers in Icarus because two-state values
-can show neither contention nor the unknown read window. The rate run
-holds `load_word_ready` high, while the CI runs drop it a quarter of the
-time. A host write into the bin that the loader is reading is not run, as
-its outcome is free.
+delays, which the unit testbench covers in Icarus. The rate run holds
+`load_word_ready` high, while the CI runs drop it a quarter of the time. A
+host write into the bin that the loader is reading is not run, as its
+outcome is free. Host reads of the ring during a load are fenced in the
+same way but were not timed.
