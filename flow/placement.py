@@ -19,14 +19,38 @@ BLOCK_COLOURS = {"DP16KD": (220, 60, 200), "MULT18X18D": (230, 40, 40), "ALU54B"
 BACKGROUND = (24, 24, 24)
 
 
+# clock inputs of the sequential cells after packing
+CLOCK_PORTS = {
+    "TRELLIS_FF": ("CLK",),
+    "TRELLIS_COMB": ("WCK",),
+    "DP16KD": ("CLKA", "CLKB"),
+    "MULT18X18D": ("CLK0", "CLK1", "CLK2", "CLK3"),
+    "IOLOGIC": ("CLK",),
+    "SIOLOGIC": ("CLK",),
+}
+HEADER = "cell,type,x,y,clocks"
+
+
+def clock_nets(cell):
+    nets = set()
+    for port in CLOCK_PORTS.get(cell.type, ()):
+        try:
+            net = cell.ports[port].net
+        except (KeyError, IndexError):
+            continue
+        if net is not None:
+            nets.add(net.name)
+    return " ".join(sorted(nets))
+
+
 def dump(ctx, path):
     with open(path, "w") as out:
-        out.write("cell,type,x,y\n")
+        out.write(HEADER + "\n")
         for name, cell in ctx.cells:
             if cell.bel is None:
                 continue
             loc = ctx.getBelLocation(cell.bel)
-            out.write(f"{name},{cell.type},{loc.x},{loc.y}\n")
+            out.write(f"{name},{cell.type},{loc.x},{loc.y},{clock_nets(cell)}\n")
 
 
 def colour_of(name, cell_type):
@@ -42,11 +66,14 @@ def read_cells(path):
     cells = []
     with open(path) as handle:
         header = handle.readline().strip()
-        if header != "cell,type,x,y":
+        if header != HEADER:
             raise ValueError(f"{path}: unexpected header '{header}'")
         for number, line in enumerate(handle, 2):
-            name, cell_type, x, y = line.rstrip("\n").rsplit(",", 3)
-            cells.append((name, cell_type, int(x), int(y)))
+            fields = line.rstrip("\n").rsplit(",", 4)
+            if len(fields) != 5 or not fields[2].isdigit() or not fields[3].isdigit():
+                raise ValueError(f"{path}:{number}: cannot parse '{line.strip()}'")
+            name, cell_type, x, y, clocks = fields
+            cells.append((name, cell_type, int(x), int(y), clocks.split()))
     if not cells:
         raise ValueError(f"{path}: no placed cells")
     return cells
@@ -76,7 +103,7 @@ def draw(csv_path, png_path):
 
     # majority unit per tile, blocks drawn over logic
     tiles = {}
-    for name, cell_type, x, y in cells:
+    for name, cell_type, x, y, _ in cells:
         if cell_type in ("TRELLIS_IO", "DCCA", "EHXPLLL"):
             continue
         counts = tiles.setdefault((x, y), {})

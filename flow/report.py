@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import fnmatch
 import json
 import re
 import sys
@@ -102,6 +103,141 @@ def hierarchy_rows(netlist, top, depth):
     return rows, total_of(top)
 
 
+# Units of the budget manual: the row of each unit in its Logic, Block RAM
+# and Multipliers tables (None where the table has no row, so the budget is
+# zero), and the sources whose modules make up the unit. The event builder
+# has no sources yet.
+BUDGET_UNITS = [
+    ("link receivers", ("Link receiver, align, frame check (3)", "Link receiver", None),
+     ["rtl/link/*.sv"]),
+    ("normalizer, raw-sample buffer", ("Gain normalizer, latency buffer", "Gain normalizer, latency buffer", None),
+     ["rtl/core/normalizer.sv", "rtl/core/raw_buffer.sv"]),
+    ("filter engines", ("Wiener filter engines (8)", "Wiener filter engines", "Wiener filter engines"),
+     ["rtl/core/wiener_engine.sv", "rtl/core/engine_multiplier.sv"]),
+    ("bank selector, tracker, loader",
+     ("Bank selector, covariance tracker", "Bank selector, covariance tracker", "Bank selector, covariance tracker"),
+     ["rtl/core/bank_select.sv", "rtl/core/bin_*.sv", "rtl/core/covariance_tracker.sv", "rtl/core/weight_loader.sv"]),
+    ("template fit", ("Saturated-pulse template fit", "Template fit", "Template fit"),
+     ["rtl/fit/*.sv"]),
+    ("time, quality, event builder", ("Time, quality, event builder", "Time, quality, event builder",
+                                      "Time, quality, event builder"),
+     []),
+    ("tower sums, output link", ("Tower sums, output link", "Tower sums, output link", None),
+     ["rtl/core/tower_sum.sv", "rtl/core/out_link.sv", "rtl/core/core_delay.sv"]),
+    ("SDRAM unit", ("SDRAM controller, capture", "SDRAM controller, capture", None),
+     ["rtl/sdram/*.sv"]),
+    ("MAC, registers, clocks", ("MAC, UDP registers, flash updater, clock monitor",
+                                "MAC, UDP registers, flash updater, clock monitor", None),
+     ["rtl/regs/*.sv", "rtl/clocks/*.sv"]),
+]
+BUDGET_TABLES = [("Logic", "LUT", 1), ("Block RAM", "DP16KD", 2), ("Multipliers", "MULT18X18D", 2)]
+MODULE = re.compile(r"^\s*module\s+(?P<name>[A-Za-z_]\w*)")
+
+
+def read_budget_tables(path):
+    try:
+        with open(path) as handle:
+            lines = [line.rstrip("\n") for line in handle]
+    except FileNotFoundError:
+        raise ReportError(f"budget manual {path} is missing")
+
+    tables = {}
+    for title, resource, column in BUDGET_TABLES:
+        try:
+            start = next(i for i in range(len(lines) - 1)
+                         if lines[i] == title and set(lines[i + 1]) == {"~"})
+        except StopIteration:
+            raise ReportError(f"{path} has no '{title}' section")
+        rows = {}
+        row = None
+        for line in lines[start + 2:]:
+            if line.startswith("   * -"):
+                row = [line[6:].strip()]
+                rows[row[0]] = row
+            elif line.startswith("     -") and row is not None:
+                row.append(line[6:].strip())
+            elif line.startswith("       ") and row is not None:
+                row[-1] = f"{row[-1]} {line.strip()}"
+            elif rows and line and not line.startswith("   "):
+                break
+        if not rows:
+            raise ReportError(f"{path}: the '{title}' section has no table")
+        budgets = {}
+        for name, cells in rows.items():
+            if len(cells) <= column:
+                continue
+            text = cells[column].replace(",", "")
+            if text.isdigit():
+                budgets[name] = int(text)
+        tables[resource] = budgets
+    return tables
+
+
+def module_units(sources):
+    owner = {}
+    for path in sources:
+        unit = next((name for name, _, patterns in BUDGET_UNITS
+                     if any(fnmatch.fnmatch(path, pattern) for pattern in patterns)), None)
+        if unit is None:
+            continue
+        try:
+            with open(path) as handle:
+                for line in handle:
+                    match = MODULE.match(line)
+                    if match:
+                        owner[match["name"]] = unit
+        except FileNotFoundError:
+            raise ReportError(f"source {path} is missing")
+    return owner
+
+
+def budget_rows(netlist, top, owner):
+    modules = netlist["modules"]
+    used = {name: dict.fromkeys(COLUMNS, 0) for name, _, _ in BUDGET_UNITS}
+    found = set()
+
+    def is_unit(kind):
+        module = modules.get(kind)
+        return module is not None and not module.get("attributes", {}).get("blackbox")
+
+    def walk(module, unit):
+        for cell in modules[module]["cells"].values():
+            kind = cell["type"]
+            if is_unit(kind):
+                inner = unit or owner.get(kind.split("$", 1)[0])
+                if inner:
+                    found.add(inner)
+                walk(kind, inner)
+            elif unit:
+                add(used[unit], count_cells([cell]))
+
+    walk(top, None)
+    return used, found
+
+
+def budget_lines(used, found, tables, path):
+    lines = ["", f"{'budget unit':<32}{'LUT':>8}{'budget':>8}{'DP16KD':>8}{'budget':>8}"
+                 f"{'MULT':>8}{'budget':>8}  result"]
+    for name, rows, _ in BUDGET_UNITS:
+        limits = []
+        for (title, resource, _), row in zip(BUDGET_TABLES, rows):
+            if row is None:
+                limits.append(0)
+            elif row in tables[resource]:
+                limits.append(tables[resource][row])
+            else:
+                raise ReportError(f"{path}: the '{title}' table has no budget for '{row}'")
+        if name not in found:
+            lines.append(f"{name:<32}{'-':>8}{limits[0]:>8}{'-':>8}{limits[1]:>8}{'-':>8}{limits[2]:>8}  not built")
+            continue
+        counts = [used[name][resource] for _, resource, _ in BUDGET_TABLES]
+        over = [resource for (_, resource, _), count, limit in zip(BUDGET_TABLES, counts, limits) if count > limit]
+        result = "over in " + ", ".join(over) if over else "within"
+        lines.append(f"{name:<32}{counts[0]:>8}{limits[0]:>8}{counts[1]:>8}{limits[1]:>8}"
+                     f"{counts[2]:>8}{limits[2]:>8}  {result}")
+    return lines
+
+
 def synth_summary(args):
     flat = load_json(args.netlist, "netlist")
     flat_modules = need(flat, "modules", "netlist")
@@ -111,7 +247,8 @@ def synth_summary(args):
     if flat_total["LUT"] == 0:
         raise ReportError("netlist has no LUTs, synthesis result is empty")
 
-    rows, hier_total = hierarchy_rows(load_json(args.hier, "hierarchical netlist"), args.top, args.depth)
+    hier = load_json(args.hier, "hierarchical netlist")
+    rows, hier_total = hierarchy_rows(hier, args.top, args.depth)
 
     width = max([len("  " * level + name) for level, name, _ in rows] + [24])
     header = f"{'unit':<{width}}" + "".join(f"{c:>11}" for c in COLUMNS)
@@ -124,6 +261,10 @@ def synth_summary(args):
     lines.append(f"{'device':<{width}}{device}")
     used = "".join(f"{(f'{100 * flat_total[c] / DEVICE[c]:.0f}%' if c in DEVICE else ''):>11}" for c in COLUMNS)
     lines.append(f"{'use':<{width}}{used}")
+    if args.budgets:
+        tables = read_budget_tables(args.budgets)
+        units, found = budget_rows(hier, args.top, module_units(args.sources))
+        lines += budget_lines(units, found, tables, args.budgets)
     with open(args.out, "w") as out:
         out.write("\n".join(lines) + "\n")
     return 0
@@ -139,9 +280,9 @@ def read_clock_targets(path):
             if not line:
                 continue
             fields = line.split()
-            if len(fields) != 3:
-                raise ReportError(f"{path}:{number}: expected 'label pattern MHz'")
-            targets.append((fields[0], re.compile(fields[1]), float(fields[2])))
+            if len(fields) != 4 or not fields[3].isdigit():
+                raise ReportError(f"{path}:{number}: expected 'label pattern MHz cells'")
+            targets.append((fields[0], re.compile(fields[1]), float(fields[2]), int(fields[3])))
     if not targets:
         raise ReportError(f"{path} lists no clocks")
     return targets
@@ -208,6 +349,26 @@ def parse_log(path):
     return result
 
 
+def clocked_cells(path, targets):
+    counts = {label: 0 for label, _, _, _ in targets}
+    try:
+        with open(path) as handle:
+            header = handle.readline().strip()
+            if header != "cell,type,x,y,clocks":
+                raise ReportError(f"placement {path} has an unexpected header '{header}'")
+            for number, line in enumerate(handle, 2):
+                fields = line.rstrip("\n").rsplit(",", 4)
+                if len(fields) != 5:
+                    raise ReportError(f"placement {path}:{number}: cannot parse '{line.strip()}'")
+                for net in fields[4].split():
+                    for label, pattern, _, _ in targets:
+                        if pattern.search(net):
+                            counts[label] += 1
+    except FileNotFoundError:
+        raise ReportError(f"placement {path} is missing")
+    return counts
+
+
 def pnr_summary(args):
     targets = read_clock_targets(args.clocks)
     log = parse_log(args.log)
@@ -222,6 +383,13 @@ def pnr_summary(args):
         problems.append(f"nextpnr exited with status {rc}")
     for line in log["errors"][:5]:
         problems.append(line)
+
+    cells = {}
+    if log["routed"]:
+        try:
+            cells = clocked_cells(args.placement, targets)
+        except ReportError as error:
+            problems.append(str(error))
 
     utilization = {}
     fmax = log["fmax"]
@@ -239,7 +407,7 @@ def pnr_summary(args):
     clocks = []
     seen = set()
     for clock, entry in sorted(fmax.items()):
-        labels = [(label, target) for label, pattern, target in targets if pattern.search(clock)]
+        labels = [(label, target) for label, pattern, target, _ in targets if pattern.search(clock)]
         if len(labels) != 1:
             problems.append(f"clock {clock} matches {len(labels)} entries of {args.clocks}")
             label, target = "?", entry["constraint"]
@@ -251,18 +419,31 @@ def pnr_summary(args):
         met = entry["achieved"] >= target
         if not met:
             problems.append(f"clock {clock} reaches {entry['achieved']:.2f} MHz, target {target:g} MHz")
-        clocks.append({"label": label, "net": clock, "target": target, "achieved": entry["achieved"], "met": met})
+        clocks.append({"label": label, "net": clock, "target": target, "achieved": entry["achieved"], "met": met,
+                       "cells": cells.get(label)})
     # A clock whose net nextpnr constrained at its target but which reaches
-    # no register gets no Fmax line. It is listed as having no timed paths.
-    for label, pattern, target in targets:
+    # no register gets no Fmax line. That is accepted only for a clock whose
+    # entry in the clock list asks for no clocked cells, because its logic is
+    # not built yet.
+    for label, pattern, target, minimum in targets:
         if label in seen or not log["routed"]:
             continue
         nets = [net for net, mhz in log["derived"].items()
                 if pattern.search(net) and abs(mhz - target) <= CONSTRAINT_TOLERANCE * target]
         if nets:
-            clocks.append({"label": label, "net": nets[0], "target": target, "achieved": None, "met": True})
+            clocks.append({"label": label, "net": nets[0], "target": target, "achieved": None,
+                           "met": minimum == 0, "cells": cells.get(label)})
+            if minimum:
+                problems.append(f"clock {label} has no timed paths")
         else:
             problems.append(f"no timing result for clock {label}")
+
+    # A clock that times only a synchronizer says nothing about its unit, so
+    # the clock list gives the least number of cells each clock must drive.
+    for label, _, _, minimum in targets:
+        if cells and cells[label] < minimum:
+            problems.append(f"clock {label} drives {cells[label]} sequential cells, {args.clocks} asks for "
+                            f"at least {minimum}")
 
     if log["hold"] is None:
         problems.append("hold not checked, routing did not complete")
@@ -280,12 +461,14 @@ def pnr_summary(args):
     }
 
     lines = [f"seed {args.seed}: {'PASS' if summary['pass'] else 'FAIL'}", "",
-             f"{'clock':<14}{'target MHz':>12}{'Fmax MHz':>12}  result  net"]
+             f"{'clock':<14}{'target MHz':>12}{'Fmax MHz':>12}{'cells':>8}  result  net"]
     for clock in sorted(clocks, key=lambda c: c["label"]):
+        count = "-" if clock.get("cells") is None else clock["cells"]
         if clock["achieved"] is None:
-            lines.append(f"{clock['label']:<14}{clock['target']:>12g}{'-':>12}  no timed paths  {clock['net']}")
+            state = "no timed paths" if clock["met"] else "missed, no timed paths"
+            lines.append(f"{clock['label']:<14}{clock['target']:>12g}{'-':>12}{count:>8}  {state}  {clock['net']}")
             continue
-        lines.append(f"{clock['label']:<14}{clock['target']:>12g}{clock['achieved']:>12.2f}  "
+        lines.append(f"{clock['label']:<14}{clock['target']:>12g}{clock['achieved']:>12.2f}{count:>8}  "
                      f"{'met   ' if clock['met'] else 'missed'}  {clock['net']}")
     hold = "not checked" if log["hold"] is None else f"{log['hold']} violations"
     lines += ["", f"hold: {hold}", "", f"{'resource':<16}{'used':>8}{'available':>11}{'use':>7}"]
@@ -362,12 +545,15 @@ def main():
     synth.add_argument("--top", default="board_top")
     synth.add_argument("--depth", type=int, default=3)
     synth.add_argument("--out", required=True)
+    synth.add_argument("--budgets", help="budget manual whose tables the units are checked against")
+    synth.add_argument("--sources", nargs="*", default=[], help="RTL files, to find the modules of each unit")
 
     pnr = modes.add_parser("pnr")
     pnr.add_argument("--log", required=True)
     pnr.add_argument("--report", required=True)
     pnr.add_argument("--rc", required=True)
     pnr.add_argument("--clocks", required=True)
+    pnr.add_argument("--placement", required=True, help="cell dump of flow/placement.py")
     pnr.add_argument("--seed", required=True)
     pnr.add_argument("--out", required=True)
     pnr.add_argument("--json", required=True)

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import json
+import re
 import subprocess
 import sys
 from pathlib import Path
@@ -22,7 +23,13 @@ GOOD_REPORT = {
     },
     "utilization": {"TRELLIS_COMB": {"used": 10, "available": 83640}},
 }
-CLOCKS = "core_clk core_clk 120\nrgmii_rx_clk rgmii_rx_clk 125\n"
+CLOCKS = "core_clk core_clk 120 2\nrgmii_rx_clk rgmii_rx_clk 125 1\n"
+PLACEMENT = """cell,type,x,y,clocks
+u_core.a_TRELLIS_FF_Q,TRELLIS_FF,10,12,$glbnet$u_clocks.core_clk
+u_core.b_TRELLIS_FF_Q,TRELLIS_FF,11,12,$glbnet$u_clocks.core_clk
+u_core.c_LUT4_Z,TRELLIS_COMB,11,12,
+u_regs.rx_TRELLIS_FF_Q,TRELLIS_FF,40,3,$glbnet$rgmii_rx_clk$TRELLIS_IO_IN
+"""
 
 failures = []
 
@@ -89,17 +96,21 @@ def pinplan_cases(folder):
     run([pinplan, "--table", TABLE, "--lpf", stale, "--check"], False, "out of date", "hand-edited LPF")
 
 
-def pnr_case(folder, name, log, report, rc, expect_ok, text, clocks=CLOCKS):
+def pnr_case(folder, name, log, report, rc, expect_ok, text, clocks=CLOCKS, placement=PLACEMENT):
     case = folder / name.replace(" ", "_")
     case.mkdir(exist_ok=True)
     (case / "pnr.log").write_text(log)
     (case / "rc").write_text(f"{rc}\n")
     (case / "clocks.txt").write_text(clocks)
+    for stale in ("report.json", "placement.csv"):
+        (case / stale).unlink(missing_ok=True)
     if report is not None:
         (case / "report.json").write_text(json.dumps(report))
+    if placement is not None:
+        (case / "placement.csv").write_text(placement)
     run([FLOW / "report.py", "pnr", "--log", case / "pnr.log", "--report", case / "report.json",
-         "--rc", case / "rc", "--clocks", case / "clocks.txt", "--seed", 1,
-         "--out", case / "summary.txt", "--json", case / "summary.json"], expect_ok, text, name)
+         "--rc", case / "rc", "--clocks", case / "clocks.txt", "--placement", case / "placement.csv",
+         "--seed", 1, "--out", case / "summary.txt", "--json", case / "summary.json"], expect_ok, text, name)
 
 
 def report_cases(folder):
@@ -128,15 +139,71 @@ def report_cases(folder):
     idle = GOOD_LOG.replace("Info: Routing complete.\n",
                             "Info:     Derived frequency constraint of 80.0 MHz for net fit_clk\n"
                             "Info: Routing complete.\n")
-    idle_clocks = CLOCKS + "fit_clk fit_clk 80\n"
+    idle_clocks = CLOCKS + "fit_clk fit_clk 80 0\n"
     pnr_case(folder, "clock without timed paths", idle, GOOD_REPORT, 0, True, "no timed paths",
              clocks=idle_clocks)
     pnr_case(folder, "clock neither constrained nor timed", GOOD_LOG, GOOD_REPORT, 0, False,
              "no timing result for clock fit_clk", clocks=idle_clocks)
+    pnr_case(folder, "built clock without timed paths", idle, GOOD_REPORT, 0, False,
+             "clock fit_clk has no timed paths", clocks=CLOCKS + "fit_clk fit_clk 80 1\n")
+    pnr_case(folder, "clock timing only a synchronizer", GOOD_LOG, GOOD_REPORT, 0, False,
+             "clock rgmii_rx_clk drives 1 sequential cells", clocks=CLOCKS.replace("125 1", "125 50"))
+    pnr_case(folder, "placement dump missing", GOOD_LOG, GOOD_REPORT, 0, False, "placement.csv is missing",
+             placement=None)
+    pnr_case(folder, "placement dump of the old format", GOOD_LOG, GOOD_REPORT, 0, False, "unexpected header",
+             placement="cell,type,x,y\nu_core.a,TRELLIS_FF,1,1\n")
+    pnr_case(folder, "clock list without cell minimum", GOOD_LOG, GOOD_REPORT, 0, False,
+             "expected 'label pattern MHz cells'", clocks=CLOCKS.replace(" 2\n", "\n"))
 
     (folder / "empty.json").write_text(json.dumps({"modules": {}}))
     run([FLOW / "report.py", "synth", "--netlist", folder / "empty.json", "--hier", folder / "empty.json",
          "--out", folder / "utilization.txt"], False, "no module board_top", "netlist without top")
+
+
+def budget_cases(folder):
+    # the unit is found by the folder of its source, relative to the working directory
+    folder = folder.resolve()
+    source = folder / "rtl" / "fit"
+    source.mkdir(parents=True, exist_ok=True)
+    (source / "template_fit.sv").write_text("module template_fit (input clk);\nendmodule\n")
+
+    lut = {"type": "LUT4", "connections": {}}
+    ram = {"type": "DP16KD", "connections": {}}
+    fit_cells = {f"lut{i}": lut for i in range(7)}
+    fit_cells["ram"] = ram
+    hier = {"modules": {
+        "board_top": {"cells": {"u_fit": {"type": "template_fit$board_top.u_fit"}, "glue": lut}},
+        "template_fit$board_top.u_fit": {"cells": fit_cells},
+    }}
+    (folder / "hier.json").write_text(json.dumps(hier))
+    flat_cells = dict(fit_cells)
+    flat_cells["glue"] = lut
+    (folder / "flat.json").write_text(json.dumps({"modules": {"board_top": {"cells": flat_cells}}}))
+    budgets = (FLOW.parent / "doc" / "budgets.rst").read_text()
+
+    def budget_run(name, doc, expect_ok, text):
+        (folder / "budgets.rst").write_text(doc)
+        (folder / "budget.txt").unlink(missing_ok=True)
+        result = subprocess.run([PYTHON, FLOW / "report.py", "synth", "--netlist", "flat.json", "--hier", "hier.json",
+                                 "--out", "budget.txt", "--budgets", "budgets.rst",
+                                 "--sources", "rtl/fit/template_fit.sv"], capture_output=True, text=True, cwd=folder)
+        output = result.stdout + result.stderr
+        if (folder / "budget.txt").exists():
+            output += (folder / "budget.txt").read_text()
+        ok = (result.returncode == 0) == expect_ok and re.search(text, output) is not None
+        print(f"{'ok  ' if ok else 'FAIL'} {name}")
+        if not ok:
+            failures.append(name)
+            print(f"     exit {result.returncode}, expected '{text}' in:\n{output}")
+
+    budget_run("unit within its budget", budgets, True, r"template fit +7 +\d+ +1 +\d+ +0 +\d+  within")
+    tight = re.sub(r"(   \* - Saturated-pulse template fit\n     - )[\d,]+", r"\g<1>5", budgets)
+    budget_run("unit over its budget", tight, True, r"template fit +7 +5 .*over in LUT")
+    budget_run("unit not built", budgets, True, r"SDRAM unit +- +\d+ .*not built")
+    budget_run("budget row missing", budgets.replace("   * - Saturated-pulse template fit\n", "   * - Fit\n"),
+               False, "has no budget for 'Saturated-pulse template fit'")
+    budget_run("budget table missing", budgets.replace("Multipliers\n~~~~~~~~~~~", "Products\n~~~~~~~~"),
+               False, "has no 'Multipliers' section")
 
 
 def results_cases(folder):
@@ -152,6 +219,7 @@ def main():
     folder.mkdir(parents=True, exist_ok=True)
     pinplan_cases(folder)
     report_cases(folder)
+    budget_cases(folder)
     results_cases(folder)
     print(f"selftest: {len(failures)} of the flow checks did not behave as expected")
     return 1 if failures else 0

@@ -59,9 +59,9 @@ $(FLOW)/$(TOP)_hier.json: $(RTL_FILES) flow/synth_hier.tcl
 	@mkdir -p $(FLOW)
 	FLOW_BUILD=$(FLOW) RTL_FILES="$(RTL_FILES)" yosys -q -l $(FLOW)/synth_hier.log -c flow/synth_hier.tcl
 
-$(FLOW)/utilization.txt: $(FLOW)/$(TOP).json $(FLOW)/$(TOP)_hier.json flow/report.py
+$(FLOW)/utilization.txt: $(FLOW)/$(TOP).json $(FLOW)/$(TOP)_hier.json flow/report.py doc/budgets.rst
 	$(PYTHON) flow/report.py synth --netlist $(FLOW)/$(TOP).json --hier $(FLOW)/$(TOP)_hier.json \
-	  --top $(TOP) --out $@
+	  --top $(TOP) --out $@ --budgets doc/budgets.rst --sources $(RTL_FILES)
 	@cat $@
 
 pack: $(FLOW)/pack.log
@@ -80,18 +80,22 @@ pnr: $(FLOW)/seed-$(SEED)/summary.json
 	@cat $(FLOW)/seed-$(SEED)/summary.txt
 	$(PYTHON) flow/report.py verdict $<
 
-pnr-seeds: $(foreach seed,$(SEEDS),$(FLOW)/seed-$(seed)/summary.json)
-	$(PYTHON) flow/report.py seeds --committed $(SEED) --out $(FLOW)/seeds.txt $^
+SEED_SUMMARIES := $(foreach seed,$(SEEDS),$(FLOW)/seed-$(seed)/summary.json)
+
+# the seeds run side by side, one nextpnr thread each
+pnr-seeds:
+	$(MAKE) --no-print-directory -j$(words $(SEEDS)) $(SEED_SUMMARIES)
+	$(PYTHON) flow/report.py seeds --committed $(SEED) --out $(FLOW)/seeds.txt $(SEED_SUMMARIES)
 
 # a failing run still leaves its summary, so the record can be written from it
 $(FLOW)/seed-%/summary.json: $(FLOW)/$(TOP).json $(LPF) flow/clocks.txt flow/report.py flow/placement.py
 	@mkdir -p $(@D)
-	@rm -f $@ $(@D)/report.json
+	@rm -f $@ $(@D)/report.json $(@D)/placement.csv
 	PLACEMENT_CSV=$(@D)/placement.csv $(NEXTPNR) --json $< --lpf $(LPF) --seed $* --placer heap \
-	  --threads 4 --textcfg $(@D)/$(TOP).config --report $(@D)/report.json \
+	  --threads 1 --textcfg $(@D)/$(TOP).config --report $(@D)/report.json \
 	  --post-route flow/placement.py -q -l $(@D)/pnr.log; echo $$? > $(@D)/nextpnr.rc
 	-$(PYTHON) flow/report.py pnr --log $(@D)/pnr.log --report $(@D)/report.json --rc $(@D)/nextpnr.rc \
-	  --clocks flow/clocks.txt --seed $* --out $(@D)/summary.txt --json $@
+	  --clocks flow/clocks.txt --placement $(@D)/placement.csv --seed $* --out $(@D)/summary.txt --json $@
 	-$(PYTHON) flow/placement.py --draw $(@D)/placement.csv $(@D)/placement.png
 
 bitstream: $(FLOW)/$(TOP).bit
@@ -100,4 +104,13 @@ $(FLOW)/$(TOP).bit: $(FLOW)/seed-$(SEED)/summary.json
 	$(PYTHON) flow/report.py verdict $<
 	ecppack --compress --input $(FLOW)/seed-$(SEED)/$(TOP).config --bit $@
 
-full: pins-check lint icarus-compile synth-check pnr-seeds bitstream
+# Every result of the flow and of the out-of-context runs, remade from the
+# checked-out files. The flow folder is removed first, so nothing is taken
+# from an earlier run, and a failed seed does not stop the other results.
+OOC_TARGETS := ooc-engine ooc-core ooc-link $(if $(wildcard mk/fit.mk),ooc-fit) \
+               $(if $(wildcard mk/sdram.mk),ooc-sdram) $(if $(wildcard mk/bins.mk),ooc-tracker)
+
+full:
+	rm -rf $(FLOW)
+	$(MAKE) --no-print-directory pins-check lint icarus-compile synth-check
+	$(MAKE) --no-print-directory -k pnr-seeds bitstream $(OOC_TARGETS)

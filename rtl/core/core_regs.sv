@@ -223,16 +223,18 @@ module core_regs
 
   // The fixed registers are decoded in the first cycle and read in the
   // second. A configuration register cannot change between the two, since
-  // only this bus writes it. Status inputs are sampled in the first cycle.
+  // only this bus writes it. Status inputs, BANK_REQUEST among them since
+  // the weight loader also sets it, are sampled in the first cycle.
   logic [NUM_FIXED-1:0] fixed_read_q;
   logic [31:0]          swap_count_q;
-  logic                 bank_active_q, raw_armed_q, raw_frozen_q;
+  logic                 bank_request_q, bank_active_q, raw_armed_q, raw_frozen_q;
   logic [8:0]           raw_accept_row_q;
   logic [NUM_FIXED-1:0][31:0] fixed_value;
   logic [31:0]          fixed_data;
 
   always_ff @(posedge clk) begin
     swap_count_q     <= swap_count;
+    bank_request_q   <= bank_request_now;
     bank_active_q    <= bank_active;
     raw_armed_q      <= raw_armed;
     raw_frozen_q     <= raw_frozen;
@@ -245,7 +247,7 @@ module core_regs
     32'(tower_shift),
     swap_count_q,
     32'(bank_active_q),
-    32'(bank_request_now),
+    32'(bank_request_q),
     32'(stage_p),
     32'(stage_a),
     32'(trigger_phase),

@@ -17,9 +17,9 @@ there is committed.
 | `pack` | pin check of the netlist ports, then `nextpnr-ecp5 --pack-only` | |
 | `synth-check` | `synth` and `pack`, and fails without a utilization total | yes |
 | `pnr` | place and route with the committed seed, `summary.txt`, `placement.png` | no |
-| `pnr-seeds` | the committed seed and seeds 11, 23 and 37, compared in `seeds.txt` | no |
+| `pnr-seeds` | the committed seed and seeds 11, 23 and 37 side by side, compared in `seeds.txt` | no |
 | `bitstream` | `ecppack` of the committed seed's routed design | no |
-| `full` | every check above and all four place-and-route runs from the committed files | no |
+| `full` | removes `build/flow/`, then every check above, all four place-and-route runs, the bitstream and the out-of-context runs | no |
 
 `make test` runs every target in `TEST_TARGETS`, keeps going after a
 failure and ends with a line `N passed, N failed`. A target that leaves no
@@ -61,11 +61,21 @@ instances of `board_top` and two levels below. `LUT` counts a LUT4 as one
 and a CCU2C as two. The hierarchical sum can differ from the flattened
 total, because optimization does not cross unit boundaries there.
 
+The same run gives the use of each unit of the budget manual against its
+LUT4, block RAM and multiplier budgets, read from the Logic, Block RAM and
+Multipliers tables of its "Sizes and budgets" section. A unit is made of
+the modules defined in its source files (for example every file under
+`rtl/fit/` for the template fit and `rtl/sdram/` for the SDRAM unit), and
+its count includes everything below its top instance. A unit whose modules
+are not in the hierarchy is listed as not built. A unit above its budget is
+marked in the table but does not fail the target. A budget table or row
+that cannot be found fails it.
+
 ## Place and route
 
 ```
 nextpnr-ecp5 --85k --package CABGA554 --speed 8 --json build/flow/board_top.json \
-  --lpf constraints/board.lpf --seed N --placer heap --threads 4 \
+  --lpf constraints/board.lpf --seed N --placer heap --threads 1 \
   --textcfg board_top.config --report report.json --post-route flow/placement.py
 ```
 
@@ -81,9 +91,20 @@ so a clock crossing is never excused in the constraints. Each crossing is
 a synchronizer or a FIFO in the RTL, and its routed delay appears in the
 summary.
 
+Each run uses one thread, and `make pnr-seeds` starts the four seeds as
+parallel jobs of a sub-make, so the four runs take one core each and finish
+together. The netlist is made once before them.
+
 The clock inputs carry FREQUENCY PORT constraints. The clocks behind the
-PLLs and CLKDIVF are derived by nextpnr. `flow/clocks.txt` gives the target
-of every clock net that nextpnr reports.
+PLLs and CLKDIVF are derived by nextpnr. `flow/clocks.txt` gives, for every
+clock net that nextpnr reports, a pattern of its name, its target and the
+least number of sequential cells it must drive. A clock with a minimum of
+zero may have no timed paths, which suits a domain whose unit is not built
+yet. Every other clock must have a timed result and drive at least its
+minimum, so a domain that only clocks its reset synchronizer fails. The
+minimums are about half of the counts of the landed design: `fit_clk`
+drives 7,619 cells and `sdram_clk` 1,252, against none and 136 before the
+template fit and the SDRAM controller.
 
 ## Reports
 
@@ -95,7 +116,10 @@ passes only when all of the following hold:
 - routing completed and the final timing report follows it;
 - every clock in the report matches exactly one entry of `flow/clocks.txt`,
   was timed at that entry's frequency (within 0.5 %) and reaches it;
-- every entry of `flow/clocks.txt` has a result;
+- every entry of `flow/clocks.txt` has a result, and a clock with a
+  minimum cell count above zero has timed paths;
+- every clock drives at least the minimum number of sequential cells that
+  `flow/clocks.txt` gives;
 - the final timing report lists no hold violation.
 
 nextpnr prints a hold section only when it finds a violation, so a clean
@@ -105,8 +129,11 @@ that cannot be parsed, or a missing `fmax` or `utilization` section, fails
 the run.
 
 `flow/placement.py` runs inside nextpnr after routing and writes the
-location of every placed cell. Run with `--draw`, it makes a PNG with five
-pixels per tile. A tile takes the colour of the unit with most cells there:
-yellow for `u_clocks`, blue for the links (darker for higher link numbers),
-green for `u_core`, orange for the register units and grey for the rest.
+location of every placed cell and the nets on its clock inputs (flip-flops,
+LUT RAM write clocks, block RAMs, multipliers and I/O registers). The
+summary counts the cells of each clock from this list. Run with `--draw`,
+it makes a PNG with five pixels per tile. A tile takes the colour of the
+unit with most cells there: yellow for `u_clocks`, blue for the links
+(darker for higher link numbers), green for `u_core`, orange for the
+register units and grey for the rest.
 Tiles with block RAMs are magenta and tiles with multipliers red.
