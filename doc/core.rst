@@ -36,6 +36,13 @@ manual under "Arithmetic of the data path". The units are:
    * - ``raw_buffer``
      - ``u_raw``
      - raw-sample buffer of the last 512 crossings
+   * - ``fit_request``, ``template_fit``, ``fit_regs``
+     - ``u_fit_request``, ``u_fit``, ``u_fit_regs``
+     - template fit, see the template fit manual
+   * - ``bin_control``
+     - ``u_bins``
+     - covariance tracker, bin choice, weight loader, see the luminosity
+       bins manual
 
 Pipeline
 --------
@@ -143,6 +150,16 @@ rules and leaves the normalizer two cycles after the window
 (``sel_peak_pos``). It has no reader yet, so synthesis removes it until the
 event path uses it.
 
+The peak gain, the clipped flag and the error flag of every window are kept
+in registers of their own, updated with the window shift, so the select
+stage reduces nothing over the six positions. Slot 1 is selected straight
+from its window in the cycle after the shift. The windows of slots 2 and 0
+have not changed for a cycle when they are selected, so they are taken
+into a hold register of the engine one cycle earlier, and every select is a
+single two-way multiplexer. The hold register is cleared with the windows
+by the loss reset, so the select outputs are the same in every cycle,
+during the reset too.
+
 Filter engine
 -------------
 
@@ -161,10 +178,12 @@ multiplier as combinational, so these registers are fabric flip-flops next
 to the blocks. The multiplier itself, 3.07 ns, is then the critical path
 of the engine.
 
-The weight-loader port (write enable, engine, position, entry, 36-bit
+The coefficient write port (write enable, engine, position, entry, 36-bit
 entry) is registered once in ``core_regs`` and once per engine, so an
-entry changes two cycles after the ``COEF`` write that commits it. Until
-the weight loader exists the port carries only register writes.
+entry changes two cycles after the ``COEF`` write that commits it. The
+weight loader in ``bin_control`` shares the port through a multiplexer in
+front of the per-engine registers, and a host ``COEF`` write that arrives
+while the loader writes fails.
 
 Bank selection
 --------------
@@ -205,9 +224,15 @@ It is a LUT-RAM circular buffer whose output is forced to zero until it
 has been refilled after a loss reset.
 
 For each tower the two engines' results of one slot are added, and the
-three slots are accumulated in the order 1, 2, 0. The sum is rounded,
-shifted by ``TOWER_SHIFT``, clamped to 0 to 4095 and flagged when it
-exceeds 4095 or a window of the tower is clipped. The link error bit of
+three slots are accumulated in the order 1, 2, 0. A window that holds a
+clipped sample adds nothing of its own amplitude. The partial sum of window
+j is complete at phase 0 of core crossing j+14, and the template fit's
+total for that window and tower, sampled at the same crossing boundary,
+joins it at the rounding step, so the fit needs no extra cycle in the
+tower path (template fit manual). The sum is rounded, shifted by
+``TOWER_SHIFT``, clamped to 0 to 4095 and flagged when it exceeds 4095 or
+a window of the tower is clipped. A tower that the fit marks as forced
+reads 4095 with its flag, whatever its sum. The link error bit of
 window j is set when any link was unaligned in crossing j, a link had a
 frame error in crossing j, or a sample of crossing j had a gain error.
 While any link is unaligned the towers and tower flags of that window are
@@ -388,12 +413,18 @@ after configuration but is not cleared by ``rst_cfg``.
 
 ``calo_core`` answers a register access in the second cycle after
 ``bus_valid`` (``RAW_SAMPLE`` in the fourth), one cycle later than the
-other units. The first cycle selects
-within each group of registers (pedestals, shifts, pedestal means, the
-fixed registers), which lie beside the units that use them, and the second
-combines the groups and the ``PATTERN`` RAM output. A single-cycle read mux
-over the whole core was the worst ``core_clk`` path of the first routed
-runs.
+other units. The first cycle decodes the address, reads the pedestal copy
+and the shift registers, and samples every status input (``BANK_REQUEST``,
+which the weight loader also sets, ``SWAP_COUNT``, ``BANK_ACTIVE``, the
+raw-buffer status and the 24 pedestal means) into
+registers beside the read logic. The second cycle picks the fixed register
+or the pedestal mean through a one-hot select and combines the groups. The
+``PATTERN`` RAM output arrives 4.1 ns into that cycle and is added at the
+last LUT level. A configuration register is read in the second cycle,
+which gives the same value as the first because only the bus writes it and
+the bus carries one access per cycle. A single-cycle read mux over the
+whole core was the worst ``core_clk`` path of the first routed runs, and
+the pedestal-mean select across the die the worst of run J.
 
 Resources
 ---------
@@ -497,3 +528,91 @@ planted fault each, among them rounding, saturation, address order,
 latency, the swap rule, parity, the tie rule, frame-error handling and
 a buffer that freezes one crossing early.
 Every one must make its testbench fail.
+
+Bin selection testbench
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``bin_core_tb`` drives ``calo_core`` with up to 40,000 crossings of high-gain
+noise that carries the pileup of bin 2 on the 100-crossing test orbit.
+Single medium-gain and low-gain samples near the pedestal (each at a rate
+of 10⁻³ per sample) and illegal gain codes (3·10⁻⁴) make windows that the
+tracker must not use and that address every own-gain entry of the
+coefficient RAMs. ``tb/unit/bin_vectors.py`` writes the input, the STAT and
+ACF values of every period from the tracker model (``TRACKER_PERIOD`` 7),
+the thresholds of the test orbit and the library image.
+
+The testbench serves every load request from the image, with an
+acknowledge delay of 0 to 6 cycles and a stall in one word cycle of ten.
+It reads ``TRACKER_PERIODS`` once per crossing. At each new period it
+reads ``TRACKER_STAT``, the six ``TRACKER_ACF`` values and ``BIN_STATUS``
+and compares them with the model and with its own copy of the bin
+decision. A and P of every window are checked at the engine outputs
+against a reference filter that uses the weights of the bin held by the
+window's bank half. That record follows the loads that the testbench has
+served, and a window tagged with a half that is being loaded or holds a
+bad load fails. A bank change must fall on the first window whose
+reference crossing is empty after a filled one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - Checks
+   * - power-up
+     - register values of the tracker and the loader
+   * - climb, automatic choice off
+     - chosen bin moves 0, 1, 2 after three periods each, no load
+   * - ``BIN_FORCE`` 3
+     - ``BIN_CTRL`` cleared, loading bit, address and count of the
+       request, ``LOAD_COUNT``, ``LOAD_TIME``, swap to half 1
+   * - ``BIN_FORCE`` 0 right after the swap, one word of bin 0 corrupted
+     - waits for ``LOAD_GUARD`` (150 crossings) with bit 9, a ``COEF``
+       write fails during the load and hits after it, ``LOAD_ERRORS``,
+       bit 12, no swap for three orbits
+   * - automatic choice
+     - ``LOAD_BASE`` moved to 0xA00000, thresholds moved so that bin 2
+       proposes bin 1, load of bin 1 into half 0, swap, ``BIN_STATUS``
+   * - loss reset in a train
+     - access in the first cycle after it, periods, bins and load counters
+       kept, statistics of the next five periods
+   * - ``BIN_FORCE`` 2, then 3 and 0 during its load
+     - bin 0 is loaded next and bin 3 never, no window uses a half while
+       it is written, swap to bin 0, ``BIN_STATUS``
+   * - configuration reset in traffic
+     - no hit while it lasts, power-up values from its first free cycle
+
+``make bin-mutants`` runs the testbench on copies of the RTL with one
+planted fault each. It first runs the unchanged design, which must pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - First failing check
+   * - lag 2 takes the sample of lag 3
+     - ``TRACKER_STAT`` of period 1
+   * - visit flag of the window one crossing early
+     - ``TRACKER_STAT`` of period 1
+   * - dwell compared with > instead of ≥
+     - chosen bin after period 3
+   * - loss reset keeps the sums
+     - ``TRACKER_STAT`` of the first period after the reset
+   * - checksum result ignored
+     - ``LOAD_ERRORS`` after the bad load
+   * - ``LOAD_COUNT`` kept through a configuration reset
+     - ``LOAD_COUNT`` after the reset
+   * - the oldest waiting request wins
+     - the bin of the load after two requests
+   * - guard ignored
+     - ``BIN_STATUS`` while the load should wait
+   * - ``COEF`` writes not refused during a load
+     - the ``COEF`` write during the load
+   * - peak and own gain swapped in the entry address
+     - A of the first window after the swap
+
+``make bin-core-unit`` builds and runs the testbench in Verilator, with
+its C++ compiled without optimization, which takes about 15 s to build and
+5 s to run. ``make bin-core-icarus`` runs the same testbench in Icarus
+Verilog in about 3 minutes. ``make bin-core-bringup`` runs only the
+reference filter and the engine probe, with half 0 written over the bus.
+Towers at the output pins are not checked by this testbench.

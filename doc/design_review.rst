@@ -4,7 +4,9 @@ Design review
 Each row is a fault shown on the board architecture by a concrete case,
 with its fix and the test or run that covers it. DR-1 to DR-15 were found
 on the architecture before design work, DR-16 to DR-20 in a second reading
-of the plan, and DR-21 on the model's fit rule. A row stays open until its
+of the plan, DR-21 on the model's fit rule, and DR-22 onwards in a review
+of the specification of the template fit, the bin control and the SDRAM
+unit. A row stays open until its
 test exists and passes.
 
 .. list-table::
@@ -35,9 +37,11 @@ test exists and passes.
      - Two loop pipelines with 32 multipliers and 14 contexts, fit weights
        per time step, up to 6 launches per crossing, and a saturated tower
        beyond that (see DR-18).
-     - board testbench case dr2_clip_tower, 1, 2 and 6 clipped channels of
-       one tower at N = 3 and N = 5, and 12 in one crossing
-     - open, the template fit is not built
+     - fit unit testbench fit_core_tb on the vectors of dr2_clip_tower, 1,
+       2 and 6 clipped channels of one tower at N = 3 and N = 5, and 12 in
+       one crossing, towers bit for bit at the pins in crossing j+16
+     - pass in the unit testbench, the fit misses its size and timing
+       budgets
    * - DR-3
      - An accept with 24 channels takes 54 crossings on 4 multipliers. At an
        L1A latency of 100 crossings the ninth accept of a burst reads a
@@ -73,8 +77,10 @@ test exists and passes.
      - serious
      - Two reset classes. Only pipelines, pointers and alignment take the
        loss reset, and the frame generator runs through the loss.
-     - board testbench case dr8, a 20 µs stop with bank 0 active and no register write after it; the 2 ms stop with bank 1 is not run
-     - open, covered in part
+     - board testbench case dr6, a 2 ms stop with bank 1 active and
+       non-default weights, towers of bank 1 after the relock without a
+       register write
+     - pass, with the relock wait and the PLL lock time shortened
    * - DR-7
      - A link carries 112 bits per crossing and three reads of a 36-bit
        DP16KD port give 108.
@@ -112,9 +118,10 @@ test exists and passes.
      - moderate
      - A timestamp record every 512 samples, and the freeze records the last
        address and its crossing.
-     - board testbench case dr11_capture, full rate with a bank load and
-       host reads
-     - open, the capture ring is not built
+     - SDRAM unit testbench sdram_unit_tb (every ring word, timestamp
+       record and freeze field at full rate with a load and host reads),
+       board testbench case dr11_capture
+     - pass in the unit testbench, board case BOARD_DR11
    * - DR-12
      - An update that loads but hangs never reboots. A boot record cleared
        only with bunch clock and host drops a good update started without
@@ -130,8 +137,11 @@ test exists and passes.
      - moderate
      - The loader writes a half only when no window in the latency buffers
        or the derandomizer carries its tag.
-     - board testbench case dr13_swap_accepts
-     - open, the weight loader is not built
+     - bin testbench bin_core_tb (a forced bin right after a swap waits
+       for ``LOAD_GUARD``), board testbench case dr13_swap_accepts with
+       queued accepts
+     - open, the guard passes its unit test and the derandomizer is not
+       built
    * - DR-14
      - ``sdram_clk`` is four cycles of the nominal crossing but not locked to
        the bunch clock.
@@ -140,7 +150,9 @@ test exists and passes.
        the bunch clock.
      - clock-crossing list of the release place and route, every
        ``sdram_clk`` crossing through a dual-clock FIFO
-     - open, the SDRAM domain has no data crossing yet
+     - open, every ``sdram_clk`` data crossing goes through a dual-clock
+       FIFO or a handshake (SDRAM unit manual), the routed delays are not
+       bounded
    * - DR-15
      - Sampled at 25 MHz, 35, 40 and 60 MHz all alias to 10 MHz, so the
        monitor cannot check frequency.
@@ -165,8 +177,10 @@ test exists and passes.
      - serious
      - A calibrated arrival phase per link is kept in configuration, and the
        measured phase is unwrapped to the value nearest to it.
-     - unit test link_rx_tb, relocks with the arrival at a crossing boundary and across the phase wrap
-     - pass in the unit test, no board case yet
+     - unit test link_rx_tb, and board case dr17 with one link at the
+       phase wrap and one 1 ns before a bunch-clock edge, six relocks at
+       exactly 16 crossings
+     - pass
    * - DR-18
      - A fit holds its context for about 11 crossings. Channels 0 to 5 clip
        in crossing n and take all six contexts, channel 6 clips in n+1, and
@@ -175,9 +189,12 @@ test exists and passes.
      - Two loop pipelines of 7 contexts with 32 multipliers, a launch rule
        and selection order, a deferred queue, and defined tower and event
        results when every slot is busy (budgets manual, Template fit).
-     - board testbench case dr18_fit_overlap, 6 clipped in n and 1 in n+1
-       at N = 3, then 6 and 6 in consecutive crossings, against the model
-     - open, the template fit is not built
+     - fit unit testbench fit_core_tb on the vectors of dr18_fit_overlap, 6
+       clipped in n and 1 in n+1 at N = 3, then 6 and 6 in consecutive
+       crossings, towers bit for bit against the model, and model tests of
+       the slot outcomes
+     - pass in the unit testbench, the fit misses its size and timing
+       budgets
    * - DR-19
      - A register access to a link whose clock has stopped never completes,
        and the register bus hangs.
@@ -205,5 +222,7 @@ test exists and passes.
      - The fit is built to the requirements' leading-edge rule, which leaves
        20 cycles. The model's fit and pulse shape must follow that rule and
        still meet the 2% clipped-pulse result.
-     - model statistics with leading-edge fits (commit 5362e84, every bin within 0.21% rms), then board testbench case dr18_fit_overlap (planned)
-     - open, the model passes and the fit is not built
+     - model statistics with leading-edge fits (commit 5362e84, every bin
+       within 0.21% rms), fit unit testbench on dr18_fit_overlap with the
+       last slot writing in cycle 20
+     - pass

@@ -450,10 +450,30 @@ power-up reset, so a ring frozen by a clock loss keeps its freeze record.
      - RO
      - bits 15:0 its time t4, bits 27:16 the low bits of the crossing of
        its first clipped sample
-   * - 0x05240 + e
-     - ``FIT_LATE``
+   * - 0x05005
+     - ``FIT_LATE_NEXT``
      - RO
-     - entry e of the late-fit table (see the template fit manual)
+     - bits 2:0, the late-fit entry written next
+   * - 0x05240 + 2·e
+     - ``FIT_LATE`` word 0
+     - RO
+     - late-fit entry e = 0 to 7: bits 23:0 A3, bits 28:24 channel, bit 30
+       the fit succeeded, bit 31 the entry is written
+   * - 0x05241 + 2·e
+     - ``FIT_LATE`` word 1
+     - RO
+     - late-fit entry e: bits 15:0 t4, bits 27:16 the low 12 bits of the
+       crossing of its first clipped sample
+   * - 0x05800 + i
+     - ``FIT_TABLE_DATA``
+     - RW
+     - i = 0 to 5, bits 32i+31 to 32i of the table entry to write
+   * - 0x05808
+     - ``FIT_TABLE_WRITE``
+     - RW
+     - a write commits the data to entry bits 10:0 of table bits 13:12 (0
+       weights, 1 start rows, 2 reciprocals) while the fit is disabled and
+       idle, and gives no hit otherwise
    * - 0x06000
      - ``CAPTURE_CTRL``
      - RW
@@ -563,8 +583,9 @@ A library block of one bin and train position holds 1,296 entries of
 own gain o and sample position i (0 oldest), starts at word 10·n and holds
 the weights a, p, b, g and g′. Each weight is 18 bits signed and takes two
 words, bits 15:0 first and then bits 17:16 sign-extended. The α and β
-of channel c and gain g follow at word 12,960 + 4·(3·c + g), again two
-words each. Words 13,248 and 13,249 hold the checksum, the sum modulo 2^32
+of channel c and gain g follow at word 12,960 + 4·(3·c + g), two words
+each. α is 24 bits unsigned, bits 15:0 first and then bits 23:16, and β
+is 18 bits signed like the weights. Words 13,248 and 13,249 hold the checksum, the sum modulo 2^32
 of words 0 to 13,247 taken as unsigned, least significant word first.
 
 Register frames

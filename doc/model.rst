@@ -83,23 +83,18 @@ pulse. The four luminosity bins differ only in the mean number of deposits.
    * - Bin
      - Deposits per filled crossing
      - Pileup variance ν·E[e²] (units²)
-     - Statistic threshold to the next bin
    * - 0
      - 0.02
      - 16
-     - 35.8
    * - 1
      - 0.1
      - 80
-     - 160
    * - 2
      - 0.4
      - 320
-     - 640
    * - 3
      - 1.6
      - 1280
-     -
 
 Filter weights
 --------------
@@ -148,10 +143,263 @@ at lag 0, so the statistic uses lags 1 to 5:
 where R_l is the measured autocorrelation in counts² and ρ_l the
 autocorrelation of the sampled shape (3.598, 2.795, 1.840, 0.990 and
 0.347 for lags 1 to 5). For stationary pileup S estimates ν·E[e²]·G². The
-thresholds in the table above are the geometric means of adjacent bins.
-These values assume pileup in every crossing. On the empty crossings
-where the tracker measures, part of the pileup has decayed, and the
-selector must scale its thresholds to the bunch pattern.
+tracker measures this statistic on empty crossings, where it differs from
+the stationary value. Its thresholds are derived in the section "Statistic
+on empty crossings".
+
+Covariance tracker
+------------------
+
+The tracker model (``model/calo/tracker.py``) follows the covariance
+tracker of the luminosity bin manual, section "Covariance tracker", bit for bit:
+visits, groups, used windows, the 48-bit sums, the end of a period, STAT,
+ACF and the bin decision with its dwell count. It reads the same
+normalized windows and reference-crossing flags as the data path model,
+so a visit is a window whose reference crossing is empty in ``PATTERN``.
+
+A loss reset clears the sums, the count, the group and the dwell count
+before a given window. The model does not time the serial forming of
+STAT, so it keeps the result of a period that ends just before a loss
+reset, which the board drops. The bin testbench keeps its loss reset away
+from the end of a period for this reason.
+
+With the power-up weights STAT is 16 times the pileup statistic S of the
+section "Bank selector statistic", in counts².
+
+Statistic on empty crossings
+----------------------------
+
+The tracker measures on empty crossings, where part of the pileup has
+decayed, and its products are not corrected for the mean. A sample of
+crossing t sees a deposit of crossing k through the pulse value f(t-k),
+and deposits arrive only in filled crossings (F_k = 1). With ν deposits of
+mean energy μ per filled crossing, the expected product of a window is
+
+``E[y_s·y_t] = G²·(2νμ²·Σ_k F_k f(s-k) f(t-k) + ν²μ²·Σ_k F_k f(s-k)·Σ_k F_k f(t-k))``
+
+The first term is the pileup covariance and the second the square of the
+baseline shift, which the undershoot makes negative after a train. The
+expected STAT is the mean of ``Σ_l W_l·E[y_5·y_(5-l)] / 2^8`` over the
+empty crossings of the orbit, with G the rms high gain of the 24 channels
+(1.0036). White noise reaches lag 0 only and does not enter STAT. Because
+of the baseline term the statistic grows faster than the deposit rate,
+and it depends on the bunch pattern, so the thresholds must be derived for
+the pattern in use. ``tracker.expected_statistic`` computes the expected
+STAT for any pattern.
+
+The nominal orbit of the model has 3,564 crossings: 39 trains of 72
+filled crossings in batches of three or four, 8 empty crossings between
+the trains of a batch, 38 between batches and an abort gap of 152, which
+leaves 756 empty crossings. The short test orbit of the bin testbench has
+100 crossings with trains at 0 to 19, 28 to 47, 56 to 75 and 92 to 99.
+
+The table compares the expected STAT with 24 simulated periods of 2^14
+windows per bin (0.64 ms each on the nominal orbit). σ is the spread of
+one period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bin
+     - Deposits per filled crossing
+     - Expected STAT, nominal orbit
+     - Simulated mean
+     - σ
+     - Range
+     - Expected STAT, test orbit
+   * - 0
+     - 0.02
+     - 58.3
+     - 57.3
+     - 4.7
+     - 50 to 75
+     - 106.8
+   * - 1
+     - 0.1
+     - 370.5
+     - 368.3
+     - 10.2
+     - 345 to 388
+     - 674.9
+   * - 2
+     - 0.4
+     - 2,669
+     - 2,688
+     - 52.4
+     - 2,546 to 2,755
+     - 4,811
+   * - 3
+     - 1.6
+     - 29,668
+     - 29,794
+     - 265
+     - 29,159 to 30,207
+     - 53,019
+
+Thresholds
+----------
+
+Each pair of thresholds lies around the geometric mean of the expected
+STAT of two adjacent bins. On a log scale ``TRACKER_UP`` is a quarter of
+the way from there toward the upper bin and ``TRACKER_DOWN`` a quarter of
+the way toward the lower one, so a rate near the midpoint does not move
+the bin back and forth.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bins
+     - ``TRACKER_UP``, nominal orbit
+     - ``TRACKER_DOWN``, nominal orbit
+     - ``TRACKER_UP``, test orbit
+     - ``TRACKER_DOWN``, test orbit
+   * - 0 and 1
+     - 185
+     - 117
+     - 338
+     - 213
+   * - 1 and 2
+     - 1,273
+     - 777
+     - 2,303
+     - 1,410
+   * - 2 and 3
+     - 12,024
+     - 6,585
+     - 21,557
+     - 11,831
+
+On the nominal orbit the nearest threshold is 27 σ of one period from the
+mean of bin 0 (``TRACKER_UP[0]``) and 25 σ from that of bin 1
+(``TRACKER_DOWN[0]``). The other margins are larger. A move needs four
+periods at the power-up dwell, 2.6 ms on the nominal orbit.
+
+Number of bins
+--------------
+
+The loss of a bin ladder is the increase of the amplitude noise of a
+nominal high-gain channel when the weights of the nearest bin serve the
+pileup of the true rate, against the weights derived for that rate. The
+worst loss over rates from 0.02 to 1.6 deposits per filled crossing is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bins
+     - Rate spacing
+     - Worst loss
+   * - 2
+     - 16
+     - 2.24%
+   * - 4
+     - 4
+     - 0.72%
+   * - 8
+     - 2
+     - 0.18%
+
+Four bins keep the loss below 1% over the whole range. Eight would save
+another 0.5% for twice the library and twice the loads, and two would
+lose 2.2%. At the rate midpoints of the four bins the loss is 0.40%,
+0.08% and 0.04%.
+
+Resolution with the tracker's choice
+------------------------------------
+
+For each of the four bin rates and the three geometric midpoints between
+them, the tracker runs 16 periods on the nominal orbit from bin 0 with
+the thresholds above and the power-up dwell. Its final bin then filters
+200,000 in-time pulses with the pileup of that rate in every crossing,
+generated and judged as in the section "Statistics", with the weights of
+the library image and its shared shifts. Every other bin filters the same
+pulses for comparison.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Deposits per filled crossing
+     - Chosen bin
+     - σ ratio high
+     - σ ratio medium
+     - σ ratio low
+     - σ high, chosen bin
+     - σ high, bins 0 to 3
+   * - 0.02
+     - 0
+     - 1.00074
+     - 1.00011
+     - 1.00003
+     - 7.557
+     - 7.557, 7.860, 8.348, 9.162
+   * - 0.045
+     - 0
+     - 1.00038
+     - 1.00021
+     - 1.00004
+     - 10.426
+     - 10.426, 10.401, 10.727, 11.353
+   * - 0.1
+     - 1
+     - 1.00020
+     - 1.00005
+     - 1.00005
+     - 14.661
+     - 15.088, 14.661, 14.806, 15.235
+   * - 0.2
+     - 1
+     - 1.00010
+     - 1.00008
+     - 1.00004
+     - 20.143
+     - 20.964, 20.143, 20.141, 20.424
+   * - 0.4
+     - 2
+     - 1.00002
+     - 1.00002
+     - 1.00000
+     - 27.803
+     - 29.375, 27.983, 27.803, 27.943
+   * - 0.8
+     - 2
+     - 1.00000
+     - 1.00001
+     - 1.00005
+     - 38.898
+     - 41.340, 39.281, 38.898, 38.894
+   * - 1.6
+     - 3
+     - 1.00002
+     - 0.99999
+     - 1.00010
+     - 54.602
+     - 58.301, 55.346, 54.737, 54.602
+
+The tracker chooses the bin of each of the four rates, and the lower
+neighbour at each midpoint because the statistic grows faster than the
+rate. With its choice the fixed-point resolution stays within 1.00074 of
+double precision in every row, against the limit of 1.02. A fixed bin 0
+at the rate of bin 3 widens the high-gain resolution by 6.8%. σ is in
+energy units and the ratios are fixed point over double precision.
+
+Weight library image
+--------------------
+
+``model/calo/library.py`` writes the library blocks in the layout of the
+interface manual, section "SDRAM contents". All four bins share
+``SHIFT_A`` and ``SHIFT_P``, which are not registers of a bank half, so
+the a and p weights are quantized with shifts chosen over the four bins
+together. These are 16, 13 and 10 for high, medium and low peak gain for
+both. The b weights use ``SHIFT_B`` of 7, 6 and 4, and g and g′ are the
+same for every peak gain. An entry whose own gain is below its peak gain
+can never be addressed and holds zero in all five weights.
+
+α is 24 bits unsigned in the model and reaches 300,509, which 18 bits
+signed cannot hold. Its second word therefore carries bits 23:16 of α.
+β fits 18 bits and is stored as the interface manual gives.
+
+``python3 -m model.calo.library --memh FILE`` writes the four blocks of
+train position 0 as a ``$readmemh`` image, with word addresses counted
+from ``LOAD_BASE``.
 
 Bit-exact data path
 -------------------
@@ -693,6 +941,13 @@ Commands
    * - ``make model-tables``
      - weight library, bin thresholds, fit tables and time and quality
        tables in ``$(BUILD)/model/tables``
+   * - ``make model-stats-bins``
+     - statistic on empty crossings, thresholds, bin ladder loss and
+       resolution with the tracker's choice, figures in
+       ``$(BUILD)/model/bin_statistics.json`` (seed 2024, about 2 minutes)
+   * - ``make bin-vectors``
+     - input, expected periods, settings and library image of the bin
+       testbench in ``$(BUILD)/bins/vectors``
    * - ``make fit-tables``
      - the power-up contents of the fit tables, ``rtl/fit/*.mem``, from
        ``python3 -m model.calo.fit_rom``. ``make fit-tables-check`` (in

@@ -10,6 +10,9 @@ hexadecimal without a prefix, and fields are separated by single spaces.
 ``meta.txt``
    One ``key=value`` per line: ``crossings`` (lines in ``input.txt``),
    ``orbit`` (the orbit length written to ``ORBIT_LENGTH``) and ``seed``.
+   A folder written for the fit-domain reset test also has
+   ``fit_reset=FIRST,LAST``, the core crossings in which ``fit_rst`` is
+   asserted alone.
 
 ``regs.txt``
    Register writes made before link traffic starts, one ``ADDR DATA`` per
@@ -36,3 +39,9 @@ hexadecimal without a prefix, and fields are separated by single spaces.
    FLAGS``, with A and P as two's complement in 5 and 4 hex digits and
    FLAGS bit 0 clipped and bit 1 error. It is written for debugging and is
    not compared at the pins.
+
+``fit.txt``
+   One ``ADDR DATA`` line per fit register read after the run, in address
+   order, starting with ``FIT_CTRL``: the counters ``FIT_LAUNCHED``,
+   ``FIT_DEFERRED``, ``FIT_DROPPED`` and ``FIT_UNFITTED``, then
+   ``FIT_LAST_ENERGY`` and ``FIT_LAST_TIME`` of every channel.
