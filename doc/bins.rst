@@ -56,8 +56,14 @@ ascending channel order, 3g first. The order decides in which period each
 window is counted when a period ends inside a visit.
 
 A window is used when its six samples are all high gain, and none is in
-error or clipped (``sel_flags`` zero, ``sel_valid`` set). A window in a
-visit that is not used is skipped, and g advances all the same.
+error or clipped (``sel_flags`` zero, ``sel_valid`` set), and every link
+has been aligned for at least seven crossings. An unaligned link delivers
+zero codes, which the pedestal subtraction turns into large clean
+high-gain samples, so without this rule one link in training would drive
+the statistic far above bin 3. ``calo_core`` counts crossings since every
+link was last aligned and marks the windows in error for the tracker
+until the count reaches 7. A window in a visit that is not used is
+skipped, and g advances all the same.
 
 Arithmetic
 ~~~~~~~~~~
@@ -101,7 +107,8 @@ latched. ``TRACKER_STAT`` changes P + 66 cycles after the cycle in which
 the last product of the period is added. A period must give these cycles
 before the next one ends. Used windows arrive at most one per cycle, so
 the period is never shorter than 2^7 windows: a ``TRACKER_PERIOD`` below 7
-acts as 7 (it reads back as written). A period that is lowered while n is
+acts as 7 (it reads back as written). Above 2^23 windows of full-scale
+products R_0 would pass 2^47, so a ``TRACKER_PERIOD`` above 23 acts as 23. A period that is lowered while n is
 already above the new 2^P ends at the next used window.
 
 Bin decision
@@ -300,7 +307,7 @@ other core registers. Addresses between the ones below give no hit.
      - ``TRACKER_PERIOD``
      - RW
      - 14
-     - bits 4:0, P. Values below 7 act as 7
+     - bits 4:0, P. Values below 7 act as 7, values above 23 as 23
    * - 0x01211 to 0x01215
      - ``TRACKER_WEIGHT``
      - RW

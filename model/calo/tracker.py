@@ -18,6 +18,7 @@ GROUPS = 8
 LAGS = 6
 SUM_BITS = 48
 MIN_PERIOD = 7
+MAX_PERIOD = 23
 STAT_SHIFT = 8
 WEIGHT_SHIFT = 12
 MASK32 = (1 << 32) - 1
@@ -66,7 +67,7 @@ class Tracker:
         self.agree = 0
 
     def period_bits(self):
-        return max(self.period, self.minimum_period)
+        return min(max(self.period, self.minimum_period), MAX_PERIOD)
 
     def write(self, address, data):
         """returns False for an address that is not a tracker register"""

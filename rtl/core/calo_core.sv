@@ -405,13 +405,32 @@ module calo_core
     .ol_lane, .ol_frame, .ol_clk
   );
 
+  // An unaligned link delivers zero codes, which pass the pedestal
+  // subtraction as large clean high-gain samples, so the tracker takes a
+  // window only after every link has been aligned for seven crossings.
+  logic [3:0]                   aligned_run;
+  logic [NUM_ENGINES-1:0][1:0]  tracker_flags;
+
+  always_ff @(posedge core_clk) begin
+    if (rst_cfg)
+      aligned_run <= 4'd15;
+    else if (!(&link_aligned))
+      aligned_run <= '0;
+    else if (bank_phase == 2'd0 && aligned_run != 4'd15)
+      aligned_run <= aligned_run + 4'd1;
+  end
+
+  always_comb
+    for (int e = 0; e < NUM_ENGINES; e++)
+      tracker_flags[e] = sel_flags[e] | {aligned_run < 4'd7, 1'b0};
+
   // covariance tracker, bin choice and weight loader
   bin_control u_bins (
     .clk(core_clk), .rst_cfg, .rst_loss, .xphase,
     .bus_valid, .bus_write, .bus_addr, .bus_wdata, .bus_hit(bin_hit), .bus_rdata(bin_rdata),
     .coef_refused,
     .ref_filled, .bank_active, .derand_tags(2'b00), .bank_request,
-    .sel_valid, .sel_gain, .sel_sample, .sel_flags,
+    .sel_valid, .sel_gain, .sel_sample, .sel_flags(tracker_flags),
     .regs_coef_we, .regs_coef_engine, .regs_coef_pos, .regs_coef_entry, .regs_coef_data,
     .coef_we, .coef_engine, .coef_pos, .coef_entry, .coef_data,
     .load_req, .load_addr, .load_count, .load_ack, .load_word, .load_word_valid, .load_word_ready

@@ -31,6 +31,7 @@ module covariance_tracker
   localparam int ACC_W      = 48;
   localparam int TOTAL_W    = 64;
   localparam int MIN_PERIOD = 7;
+  localparam int MAX_PERIOD = 23;
   localparam int LAGS       = WINDOW;
 
   // The flag of window j is held from phase 1 of crossing j+3 to phase 0 of
@@ -125,7 +126,10 @@ module covariance_tracker
   // one copy of the end flag per lag, each clearing 48 flops
   (* keep *) logic [LAGS-1:0] restart;
 
-  assign period_used = (period < 5'(MIN_PERIOD)) ? 5'(MIN_PERIOD) : period;
+  // Above 2^23 windows of full-scale products R_0 would pass 2^47, so
+  // longer periods are cut to 23.
+  assign period_used = (period < 5'(MIN_PERIOD)) ? 5'(MIN_PERIOD) :
+                       (period > 5'(MAX_PERIOD)) ? 5'(MAX_PERIOD) : period;
   assign period_done = use_line[1] && ((period_end ? '0 : count) >= last_count);
 
   always_ff @(posedge clk)

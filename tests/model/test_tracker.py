@@ -296,3 +296,12 @@ def test_loss_reset_clears_sums_count_and_group_only():
     tracker.run(words[600:], bcr[600:], tracker.registers(calibration, pattern), restart)
     after = [h for h in cut.history if h["crossing"] >= 600]
     assert [(h["stat"], h["period"]) for h in after] == [(h["stat"], h["period"]) for h in restart.history]
+
+
+def test_period_is_limited_to_the_sum_width():
+    t = tracker.Tracker()
+    for period, bits in ((0, 7), (7, 7), (14, 14), (23, 23), (24, 23), (31, 23)):
+        t.period = period
+        assert t.period_bits() == bits
+    # 2^23 windows of full-scale products stay inside the 48-bit sums
+    assert (1 << 23) * 4095 * 4095 < (1 << 47)
