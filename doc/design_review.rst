@@ -226,3 +226,102 @@ test exists and passes.
        within 0.21% rms), fit unit testbench on dr18_fit_overlap with the
        last slot writing in cycle 20
      - pass
+   * - DR-22
+     - An unaligned link sends zero codes, which enter the tracker as clean
+       high-gain samples near -1000. With link 0 down, about a third of
+       the 16,384 windows of a period give products of 10⁶, STAT reaches
+       about 2·10⁶ against 29,668 for bin 3, and the automatic choice
+       climbs to bin 3.
+     - serious
+     - The tracker takes a window only after every link has been aligned
+       for seven crossings.
+     - unit test bin_align_tb, link 0 unaligned for 600 crossings, no
+       period ends, then STAT zero; fails on a copy without the gate
+     - pass. The pedestal monitor has the same exposure and no fix yet
+   * - DR-23
+     - In automatic mode a load with a bad checksum is not retried. When
+       STAT stays between the thresholds after the failed load, no new
+       move is proposed and the active half keeps the old bin.
+     - moderate
+     - Request the chosen bin again after the guard while it differs from
+       the bin of the active half.
+     - bin testbench, a corrupted word repaired after the first load
+     - open
+   * - DR-24
+     - The fitted energy is saturated to 20 bits in the tower, so a
+       600,000-unit pulse (2.06 times the clip energy, five clean samples)
+       enters as 524,287, 12.6% low, and looks like a pulse that was not
+       fitted.
+     - moderate
+     - Carry A3 at 24 bits into the tower sum and mark a pulse that was not
+       fitted only by the forced flag.
+     - model statistics judged up to 2.72 times the clip energy, board case
+       with a 600,000-unit pulse at a large ``TOWER_SHIFT``
+     - open, the judged range ends at the 20-bit amplitude
+   * - DR-25
+     - A host write of ring words to a frozen ring, followed in the same
+       frame by a release, lets the transfer write ring words after capture
+       has restarted, against the rule that ring writes are refused while
+       capture runs.
+     - moderate
+     - Refuse a release, or the run bit, while a host transfer that writes
+       the ring is busy.
+     - SDRAM unit testbench, ring write and release in one request
+     - open
+   * - DR-26
+     - The template fit synthesizes to about 30,000 LUT against 5,000,
+       which takes the design to about 71% of the device against the 57%
+       of the budget.
+     - moderate
+     - Operands held in RAM instead of registers with 24-to-1
+       multiplexers, both ports of each table RAM used for reads.
+     - per-unit budget table of ``make synth-check``
+     - open, see the README
+   * - DR-27
+     - ``fit_rst`` alone still assigns launch slots and counts the fits in
+       ``FIT_LAUNCHED``. Their windows then carry nothing instead of the
+       forced 4095.
+     - minor
+     - Treat requests during ``fit_rst`` as not fitted.
+     - fit unit testbench, a clip inside a fit-domain reset
+     - open
+   * - DR-28
+     - A ``TRACKER_PERIOD`` above 23 lets the 48-bit sums wrap, after
+       8,392,706 windows of full-scale products.
+     - minor
+     - A period above 23 acts as 23.
+     - model test of the period limit
+     - fixed, the RTL limit is not simulated
+   * - DR-29
+     - A freeze with entries still in the capture FIFO, followed within
+       0.6 µs by ``sdram_rst``, loses the newest words while the freeze
+       record still points at them, and no status bit shows it.
+     - minor
+     - A status bit for an SDRAM reset with the ring frozen or entries
+       pending, cleared at the release.
+     - SDRAM unit testbench
+     - open
+   * - DR-30
+     - The fit's hand-over into the tower sum rests on the assumed ODDRX2F
+       latency. One cycle more would move the merge by a cycle and leave
+       4.17 ns for a transfer budgeted at 12.5 ns.
+     - minor
+     - Take any output latency change after the tower stage.
+     - board testbench with a three-cycle ODDRX2F model
+     - open
+   * - DR-31
+     - ``FIT_DROPPED`` counts drops of a channel that still has a queued
+       request in the template fit manual, and only drops with the queue
+       full in the interface manual.
+     - minor
+     - One definition in the interface manual.
+     - fit unit testbench
+     - fixed in the interface manual
+   * - DR-32
+     - The interface manual gives no outcome for a ``BIN_FORCE`` write and
+       a tracker move in one cycle, ``FIT_KAPPA`` writes while fits run,
+       and ``LOAD_BASE`` writes during a load.
+     - minor
+     - Rows in "Requests on one register or memory".
+     - register testbench cases
+     - open

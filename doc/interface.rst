@@ -431,7 +431,8 @@ power-up reset, so a ring frozen by a clock loss keeps its freeze record.
    * - 0x05003
      - ``FIT_DROPPED``
      - RO
-     - requests dropped with the deferred queue full
+     - requests dropped, with the deferred queue full or while the same
+       channel still has a request in the queue
    * - 0x05004
      - ``FIT_UNFITTED``
      - RO
