@@ -144,6 +144,13 @@ mode or from a write of ``BIN_FORCE``, which also clears ``BIN_CTRL`` bit
 0. One request is kept, and a newer one replaces it, also while a load is
 under way. A load writes the shadow half, the one that is not active.
 
+In automatic mode a load that fails its checksum is tried again. At the
+end of every tracker period, when no request is kept and no load is under
+way, the chosen bin is requested again if it is neither the checked bin of
+the active half nor that of the shadow half. Each failed load counts in
+``LOAD_ERRORS``, so a library that stays corrupt is loaded once per period
+and shows as a rising count.
+
 A kept request starts a load only when the guard allows it:
 
 * at least ``LOAD_GUARD`` crossings have passed since the last swap, and

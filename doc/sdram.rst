@@ -255,7 +255,10 @@ already in the FIFO are still written. ``FREEZE_ADDR`` and the
 the newest pair pushed, so they stay fixed while the ring is frozen. A
 write of bit 2 releases the ring and clears the frozen, loss and overflow
 bits and the worst fill. A release while ``clock_lost`` is still high
-freezes a running capture again at once.
+freezes a running capture again at once. A release, or a write that sets
+the run bit, made while a host transfer that writes ring words is busy
+takes effect when that transfer ends, so the transfer never meets running
+capture on the ring.
 
 Host access
 -----------
