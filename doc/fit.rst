@@ -51,36 +51,66 @@ reset, six crossings after its release.
 
 An eligible request loads the channel's operand record at the boundary
 into crossing c+5, the capture crossing x. The record holds samples c-5 to
-c-1 with their own gains, N and the start address. It is loaded again only
-by the channel's next eligible request, which comes at least four
-crossings later, because that request needs three clean samples after the
-clipped sample c.
+c-1 with their own gains and N. It is loaded again only by the channel's
+next eligible request, which comes at least four crossings later, because
+that request needs three clean samples after the clipped sample c.
 
-Slots are assigned over phases 0 to 2 of crossing c+4 and loaded into the
-slot registers at the boundary, so they are held for the whole capture
-crossing. Phase 0 counts the requests in groups of channels and the free
-slots, phase 1 ranks the requests and marks which channel goes to which
-slot and queue entry, and phase 2 selects them.
+Slots are assigned over the three phases of crossing c+4 and loaded into
+the slot registers at the boundary, so they are held for the whole capture
+crossing. Every step that does not depend on the link word of crossing c is
+done one edge earlier, so that no phase holds more than a count, a compare
+or a one-hot selection.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Registered
+   * - boundary into c+4
+     - window conditions of every channel (sample c-1 not clipped, three
+       clean samples, window filled, channel not blocked), free slots of
+       crossing c+5 and their ranks
+   * - phase 0
+     - eligible requests, their number n, the requests below every group of
+       four channels and below each channel within its group, and the
+       bounds that n and the ranks are compared with
+   * - phase 1
+     - one-hot choice of the channel of every slot and every queue entry,
+       the slots that take queue entries, the pops and additions of the
+       queue, the queue entries that stay
+   * - boundary into c+5
+     - slots, start-table addresses, queue, blocked channels
+
+The bounds depend only on the free slots and the queue length, which are
+known from the boundary on. A queue cleared by ``rst_loss`` or ``fit_held``
+at the phase 0 edge is taken as empty by phase 1.
+
 The eligible requests take the free slots first, in ascending channel
 order, and then the deferred queue, oldest first. The slots are tried in
 the order (d, p) = (0,0), (0,1), (1,0), (1,1), (2,0), (2,1). Slot (d, p) of
 capture crossing x launches pipeline p at fit cycle L = 2x + d, where fit
 cycle 2x starts at the boundary of core crossing x. It is free when pipeline
 p has no launch at L, L-7 or L-14. A history of launches per pipeline
-(15 bits, two new bits per crossing) gives these tests directly.
+(15 bits, two new bits per crossing) gives these tests directly. The free
+slots are formed from the history as it will be after the boundary and
+registered there with their ranks.
 
 An eligible request that finds no free slot joins the deferred queue of
-eight entries if there is room and is dropped otherwise. The queue keeps
-the channel, the crossing and the start address, and the operands stay in
-the channel's record. A
-queued request launches in a later crossing in a slot that the crossing's
-own requests left free. Its result goes to the late-fit table only.
+eight entries if there is room and is dropped otherwise. The queue is a ring
+read from its head, and each entry keeps the channel, the crossing and the
+start address. The operands stay in the channel's record. A queued request
+launches in a later crossing in a slot that the crossing's own requests left
+free. Its result goes to the late-fit table only.
 
 A channel is blocked while it has an entry in the queue, and also for the
 crossing after its queued entry took an offset 2 slot, because that record
 is read one crossing late. A new eligible request of a blocked channel is
 dropped, counted in ``FIT_DROPPED`` and forced like any dropped request,
 because loading its record would overwrite the operands of the queued one.
+The blocked channels are registered at the boundary from the entries that
+stay in the queue and the entries that an offset 2 slot takes. The entries
+added at the same boundary are left out, because their channels cannot make
+an eligible request in the next three crossings.
 
 Loop pipeline
 -------------
@@ -175,9 +205,11 @@ crossing.
 
 The start row of the first launch must address the weights table at the
 capture edge itself, so both start rows are read in ``core_clk``. Two copies
-of the start table, one for each kind of launch, have their addresses
-registered at the boundary, and their outputs (``first_row``,
-``mid_row``) are captured with the other operands.
+of the start table, one for the first and one for the middle launches, are
+read at the boundary through both ports of one DP16KD each, and their
+outputs (``first_row``, ``mid_row``) are captured with the other operands.
+The start address of an offset 2 slot is kept in ``kept_start`` for the
+first launch of the next crossing.
 
 A fit launched at L writes its tower term at the fit phase 1 edge after
 cycle L+18, which is the end of cycle L+18 for an even L and of cycle L+19
@@ -392,7 +424,9 @@ Resets
        queue and holds them clear until the release, so requests made
        meanwhile find free slots and are counted as launched but are not
        fitted. The registers, κ and the tables are kept, and the table write
-       port refuses commits.
+       port refuses commits. ``fit_rst`` must last at least one crossing,
+       because a shorter pulse can end before the boundary and leave queue
+       entries counted before the clear.
    * - ``rst_loss``
      - It is asserted with ``fit_rst``. The request side, its records
        aside, the forced-window ring and the taken totals are cleared, and
@@ -406,9 +440,9 @@ Resources
 ---------
 
 The figures come from Yosys ``synth_ecp5`` of each module alone, the fit
-domain by ``make ooc-fit`` and the others by the same commands with their
-own top. The budgets manual plans 32 multipliers, 9 or 10 DP16KD and
-5,000 LUT4 for the fit.
+domain by ``make ooc-fit``, the request side by ``make ooc-fit-request``
+and the registers by the same commands with ``--top fit_regs``. The budgets
+manual plans 32 multipliers, 9 or 10 DP16KD and 5,000 LUT4 for the fit.
 
 .. list-table::
    :header-rows: 1
@@ -420,29 +454,29 @@ own top. The budgets manual plans 32 multipliers, 9 or 10 DP16KD and
      - MULT18X18D
      - LUT RAM (DPR16X4)
    * - ``template_fit``
-     - 18,442
-     - 7,471
-     - 24
+     - 17,261
+     - 6,860
+     - 12
      - 34
      - 60
    * - ``fit_request``
-     - 8,019
-     - 3,257
-     - 4
+     - 6,760
+     - 3,446
+     - 2
      - 0
      - 0
    * - ``fit_regs``
-     - 4,119
-     - 2,680
+     - 1,711
+     - 1,017
      - 0
      - 0
-     - 80
+     - 162
    * - Total
-     - 30,580
-     - 13,408
-     - 28
+     - 25,732
+     - 11,323
+     - 14
      - 34
-     - 140
+     - 222
    * - Budget
      - 5,000
      -
@@ -451,10 +485,14 @@ own top. The budgets manual plans 32 multipliers, 9 or 10 DP16KD and
      -
 
 The two extra multipliers form the 28-bit B times the reciprocal. The
-weights table needs 11 DP16KD in the 1024 × 18 shape for both pipelines,
-but Yosys builds one copy per read port (22), and likewise two per copy of
-the start table. The LUT4 lie mostly in the four record multiplexers
-(24 channels by 77 bits), the four lanes of 32 entries with their read and
-total multiplexers, the slot choice, and the per-channel last-fit
-registers. The out-of-context timing is recorded in the run record
-"Out-of-context timing of the template fit".
+tables are written only while no fit runs, so they carry the
+``no_rw_check`` attribute, which lets Yosys serve both read ports from the
+two ports of one set of DP16KD. The weights table then needs 11 DP16KD in
+the 1024 × 18 shape, the reciprocal table one and the start table two, one
+per pair of reads at the boundary, which is four more than the budget. The
+last fits and the late-fit table of ``fit_regs`` are LUT RAMs. The LUT4 lie
+mostly in the two loop pipelines, the four lanes of 32 entries with their
+read and total multiplexers, the four record multiplexers (24 channels by
+77 bits) and the queue and slot selection of the request side. The
+out-of-context timing is recorded in the run record "Out-of-context timing
+of the template fit".

@@ -1,4 +1,4 @@
-FIT_RTL := rtl/board_pkg.sv rtl/fit/fit_pkg.sv rtl/fit/fit_multiplier.sv rtl/fit/fit_loop.sv rtl/fit/template_fit.sv
+FIT_OOC_RTL := rtl/board_pkg.sv rtl/fit/fit_pkg.sv rtl/fit/fit_multiplier.sv rtl/fit/fit_loop.sv rtl/fit/template_fit.sv
 FIT_OOC := $(BUILD)/fit/ooc
 FIT_SEED ?= 1
 
@@ -8,7 +8,7 @@ FIT_SEED ?= 1
 ooc-fit:
 	@mkdir -p $(FIT_OOC)
 	yosys -q -l $(FIT_OOC)/template_fit_yosys.log -p "read_slang -D SYNTHESIS \
-	  $$(yosys-config --datdir)/lattice/cells_bb_ecp5.v $(FIT_RTL) --top template_fit; \
+	  $$(yosys-config --datdir)/lattice/cells_bb_ecp5.v $(FIT_OOC_RTL) --top template_fit; \
 	  synth_ecp5 -top template_fit -json $(FIT_OOC)/template_fit.json; tee -o $(FIT_OOC)/template_fit_stat.txt stat"
 	nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --freq 107 --seed $(FIT_SEED) \
 	  --json $(FIT_OOC)/template_fit.json --report $(FIT_OOC)/template_fit_report.json \

@@ -145,26 +145,37 @@ module fit_regs
     end
   end
 
-  // newest in-time fit of each channel
-  logic [NUM_CHANNELS-1:0][23:0]         last_energy;
-  logic [NUM_CHANNELS-1:0][27:0]         last_time;
+  // Newest in-time fit of each channel. The two results of a cycle go to
+  // two LUT RAMs, and a bit per channel tells which of them holds the newer
+  // one. The RAMs cannot be reset, so a channel reads zero until written.
+  logic [1:0][51:0]        last_read;
+  logic [NUM_CHANNELS-1:0] last_written, last_second;
 
-  for (genvar c = 0; c < NUM_CHANNELS; c++) begin : g_last
+  for (genvar k = 0; k < 2; k++) begin : g_last
+    (* ram_style = "distributed" *) logic [51:0] ram [32];
+
     always_ff @(posedge clk)
-      if (rst_cfg) begin
-        last_energy[c] <= '0;
-        last_time[c]   <= '0;
-      end else begin
-        for (int k = 0; k < 2; k++)
-          if (pair_valid[k] && pair_ok[k] && !pair_late[k] && pair_channel[k] == 5'(c)) begin
-            last_energy[c] <= pair_energy[k];
-            last_time[c]   <= {pair_crossing[k], pair_time[k]};
-          end
-      end
+      if (pair_valid[k] && pair_ok[k] && !pair_late[k])
+        ram[pair_channel[k]] <= {pair_crossing[k], pair_time[k], pair_energy[k]};
+
+    assign last_read[k] = ram[bus_addr[4:0]];
   end
 
-  // late-fit table, a ring of eight entries in write order
-  logic [LATE_ENTRIES-1:0][31:0] late_result, late_label;
+  always_ff @(posedge clk)
+    if (rst_cfg)
+      last_written <= '0;
+    else
+      for (int k = 0; k < 2; k++)
+        if (pair_valid[k] && pair_ok[k] && !pair_late[k]) begin
+          last_written[pair_channel[k]] <= 1'b1;
+          last_second[pair_channel[k]]  <= 1'(k);
+        end
+
+  // Late-fit table, a ring of eight entries in write order. Two results of
+  // one cycle go to consecutive entries, so even and odd entries are kept in
+  // two LUT RAMs with one write each.
+  logic [1:0][59:0]        late_read;
+  logic [LATE_ENTRIES-1:0] late_written;
 
   logic [1:0][2:0] late_place;
 
@@ -173,19 +184,41 @@ module fit_regs
     late_place[1] = late_next + 3'(pair_valid[0] && pair_late[0]);
   end
 
-  for (genvar e = 0; e < LATE_ENTRIES; e++) begin : g_late
-    always_ff @(posedge clk)
-      if (rst_cfg) begin
-        late_result[e] <= '0;
-        late_label[e]  <= '0;
-      end else begin
-        for (int k = 0; k < 2; k++)
-          if (pair_valid[k] && pair_late[k] && late_place[k] == 3'(e)) begin
-            late_result[e] <= {1'b1, pair_ok[k], 1'b0, pair_channel[k], pair_energy[k]};
-            late_label[e]  <= {4'd0, pair_crossing[k], pair_time[k]};
-          end
+  for (genvar b = 0; b < 2; b++) begin : g_late
+    (* ram_style = "distributed" *) logic [59:0] ram [4];
+    logic        write;
+    logic [1:0]  row;
+    logic [59:0] data;
+
+    always_comb begin
+      write = 1'b0;
+      row   = '0;
+      data  = '0;
+      for (int k = 0; k < 2; k++) begin
+        logic [2:0] place;
+        place = late_place[k];
+        if (pair_valid[k] && pair_late[k] && place[0] == 1'(b)) begin
+          write = 1'b1;
+          row   = place[2:1];
+          data  = {pair_crossing[k], pair_time[k], 1'b1, pair_ok[k], 1'b0, pair_channel[k], pair_energy[k]};
+        end
       end
+    end
+
+    always_ff @(posedge clk)
+      if (write)
+        ram[row] <= data;
+
+    assign late_read[b] = ram[bus_addr[3:2]];
   end
+
+  always_ff @(posedge clk)
+    if (rst_cfg)
+      late_written <= '0;
+    else
+      for (int k = 0; k < 2; k++)
+        if (pair_valid[k] && pair_late[k])
+          late_written[late_place[k]] <= 1'b1;
 
   always_ff @(posedge clk)
     if (rst_cfg)
@@ -261,6 +294,12 @@ module fit_regs
   end
 
   // reads, groups selected in the first cycle and combined in the second
+  logic [51:0] last_word;
+  logic [59:0] late_word;
+
+  assign last_word = last_read[last_second[bus_addr[4:0]]];
+  assign late_word = late_read[bus_addr[1]];
+
   logic        hit_q, hit_qq;
   logic [31:0] fixed_q, kappa_q, channel_q, late_q, rdata_qq;
 
@@ -291,9 +330,12 @@ module fit_regs
           default:        fixed_q <= hit_data ? stage_data[bus_addr[2:0]] : '0;
         endcase
       kappa_q   <= (read && hit_kappa) ? 32'(kappa_read[bus_addr[6:0]]) : '0;
-      channel_q <= (read && hit_energy) ? 32'($signed(last_energy[bus_addr[4:0]])) :
-                   (read && hit_time) ? 32'(last_time[bus_addr[4:0]]) : '0;
-      late_q    <= (read && hit_late) ? (bus_addr[0] ? late_label[bus_addr[3:1]] : late_result[bus_addr[3:1]]) : '0;
+      channel_q <= '0;
+      if (read && (hit_energy || hit_time) && last_written[bus_addr[4:0]])
+        channel_q <= hit_energy ? 32'($signed(last_word[23:0])) : {4'd0, last_word[51:24]};
+      late_q <= '0;
+      if (read && hit_late && late_written[bus_addr[3:1]])
+        late_q <= bus_addr[0] ? {4'd0, late_word[59:32]} : late_word[31:0];
       hit_qq    <= hit_q;
       rdata_qq  <= fixed_q | kappa_q | channel_q | late_q;
     end

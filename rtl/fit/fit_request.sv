@@ -57,6 +57,7 @@ module fit_request
   logic [SLOT_COUNT-1:0]              slot_valid, slot_late;
   logic [SLOT_COUNT-1:0][4:0]         slot_channel;
   logic [SLOT_COUNT-1:0][XING_W-1:0]  slot_crossing;
+  logic [PIPELINES-1:0][10:0]         kept_start;
 
   // local crossing phase, loaded during the loss reset
 
@@ -84,8 +85,11 @@ module fit_request
     else if (phase == 2'd0 && fill != 3'(WINDOW))
       fill <= fill + 3'd1;
 
-  // requests of crossing c, from its link word and the window before the shift
-  logic [NUM_CHANNELS-1:0] queued;
+  // Requests of crossing c, from its link word and the window before the
+  // shift, which holds samples c-6 to c-1 from the phase 0 edge of the
+  // crossing before. The window conditions are therefore registered at the
+  // boundary, and phase 0 only adds the clip of sample c.
+  logic [NUM_CHANNELS-1:0] staying, blocked, armed_q, ready_q, allowed_q;
   logic [NUM_CHANNELS-1:0] eligible_now, eligible_q, unfitted_q, blocked_q;
   logic [NUM_CHANNELS-1:0][1:0] clean_q;
   logic [XING_W-1:0]       crossing_q;
@@ -97,7 +101,7 @@ module fit_request
 
     assign word  = link_word[c / LANES][c % LANES];
     assign clip  = (word[WORD_W-1:CODE_W] == GAIN_LOW) && (word[CODE_W-1:0] == '1);
-    assign asked = (fill == 3'(WINDOW)) && clip && !win_clip[c][WINDOW-1];
+    assign asked = clip && armed_q[c];
 
     always_comb begin
       logic run;
@@ -110,16 +114,25 @@ module fit_request
       end
     end
 
-    assign eligible_now[c] = asked && (clean >= 3'd3) && enable && !queued[c];
+    assign eligible_now[c] = clip && allowed_q[c] && enable;
 
     always_ff @(posedge clk) begin
+      if (boundary) begin
+        armed_q[c]   <= (fill == 3'(WINDOW)) && !win_clip[c][WINDOW-1];
+        ready_q[c]   <= (clean >= 3'd3);
+        // a queue cleared at this edge blocks nothing
+        allowed_q[c] <= (fill == 3'(WINDOW)) && !win_clip[c][WINDOW-1] && (clean >= 3'd3) &&
+                        !(staying[c] && !fit_held);
+      end
       if (phase == 2'd0) begin
         eligible_q[c] <= eligible_now[c];
-        unfitted_q[c] <= asked && ((clean < 3'd3) || !enable);
-        blocked_q[c]  <= asked && (clean >= 3'd3) && enable && queued[c];
+        unfitted_q[c] <= asked && (!ready_q[c] || !enable);
+        blocked_q[c]  <= asked && ready_q[c] && enable && blocked[c];
         clean_q[c]    <= 2'(clean - 3'd3);
       end
       if (rst_loss) begin
+        armed_q[c]    <= 1'b0;
+        allowed_q[c]  <= 1'b0;
         eligible_q[c] <= 1'b0;
         unfitted_q[c] <= 1'b0;
         blocked_q[c]  <= 1'b0;
@@ -127,9 +140,10 @@ module fit_request
     end
   end
 
-  // free slots of the capture crossing from the launch history, bit i of
-  // history holds a launch at fit cycle 2x - i
-  logic [PIPELINES-1:0][14:0] history;
+  // Free slots of the next capture crossing x from the launch history as it
+  // will be after the boundary, where bit i holds a launch at fit cycle
+  // 2x - i. They are registered at the boundary with their ranks.
+  logic [PIPELINES-1:0][14:0] launches, history;
   logic [SLOT_COUNT-1:0]      free;
 
   for (genvar s = 0; s < SLOT_COUNT; s++) begin : g_free
@@ -142,23 +156,48 @@ module fit_request
     end
   end
 
-  // Counts for the assignment, by groups of four channels in phase 0 and the
-  // free slots from the history, which changes only at the boundary.
-  logic [5:0][2:0]            quarter_q;
-  logic [2:0][3:0]            octet_q;
-  logic [SLOT_COUNT-1:0]      free_q;
-  logic [SLOT_COUNT-1:0][2:0] free_rank_q;
-  logic [2:0]                 free_count_q;
+  // start addresses from the window
+  logic [NUM_CHANNELS-1:0][10:0] window_start;
+
+  // Deferred queue, a ring of entries from the head, oldest first. The
+  // operands stay in the channel's record.
+  logic [QUEUE_ENTRIES-1:0][4:0]        queue_channel;
+  logic [QUEUE_ENTRIES-1:0][XING_W-1:0] queue_crossing;
+  logic [QUEUE_ENTRIES-1:0][10:0]       queue_start;
+  logic [3:0]                           queue_count;
+  logic [2:0]                           queue_head;
+
+  // Phase 0: the number n of new requests, the requests below every group of
+  // four channels and below each channel within its group, and the bounds
+  // that phase 1 compares n and the ranks with. The bounds depend only on the
+  // free slots and the queue, so no adder follows a count in phase 1 except
+  // the rank itself.
+  logic [5:0][4:0]                      below_q;
+  logic [4:0]                           count_q;
+  logic [NUM_CHANNELS-1:0][1:0]         ahead_q;
+  logic [SLOT_COUNT-1:0]                free_q;
+  logic [SLOT_COUNT-1:0][2:0]           free_rank_q;
+  logic [SLOT_COUNT-1:0][4:0]           queue_low_q;
+  logic [2:0]                           free_count_q;
+  logic [4:0]                           pop_all_q, add_all_q;
+  logic [3:0]                           length_q, room_q;
+  logic [QUEUE_ENTRIES-1:0][4:0]        place_rank_q;
+  logic [QUEUE_ENTRIES-1:0]             in_queue_q;
+  logic [QUEUE_ENTRIES-1:0][2:0]        tail_offset_q;
+  logic [SLOT_COUNT-1:0][2:0]           read_base_q;
+  logic [QUEUE_ENTRIES-1:0][5:0]        pop_limit_q;
+  logic [QUEUE_ENTRIES*PIPELINES-1:0][5:0] late_rank_q;
+
+  // three-input sum with one carry chain
+  function automatic logic [4:0] add3(input logic [4:0] a, input logic [4:0] b, input logic [4:0] c);
+    logic [4:0] carry;
+    carry = {(a[3:0] & b[3:0]) | (a[3:0] & c[3:0]) | (b[3:0] & c[3:0]), 1'b0};
+    return (a ^ b ^ c) + carry;
+  endfunction
 
   always_ff @(posedge clk)
-    if (phase == 2'd0) begin
+    if (boundary) begin
       logic [2:0] running;
-      crossing_q <= crossing;
-      for (int q = 0; q < 6; q++)
-        quarter_q[q] <= 3'(eligible_now[4*q]) + 3'(eligible_now[4*q+1]) + 3'(eligible_now[4*q+2]) +
-                        3'(eligible_now[4*q+3]);
-      for (int o = 0; o < 3; o++)
-        octet_q[o] <= 4'(count_ones(NUM_CHANNELS'(eligible_now[8*o +: 8])));
       running = '0;
       for (int s = 0; s < SLOT_COUNT; s++) begin
         free_rank_q[s] <= running;
@@ -168,32 +207,138 @@ module fit_request
       free_q       <= free;
     end
 
-  // start addresses from the window and kept with each channel's record
-  logic [NUM_CHANNELS-1:0][10:0] window_start, kept_start;
+  always_ff @(posedge clk)
+    if (phase == 2'd0) begin
+      logic [5:0][2:0] quarter;
+      logic [4:0]      pair, middle;
+      logic [3:0]      length;
+      logic [2:0]      head;
+      crossing_q <= crossing;
+      for (int q = 0; q < 6; q++)
+        quarter[q] = 3'(eligible_now[4*q]) + 3'(eligible_now[4*q+1]) + 3'(eligible_now[4*q+2]) +
+                     3'(eligible_now[4*q+3]);
+      pair       = 5'(quarter[0]) + 5'(quarter[1]);
+      middle     = 5'(quarter[2]) + 5'(quarter[3]);
+      below_q[0] <= '0;
+      below_q[1] <= 5'(quarter[0]);
+      below_q[2] <= pair;
+      below_q[3] <= pair + 5'(quarter[2]);
+      below_q[4] <= pair + middle;
+      below_q[5] <= add3(pair, middle, 5'(quarter[4]));
+      count_q    <= add3(pair, middle, 5'(quarter[4]) + 5'(quarter[5]));
+      for (int c = 0; c < NUM_CHANNELS; c++) begin
+        logic [1:0] ahead;
+        ahead = '0;
+        for (int i = 0; i < 3; i++)
+          if (i < c % 4)
+            ahead = ahead + 2'(eligible_now[4 * (c / 4) + i]);
+        ahead_q[c] <= ahead;
+      end
 
-  // deferred queue, oldest first, operands stay in the channel's record
-  logic [QUEUE_ENTRIES-1:0]             queue_valid;
-  logic [QUEUE_ENTRIES-1:0][4:0]        queue_channel;
-  logic [QUEUE_ENTRIES-1:0][XING_W-1:0] queue_crossing;
-  logic [QUEUE_ENTRIES-1:0][10:0]       queue_start;
-  logic [3:0]                           queue_count;
+      // A queue cleared at this edge is seen empty by phase 1.
+      length = (rst_loss || fit_held) ? 4'd0 : queue_count;
+      head   = (rst_loss || fit_held) ? 3'd0 : queue_head;
 
-  // A channel stays blocked while its record may still be read: while it is
-  // queued, and for the crossing after a queued entry took an offset 2 slot,
-  // whose record is read one crossing late.
-  always_comb begin
-    queued = '0;
-    for (int e = 0; e < QUEUE_ENTRIES; e++)
-      if (queue_valid[e])
-        queued[queue_channel[e]] = 1'b1;
-    for (int p = 0; p < PIPELINES; p++)
-      if (slot_valid[2*PIPELINES + p] && slot_late[2*PIPELINES + p])
-        queued[slot_channel[2*PIPELINES + p]] = 1'b1;
+      for (int s = 0; s < SLOT_COUNT; s++)
+        queue_low_q[s] <= 5'(free_rank_q[s]) - 5'(length);
+
+      // with n new requests and F free slots, the queue pops F - n entries
+      // if n <= F - length, and all of them below, and takes n - F entries
+      // up to its room
+      length_q  <= length;
+      room_q    <= 4'(QUEUE_ENTRIES) - length;
+      pop_all_q <= 5'(free_count_q) - 5'(length);
+      add_all_q <= 5'(free_count_q) + 5'(QUEUE_ENTRIES) - 5'(length);
+
+      // With an entry at position j from the head, a request that finds no
+      // slot and has rank r goes to position length + r - F. Position j is
+      // popped if j < length and n < F - j, and it is read late if the free
+      // offset 2 slot of rank k takes it, which is when n = k - j.
+      for (int e = 0; e < QUEUE_ENTRIES; e++) begin
+        logic [2:0] position, offset;
+        position = 3'(e) - head;
+        offset   = position - 3'(length);
+        place_rank_q[e]  <= 5'(offset) + 5'(free_count_q);
+        tail_offset_q[e] <= offset;
+        in_queue_q[e]    <= 4'(position) < length;
+        pop_limit_q[e]   <= 6'(free_count_q) - 6'(position);
+        for (int p = 0; p < PIPELINES; p++)
+          late_rank_q[PIPELINES*e + p] <= free_q[2*PIPELINES + p] ?
+                                          6'(free_rank_q[2*PIPELINES + p]) - 6'(position) : 6'h3F;
+      end
+      for (int s = 0; s < SLOT_COUNT; s++)
+        read_base_q[s] <= free_rank_q[s] + head;
+    end
+
+  // Phase 1: the slot or queue entry of every new request, the slots that
+  // take queue entries, and the pops and additions of the queue.
+  logic [SLOT_COUNT*NUM_CHANNELS-1:0]    pick_q;
+  logic [QUEUE_ENTRIES*NUM_CHANNELS-1:0] place_q;
+  logic [NUM_CHANNELS-1:0]               over_q;
+  logic [SLOT_COUNT-1:0]                 take_new_q, take_queue_q;
+  logic [SLOT_COUNT-1:0][2:0]            take_index_q;
+  logic [QUEUE_ENTRIES-1:0]              stays_q;
+  logic [2:0]                            pops_q;
+  logic [3:0]                            kept_q, added_q;
+  logic [4:0]                            excess_q, unfitted_count_q, blocked_count_q;
+  logic                                  live_q;
+
+  always_ff @(posedge clk) begin
+    if (phase == 2'd1) begin
+      logic [2:0] spare;
+      logic [4:0] short;
+      for (int c = 0; c < NUM_CHANNELS; c++) begin
+        logic [4:0] rank;
+        rank      = below_q[c / 4] + 5'(ahead_q[c]);
+        over_q[c] <= eligible_q[c] && rank >= 5'(free_count_q);
+        for (int s = 0; s < SLOT_COUNT; s++)
+          pick_q[NUM_CHANNELS*s + c] <= eligible_q[c] && free_q[s] && rank == 5'(free_rank_q[s]);
+        for (int e = 0; e < QUEUE_ENTRIES; e++)
+          place_q[NUM_CHANNELS*e + c] <= eligible_q[c] && rank == place_rank_q[e];
+      end
+      for (int s = 0; s < SLOT_COUNT; s++) begin
+        logic [4:0] bound;
+        bound           = queue_low_q[s];
+        take_new_q[s]   <= free_q[s] && 5'(free_rank_q[s]) < count_q;
+        take_queue_q[s] <= free_q[s] && 5'(free_rank_q[s]) >= count_q &&
+                           $signed({1'b0, count_q}) > $signed({bound[4], bound});
+        take_index_q[s] <= read_base_q[s] - 3'(count_q);
+      end
+      for (int e = 0; e < QUEUE_ENTRIES; e++) begin
+        logic [5:0] limit;
+        logic       late;
+        limit = pop_limit_q[e];
+        late  = 1'b0;
+        for (int p = 0; p < PIPELINES; p++)
+          late = late || ({1'b0, count_q} == late_rank_q[PIPELINES*e + p]);
+        stays_q[e] <= !(in_queue_q[e] && $signed({1'b0, count_q}) < $signed(limit)) || late;
+      end
+      spare = free_count_q - 3'(count_q);
+      short = count_q - 5'(free_count_q);
+      if (count_q >= 5'(free_count_q)) begin
+        pops_q   <= 3'd0;
+        kept_q   <= length_q;
+        added_q  <= (count_q >= add_all_q) ? room_q : 4'(short);
+        excess_q <= short;
+      end else begin
+        pops_q   <= ($signed({1'b0, count_q}) <= $signed({pop_all_q[4], pop_all_q})) ? 3'(length_q) : spare;
+        kept_q   <= ($signed({1'b0, count_q}) <= $signed({pop_all_q[4], pop_all_q})) ? 4'd0 : length_q - 4'(spare);
+        added_q  <= 4'd0;
+        excess_q <= 5'd0;
+      end
+      unfitted_count_q <= count_ones(unfitted_q);
+      blocked_count_q  <= count_ones(blocked_q);
+    end
+    if (phase == 2'd0)
+      live_q <= 1'b1;
+    if (rst_loss) begin
+      over_q           <= '0;
+      unfitted_count_q <= '0;
+      blocked_count_q  <= '0;
+      live_q           <= 1'b0;
+    end
   end
 
-  // Assignment: candidate k takes the k-th free slot, the new requests in
-  // channel order first, then the queue. The counts are formed in phase 1
-  // and the choices in phase 2, and both take effect at the boundary.
   function automatic logic [4:0] count_ones(input logic [NUM_CHANNELS-1:0] bits);
     logic [5:0][2:0] quarter;
     for (int q = 0; q < 6; q++)
@@ -202,111 +347,36 @@ module fit_request
            (5'(quarter[4]) + 5'(quarter[5]));
   endfunction
 
-  // Phase 1: rank of every new request, and the pops and additions of the
-  // queue from the difference d between free slots and new requests.
-  logic [NUM_CHANNELS-1:0][4:0] rank_q;
-  logic [3:0]                   pops_q, kept_q, added_q;
-  logic [SLOT_COUNT*NUM_CHANNELS-1:0] pick_q;
-  logic [QUEUE_ENTRIES*NUM_CHANNELS-1:0] place_q;
-  logic [SLOT_COUNT-1:0]        take_new_q, take_queue_q;
-  logic [SLOT_COUNT-1:0][2:0]   take_index_q;
-
-  always_ff @(posedge clk)
-    if (phase == 2'd1) begin
-      logic [6:0][4:0] below;
-      logic signed [5:0] d;
-      logic [3:0] pops, kept, room;
-      logic [NUM_CHANNELS-1:0][4:0] rank_now;
-      below[0] = '0;
-      for (int q = 0; q < 6; q++)
-        below[q + 1] = below[q] + 5'(quarter_q[q]);
-      for (int c = 0; c < NUM_CHANNELS; c++) begin
-        logic [2:0] ahead;
-        ahead = '0;
-        for (int i = 0; i < 3; i++)
-          if (i < c % 4)
-            ahead = ahead + 3'(eligible_q[4 * (c / 4) + i]);
-        rank_now[c] = below[c / 4] + 5'(ahead);
-        rank_q[c]   <= rank_now[c];
-        for (int s = 0; s < SLOT_COUNT; s++)
-          pick_q[NUM_CHANNELS*s + c] <= eligible_q[c] && (below[c / 4] + 5'(ahead) == 5'(free_rank_q[s]));
-      end
-      for (int s = 0; s < SLOT_COUNT; s++) begin
-        logic [4:0] count, queued_index;
-        count           = 5'(octet_q[0]) + 5'(octet_q[1]) + 5'(octet_q[2]);
-        queued_index    = 5'(free_rank_q[s]) - count;
-        take_new_q[s]   <= free_q[s] && 5'(free_rank_q[s]) < count;
-        take_queue_q[s] <= free_q[s] && 5'(free_rank_q[s]) >= count && queued_index < 5'(queue_count);
-        take_index_q[s] <= 3'(queued_index);
-      end
-      d    = 6'(free_count_q) - (6'(octet_q[0]) + 6'(octet_q[1]) + 6'(octet_q[2]));
-      pops = (d > 0) ? ((4'(d) < queue_count) ? 4'(d) : queue_count) : 4'd0;
-      kept = (d > 0) ? ((4'(d) < queue_count) ? queue_count - 4'(d) : 4'd0) : queue_count;
-      room = 4'(QUEUE_ENTRIES) - queue_count;
-      pops_q      <= pops;
-      kept_q      <= kept;
-      added_q     <= (d < 0) ? ((4'(-d) < room) ? 4'(-d) : room) : 4'd0;
-
-      // the new request of rank r goes to entry kept + r - free count
-      for (int e = 0; e < QUEUE_ENTRIES; e++)
-        for (int c = 0; c < NUM_CHANNELS; c++)
-          place_q[NUM_CHANNELS*e + c] <= eligible_q[c] &&
-            (rank_now[c] == 5'(e) - 5'(kept) + 5'(free_count_q));
-    end
-
-  // choices of phase 2
+  // Phase 2: slot contents from the one-hot picks and the queue
   logic [SLOT_COUNT-1:0]              assign_valid, assign_late;
   logic [SLOT_COUNT-1:0][4:0]         assign_channel;
   logic [SLOT_COUNT-1:0][XING_W-1:0]  assign_crossing;
   logic [SLOT_COUNT-1:0][10:0]        assign_start;
-  logic [NUM_CHANNELS-1:0]            defer_accept, defer_drop;
-  logic [4:0]                         launch_count;
 
-  always_comb begin
-    launch_count = '0;
+  always_comb
     for (int s = 0; s < SLOT_COUNT; s++) begin
       assign_valid[s]    = take_new_q[s] || take_queue_q[s];
       assign_late[s]     = take_queue_q[s];
       assign_channel[s]  = '0;
       assign_crossing[s] = crossing_q;
       assign_start[s]    = '0;
-      launch_count       = launch_count + 5'(take_new_q[s]);
-      if (take_new_q[s]) begin
-        for (int c = 0; c < NUM_CHANNELS; c++)
-          if (pick_q[NUM_CHANNELS*s + c]) begin
-            assign_channel[s] = assign_channel[s] | 5'(c);
-            assign_start[s]   = assign_start[s] | window_start[c];
-          end
-      end else if (take_queue_q[s]) begin
+      for (int c = 0; c < NUM_CHANNELS; c++)
+        if (pick_q[NUM_CHANNELS*s + c]) begin
+          assign_channel[s] = assign_channel[s] | 5'(c);
+          assign_start[s]   = assign_start[s] | window_start[c];
+        end
+      if (take_queue_q[s]) begin
         assign_channel[s]  = queue_channel[take_index_q[s]];
         assign_crossing[s] = queue_crossing[take_index_q[s]];
         assign_start[s]    = queue_start[take_index_q[s]];
       end
     end
 
-    for (int c = 0; c < NUM_CHANNELS; c++) begin
-      logic deferred;
-      deferred        = eligible_q[c] && rank_q[c] >= 5'(free_count_q);
-      defer_accept[c] = deferred && (rank_q[c] - 5'(free_count_q) < 5'(added_q));
-      defer_drop[c]   = deferred && !(rank_q[c] - 5'(free_count_q) < 5'(added_q));
-    end
-  end
-
-  // queue after the pops, then the new requests that found no slot, the
-  // one of rank r at entry kept + r - free count
+  // new requests that found no slot, after the tail
   always_ff @(posedge clk) begin
     if (boundary) begin
-      for (int e = 0; e < QUEUE_ENTRIES; e++) begin
-        queue_valid[e]    <= 1'b0;
-        queue_channel[e]  <= '0;
-        queue_crossing[e] <= '0;
-        queue_start[e]    <= '0;
-        if (4'(e) < kept_q) begin
-          queue_valid[e]    <= 1'b1;
-          queue_channel[e]  <= queue_channel[3'(4'(e) + pops_q)];
-          queue_crossing[e] <= queue_crossing[3'(4'(e) + pops_q)];
-          queue_start[e]    <= queue_start[3'(4'(e) + pops_q)];
-        end else if (4'(e) < kept_q + added_q) begin
+      for (int e = 0; e < QUEUE_ENTRIES; e++)
+        if (4'(tail_offset_q[e]) < added_q) begin
           logic [4:0]  channel;
           logic [10:0] start;
           channel = '0;
@@ -316,18 +386,49 @@ module fit_request
               channel = channel | 5'(c);
               start   = start | window_start[c];
             end
-          queue_valid[e]    <= 1'b1;
           queue_channel[e]  <= channel;
           queue_crossing[e] <= crossing_q;
           queue_start[e]    <= start;
         end
-      end
       queue_count <= kept_q + added_q;
+      queue_head  <= queue_head + pops_q;
     end
     if (rst_loss || fit_held) begin
-      queue_valid <= '0;
       queue_count <= '0;
+      queue_head  <= '0;
     end
+  end
+
+  // A channel stays blocked while its record may still be read: while it is
+  // queued, and for the crossing after a queued entry took an offset 2 slot,
+  // whose record is read one crossing late. The mask for the next crossing
+  // leaves out the requests queued now, because a channel that requested in
+  // crossing c cannot make an eligible request before c+4. The channel of
+  // every entry is decoded in phase 0, so that the boundary only has to
+  // select the entries that stay.
+  logic [QUEUE_ENTRIES-1:0][NUM_CHANNELS-1:0] entry_mask_q;
+
+  always_ff @(posedge clk)
+    if (phase == 2'd0)
+      for (int e = 0; e < QUEUE_ENTRIES; e++) begin
+        logic [NUM_CHANNELS-1:0] queued;
+        queued = '0;
+        queued[queue_channel[e]] = 1'b1;
+        entry_mask_q[e] <= queued;
+      end
+
+  always_comb begin
+    staying = '0;
+    for (int e = 0; e < QUEUE_ENTRIES; e++)
+      if (queue_count != 4'd0 && in_queue_q[e] && stays_q[e])
+        staying = staying | entry_mask_q[e];
+  end
+
+  always_ff @(posedge clk) begin
+    if (boundary)
+      blocked <= staying;
+    if (rst_loss || fit_held)
+      blocked <= '0;
   end
 
   // window start addresses, after the shift position 4 holds sample c-1
@@ -338,9 +439,11 @@ module fit_request
 
   // Start rows of the launches, read at the boundary so that each row is on
   // a RAM output for the whole crossing. One copy serves the first launches
-  // and one the middle launches, and a table write goes to both.
-  logic [7:0]  first_ram [2048];
-  logic [7:0]  mid_ram [2048];
+  // and one the middle launches, and a table write goes to both. The slot
+  // (0, p) is never assigned while the offset 2 slot of the crossing before
+  // holds pipeline p, so the two start addresses are simply merged.
+  (* no_rw_check *) logic [7:0] first_ram [2048];
+  (* no_rw_check *) logic [7:0] mid_ram [2048];
   logic [PIPELINES-1:0][10:0] row_addr, mid_addr;
 
   initial begin
@@ -350,7 +453,7 @@ module fit_request
 
   always_comb
     for (int p = 0; p < PIPELINES; p++) begin
-      row_addr[p] = slot_valid[2*PIPELINES + p] ? kept_start[slot_channel[2*PIPELINES + p]] : assign_start[p];
+      row_addr[p] = kept_start[p] | assign_start[p];
       mid_addr[p] = assign_start[PIPELINES + p];
     end
 
@@ -388,7 +491,6 @@ module fit_request
                               win_sample[c][0]};
         request[c].gain   <= {win_gain[c][4], win_gain[c][3], win_gain[c][2], win_gain[c][1], win_gain[c][0]};
         request[c].clean  <= clean_q[c];
-        kept_start[c]     <= window_start[c];
       end
   end
 
@@ -400,6 +502,7 @@ module fit_request
       slot_crossing <= assign_crossing;
       slot_late     <= assign_late;
       for (int p = 0; p < PIPELINES; p++) begin
+        kept_start[p] <= assign_valid[2*PIPELINES + p] ? assign_start[2*PIPELINES + p] : '0;
         first_second[p] <= slot_valid[2*PIPELINES + p];
         if (slot_valid[2*PIPELINES + p]) begin
           first_valid[p]    <= 1'b1;
@@ -415,8 +518,9 @@ module fit_request
       end
     end
     if (rst_loss || fit_held) begin
-      slot_valid  <= '0;
-      first_valid <= '0;
+      slot_valid   <= '0;
+      first_valid  <= '0;
+      kept_start <= '0;
     end
   end
 
@@ -426,12 +530,15 @@ module fit_request
   assign mid_late     = slot_late[PIPELINES +: PIPELINES];
 
   for (genvar p = 0; p < PIPELINES; p++) begin : g_history
+    assign history[p] = (rst_loss || fit_held) ? '0 :
+                        {launches[p][12:0], 2'b00} |
+                        {12'd0, assign_valid[p], assign_valid[PIPELINES + p], assign_valid[2*PIPELINES + p]};
+
     always_ff @(posedge clk)
       if (rst_loss || fit_held)
-        history[p] <= '0;
+        launches[p] <= '0;
       else if (boundary)
-        history[p] <= {history[p][12:0], 2'b00} |
-                      {12'd0, assign_valid[p], assign_valid[PIPELINES + p], assign_valid[2*PIPELINES + p]};
+        launches[p] <= history[p];
   end
 
   // Windows c+3 of requests that are not fitted in time, kept for the 13
@@ -447,7 +554,7 @@ module fit_request
     logic        hit;
 
     assign hit = |(unfitted_q[TOWER_CHANNELS*t +: TOWER_CHANNELS] | blocked_q[TOWER_CHANNELS*t +: TOWER_CHANNELS] |
-                   defer_accept[TOWER_CHANNELS*t +: TOWER_CHANNELS] | defer_drop[TOWER_CHANNELS*t +: TOWER_CHANNELS]);
+                   over_q[TOWER_CHANNELS*t +: TOWER_CHANNELS]);
 
     always_ff @(posedge clk) begin
       if (boundary) begin
@@ -463,26 +570,15 @@ module fit_request
     end
   end
 
-  // counter steps
-  logic [4:0] unfitted_count, deferred_count, dropped_count;
-
-  always_comb begin
-    unfitted_count = '0;
-    deferred_count = '0;
-    dropped_count  = '0;
-    for (int c = 0; c < NUM_CHANNELS; c++) begin
-      unfitted_count = unfitted_count + 5'(unfitted_q[c]);
-      deferred_count = deferred_count + 5'(defer_accept[c]);
-      dropped_count  = dropped_count + 5'(defer_drop[c] || blocked_q[c]);
-    end
-  end
-
+  // Counter steps. The requests without a slot number excess, of which the
+  // first added join the queue and the others are dropped.
   always_ff @(posedge clk) begin
     count_step    <= boundary && !rst_loss;
-    launched_step <= launch_count;
-    deferred_step <= deferred_count;
-    dropped_step  <= dropped_count;
-    unfitted_step <= unfitted_count;
+    launched_step <= 5'(take_new_q[0]) + 5'(take_new_q[1]) + 5'(take_new_q[2]) + 5'(take_new_q[3]) +
+                     5'(take_new_q[4]) + 5'(take_new_q[5]);
+    deferred_step <= live_q ? 5'(added_q) : 5'd0;
+    dropped_step  <= (live_q ? excess_q - 5'(added_q) : 5'd0) + blocked_count_q;
+    unfitted_step <= unfitted_count_q;
   end
 
   // no launch for 16 crossings, so no fit reads a table being written

@@ -124,8 +124,10 @@ module template_fit
         launch[p] = 1'b0;
     end
 
-  // weights table, pipeline 0 on port A, which also writes
-  logic [191:0] weights_ram [768];
+  // Weights table, pipeline 0 on port A, which also writes. The tables are
+  // written only while no fit runs, so no_rw_check lets Yosys put both read
+  // ports on the two ports of one set of DP16KD instead of one copy each.
+  (* no_rw_check *) logic [191:0] weights_ram [768];
 
   initial $readmemh("rtl/fit/fit_weights.mem", weights_ram);
 
@@ -146,7 +148,7 @@ module template_fit
     weights_data[1] <= weights_ram[weights_addr[1]];
 
   // reciprocal table, shared in the same way
-  logic [16:0]                reciprocal_ram [256];
+  (* no_rw_check *) logic [16:0] reciprocal_ram [256];
   logic [PIPELINES-1:0][7:0]  recip_addr;
   logic [PIPELINES-1:0][16:0] recip_data;
   logic [7:0]                 recip_port;
@@ -279,19 +281,16 @@ module template_fit
     always_ff @(posedge fit_clk)
       current <= lane_sum[k][entry];
 
+    // The clear and fit_rst are one synchronous reset, so that each entry
+    // maps onto the reset and enable of its flip-flops.
     for (genvar e = 0; e < NUM_TOWERS*RING; e++) begin : g_entry
       always_ff @(posedge fit_clk)
-        if (fit_rst) begin
+        if (fit_rst || (phase_one_edge && 3'(e % RING) == clear_window)) begin
           lane_sum[k][e]    <= '0;
           lane_forced[k][e] <= 1'b0;
-        end else if (phase_one_edge) begin
-          if (3'(e % RING) == clear_window) begin
-            lane_sum[k][e]    <= '0;
-            lane_forced[k][e] <= 1'b0;
-          end else if (held_term_valid[k] && entry == 5'(e)) begin
-            lane_sum[k][e]    <= current + FIT_SUM_W'(held_term_value[k]);
-            lane_forced[k][e] <= lane_forced[k][e] || held_term_forced[k];
-          end
+        end else if (phase_one_edge && held_term_valid[k] && entry == 5'(e)) begin
+          lane_sum[k][e]    <= current + FIT_SUM_W'(held_term_value[k]);
+          lane_forced[k][e] <= lane_forced[k][e] || held_term_forced[k];
         end
     end
   end

@@ -10,15 +10,17 @@ spread over more cycles. The request side (`fit_request`) runs in
 
 ```
 make ooc-fit
-  yosys read_slang -D SYNTHESIS ... --top template_fit; script flow/ooc_fit.ys
+  yosys read_slang -D SYNTHESIS ... --top template_fit; synth_ecp5 -top template_fit ...
   nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --freq 107 --seed 1 ...
 ```
 
-The request side was run by hand with the same two tools, `--top
-fit_request` and `--freq 160`. Tools: Yosys 0.69, nextpnr-ecp5 0.11. Every
-change was checked against the model before its run, with a loop
-testbench of 600 fits from `model.calo.fit` and with the fit unit cases
-`dr2_clip_tower`, `dr18_fit_overlap`, `clipped` and the `fit_rst` case.
+The request side was run with the same two tools, `--top fit_request` and
+`--freq 160`, first by hand and later by `make ooc-fit-request`. Runs use
+seed 1 unless stated, and `FIT_SEED=n` selects another. Tools: Yosys 0.69,
+nextpnr-ecp5 0.11. Every change was checked against the model before its
+run, with a loop testbench of 600 fits from `model.calo.fit` and with the
+fit unit cases `dr2_clip_tower`, `dr18_fit_overlap`, `clipped` and the
+`fit_rst` case.
 
 ## Fit domain
 
@@ -106,12 +108,126 @@ Info:                          Sink place_q_TRELLIS_FF_Q_45.M
 ERROR: Max frequency for clock 'clk': 95.57 MHz (FAIL at 160.00 MHz)
 ```
 
+### Second pass
+
+Run 7 still put a chain of about ten levels into phase 1, from the group
+counts through the difference d, the pops and the kept entries into the
+places of the new queue entries. Most of that chain depends only on the
+free slots and the queue length, which are known from the boundary on. The
+second pass therefore prepared every bound that the counts are compared
+with one edge earlier and left each phase with one count, one compare or
+one selection. Each run removed the path that the run before reported:
+
+| Run | Change | Fmax (MHz) | Worst path after the change |
+|---|---|---|---|
+| 8 | queue places from a rank bound set in phase 0, counter steps from the counts, blocked channels registered at the boundary | 102.55 | counts through d into the pops |
+| 9 | counts and the ranks below each group in phase 0, start tables on both DP16KD ports | 111.98 | fill and window through the eligibility into the counts |
+| 10 | window conditions registered at the boundary, queue bounds set in phase 0 | 118.20 | launch history through the free slots and their ranks into the queue bounds |
+| 11 | free slots and ranks registered at the boundary from the next history | 120.67 | slot index through the late reads into the blocked channels |
+| 12 | channel of every queue entry decoded in phase 0 | 123.58 | same path, routed across the die |
+| 13 | entries that stay found in phase 1, offset 2 start address kept with the slot | 132.50 | eligibility into the counts |
+| 14 | three-input sums with one carry chain | 132.80 | kept entries through the queue shift into the entries |
+| 15 | queue as a ring read from a head pointer | 146.20 | count through the slot test into the entries that stay |
+| 16 | late read tested with one compare against a bound set in phase 0 | 151.54 | eligibility into the counts |
+| 17 | two registers narrowed to the bits that are read, the landed RTL | 150.26 | eligibility into the ranks below the groups |
+
+Seeds 2 and 3 of run 16 gave 140.45 and 145.94 MHz. The worst path of run
+17 is the counting of new requests in phase 0, which starts at the window
+conditions and ends after the second carry chain:
+
+```
+Info:   clk-to-q  0.40  0.40 Source allowed_q_TRELLIS_FF_Q_7.Q
+...
+Info:                          Sink below_q_TRELLIS_FF_Q_2.M
+Info: 2.60 ns logic, 4.05 ns routing
+ERROR: Max frequency for clock 'clk': 150.26 MHz (FAIL at 160.00 MHz)
+```
+
+| Request side | Run 7 | Run 17 |
+|---|---|---|
+| Fmax, seed 1 (MHz) | 95.57 | 150.26 |
+| LUT4 | 8,019 | 6,760 |
+| TRELLIS_FF | 3,257 | 3,446 |
+| DP16KD | 4 | 2 |
+
+The unit cases of the fit did not tell these versions apart from the first
+RTL, and two planted faults in the new blocking logic (a pop bound one
+too high, the late read left out) passed all of them. Runs 16 and 17 were
+therefore also compared with the run 7 RTL in a random testbench that
+drives both request sides with the same link words and windows, clip rates
+from 5% to 45%, loss resets and `fit_held` pulses of three to ten cycles
+and FIT_CTRL writes, and compares every output in every cycle (the counter
+steps when `count_step` is set, the start rows when their launch is
+valid). Seeds 1 and 2 on run 16 and seed 3 on run 17 ran 40,000 crossings
+each with about 18,000 deferred and 27,000 dropped requests and no
+difference. Both planted faults gave
+tens of thousands of differences. The testbench is not part of the
+repository, because it needs the old RTL as its reference.
+
+A one-cycle `fit_held` pulse that ends before the boundary is not covered.
+In that case the run 7 RTL reloads the queue at the boundary from counts
+formed before the clear, and run 17 does the same with other entry
+positions, so neither keeps the rule that no deferred entry survives a
+reset. `fit_held` follows `fit_rst` through three flip-flops, and a reset
+shorter than a crossing is not expected.
+
+## Tables and registers
+
+Yosys built one copy of a table per read port, because a read on port B
+during a write on port A has no defined result on the DP16KD. The fit
+writes its tables only while no fit runs, so the weights, reciprocal and
+start tables now carry the `no_rw_check` attribute, and each is mapped once
+with both ports reading. The fit domain went from 24 to 12 DP16KD and the
+request side from 4 to 2.
+
+The last fit of each channel and the late-fit table were built from
+flip-flops with a write decoder and a read multiplexer. They are now LUT
+RAMs, two for the last fits (one per result of a cycle, with a bit per
+channel that tells which holds the newer one) and an even and an odd bank
+for the late-fit table, whose two writes of a cycle always go to adjacent
+entries. A bit per entry replaces the reset that a LUT RAM lacks.
+
+The clear of a lane entry was nested under the fit phase 1 edge below
+`fit_rst`, and Yosys put a LUT in front of every lane flip-flop. With the
+clear and `fit_rst` written as one synchronous reset, the 3,072 lane
+flip-flops use their own reset and enable.
+
+| Module | LUT4 before | LUT4 after | DP16KD before | DP16KD after |
+|---|---|---|---|---|
+| `template_fit` | 18,442 | 17,261 | 24 | 12 |
+| `fit_request` | 8,019 | 6,760 | 4 | 2 |
+| `fit_regs` | 4,119 | 1,711 | 0 | 0 |
+| Total | 30,580 | 25,732 | 28 | 14 |
+
+`fit_regs` also went from 2,680 to 1,017 flip-flops and from 80 to 162
+DPR16X4. With the tables no longer duplicated, `make ooc-fit` gave 100.08,
+104.59 and 102.79 MHz on seeds 1 to 3 (106.38, 99.08 and 105.03 before).
+With the lane reset as well, the landed RTL gave 88.55, 100.41 and 100.05
+MHz. Every run was limited by a step 2 path from `stage1` through a product
+multiplier into `part_a` or `part_b`, the path of run 9, which neither
+change touches.
+On seed 1 of the landed RTL the multiplier was placed 38 rows from its
+registers:
+
+```
+Info:   clk-to-q  0.40  0.40 Source g_loop[1].u_loop.stage1_TRELLIS_FF_Q_13.Q
+Info:    routing  2.84  3.24 Net g_loop[1].u_loop.product_b[179] (40,20) -> (40,58)
+Info:      logic  3.07  6.30 Source g_loop[1].u_loop.g_product[4].u_mult.u_mult.P0
+...
+Info:    routing  2.29 11.29 Net g_loop[1].u_loop.g_product[4].u_mult.p_CCU2C_A1_S1[36] (42,57) -> (42,18)
+ERROR: Max frequency for clock 'fit_clk': 88.55 MHz (FAIL at 107.00 MHz)
+```
+
 ## Not met and not checked
 
-107 MHz is not met in the fit domain on any of seeds 1 to 3. The request
-side meets neither 160 MHz nor the 120 MHz of `core_clk` out of context
-(10.46 ns against 8.33 ns), so the board's `core_clk` will not close with
-it until phase 1 of the assignment is split further.
+The request side misses 160 MHz by 0.40 ns on seed 1 and exceeds the 120
+MHz of `core_clk` by 17% or more on seeds 1 to 3. 107 MHz is not met in
+the fit domain on any seed tried.
+
+The link words and windows are inputs here, so the phase 0 path from the
+link word registers through the clip test into the counts is timed only on
+the board. It can be longer than the path reported above, because the clip
+test of a 14-bit word takes two LUT levels.
 
 The paths from the `core_clk` registers into the fit (record
 multiplexers, κ read, rescale inputs, weights address of the first launch)
@@ -119,7 +235,10 @@ and from the lanes into `fit_sum` are inputs and outputs here and are not
 timed. They have 12.5 ns each on the board, where nextpnr-ecp5 gives no
 way to state that relation. Hold was not examined.
 
-Yosys maps the weights table once per read port (22 DP16KD for a 768 ×
-192 table) and each start-table copy twice, and the LUT4 counts are far
-above the 5,000 of the budgets manual. Most of the fit domain's LUT4 lie
-in the four 24-to-1 record multiplexers and the four lanes of 32 entries.
+The LUT4 count stays far above the 5,000 of the budgets manual. Most of the
+remaining LUT4 lie in the two loop pipelines, the lanes and their totals,
+the four 24-to-1 record multiplexers of the fit domain, and the queue and
+slot selection of the request side. The 14 DP16KD exceed the planned 9 or
+10 because the 768 × 192 weights table needs 11 blocks in the 1024 × 18
+shape, the reciprocal table one, and the start table two, one per pair of
+reads at the boundary.
