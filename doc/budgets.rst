@@ -130,7 +130,11 @@ RAMs of 512 × 36. The results row of one event is 27 words of 36 bits, so
 16 events take 432 words, 1 RAM. The event FIFO of 2 RAMs holds 4,608
 bytes, 22 events with every channel kept.
 
-The fit tables are sized in Template fit. The bank selector keeps the bunch
+The fit tables are sized in Template fit. As built, the weights table
+takes 11 DP16KD rather than 8, because each pipeline reads a 189-bit row
+every cycle and a port of the 1024 × 18 shape gives 18 bits, and with the
+reciprocal table and two start-table blocks (one per pair of reads at the
+boundary) the fit uses 14. The bank selector keeps the bunch
 pattern (4,096 × 3 bits in the 4096 × 4 shape) and the autocorrelation
 accumulators (24 channels × 6 lags × 40 bits). The train class of the
 upgrade already lives in the pattern. The SDRAM and MAC figures are the
@@ -168,7 +172,11 @@ Multipliers
      -
 
 The architecture expected 14 to 24 multipliers for the fit. The cycle count
-below needs 32, which is within the device.
+below needs 32, which is within the device. The built fit uses 34, because
+the time step needs the 28-bit B times the 17-bit reciprocal exactly,
+which takes two MULT18X18D per pipeline once B is aligned to 33 bits.
+The covariance tracker keeps its six lag sums over all channels in
+registers, so it uses no block RAM.
 
 Logic
 ~~~~~
