@@ -151,6 +151,13 @@ the active half nor that of the shadow half. Each failed load counts in
 ``LOAD_ERRORS``, so a library that stays corrupt is loaded once per period
 and shows as a rising count.
 
+The retry is decided in the cycle in which the bin decision of the period
+ends, three cycles after ``TRACKER_STAT`` changes. A move of the same
+decision requests its bin as before. A load that is still under way in
+that cycle, or ends later, is retried only at the end of the next period.
+With automatic mode on and neither half holding a checked bin, as after
+power-up, the chosen bin is therefore loaded at the next period end.
+
 A kept request starts a load only when the guard allows it:
 
 * at least ``LOAD_GUARD`` crossings have passed since the last swap, and

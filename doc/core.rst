@@ -562,21 +562,26 @@ reference crossing is empty after a filled one.
      - register values of the tracker and the loader
    * - climb, automatic choice off
      - chosen bin moves 0, 1, 2 after three periods each, no load
-   * - ``BIN_FORCE`` 3
+   * - ``BIN_FORCE`` 2
      - ``BIN_CTRL`` cleared, loading bit, address and count of the
        request, ``LOAD_COUNT``, ``LOAD_TIME``, swap to half 1
    * - ``BIN_FORCE`` 0 right after the swap, one word of bin 0 corrupted
      - waits for ``LOAD_GUARD`` (150 crossings) with bit 9, a ``COEF``
        write fails during the load and hits after it, ``LOAD_ERRORS``,
-       bit 12, no swap for three orbits
-   * - automatic choice
+       bit 12, no swap for three orbits, no retry with automatic choice off
+   * - automatic choice, one word of bin 1 corrupted
      - ``LOAD_BASE`` moved to 0xA00000, thresholds moved so that bin 2
-       proposes bin 1, load of bin 1 into half 0, swap, ``BIN_STATUS``
+       proposes bin 1. The first load of bin 1 fails (``LOAD_ERRORS``, bit
+       12, no swap) and the word is repaired after it. STAT stays between
+       the thresholds, and the load is retried at the end of the first or
+       second period after the failure (2 to 40 crossings after the last
+       window of that period). The retry passes, half 0 is swapped in, and
+       no further load follows while bin 1 is active
    * - loss reset in a train
      - access in the first cycle after it, periods, bins and load counters
        kept, statistics of the next five periods
-   * - ``BIN_FORCE`` 2, then 3 and 0 during its load
-     - bin 0 is loaded next and bin 3 never, no window uses a half while
+   * - ``BIN_FORCE`` 3, then 2 and 0 during its load
+     - bin 0 is loaded next and bin 2 never, no window uses a half while
        it is written, swap to bin 0, ``BIN_STATUS``
    * - configuration reset in traffic
      - no hit while it lasts, power-up values from its first free cycle
@@ -609,6 +614,18 @@ planted fault each. It first runs the unchanged design, which must pass.
      - the ``COEF`` write during the load
    * - peak and own gain swapped in the entry address
      - A of the first window after the swap
+   * - a failed load is not retried
+     - the retry after the failed automatic load
+   * - the retry ignores a bin that a half already holds checked
+     - the first automatic load, which reloads bin 2 instead of loading bin 1
+   * - the retry also runs with automatic choice off
+     - a load during the climb with automatic choice off
+
+``make bin-align-unit`` runs ``bin_align_tb``, which holds link 0
+unaligned for 600 crossings with zero codes against pedestals of 1000 and
+checks that no tracker period ends, then aligns it and checks that periods
+end with STAT and ACF zero. It runs again on a copy of ``calo_core``
+without the alignment gate, where it must fail.
 
 ``make bin-core-unit`` builds and runs the testbench in Verilator, with
 its C++ compiled without optimization, which takes about 15 s to build and

@@ -245,8 +245,10 @@ test exists and passes.
      - moderate
      - Request the chosen bin again after the guard while it differs from
        the bin of the active half.
-     - bin testbench, a corrupted word repaired after the first load
-     - open
+     - bin testbench bin_core_tb, automatic load of bin 1 with a corrupted
+       word, retried at a later period end and swapped in; fails on a
+       loader without the retry
+     - pass
    * - DR-24
      - The fitted energy is saturated to 20 bits in the tower, so a
        600,000-unit pulse (2.06 times the clip energy, five clean samples)
@@ -266,8 +268,11 @@ test exists and passes.
      - moderate
      - Refuse a release, or the run bit, while a host transfer that writes
        the ring is busy.
-     - SDRAM unit testbench, ring write and release in one request
-     - open
+     - SDRAM unit testbench, 128-word ring write to the frozen ring with
+       the release, and separately the run bit, in the next register
+       access, SDRAM bus monitor and ring read-back; fails on a copy
+       without the hold
+     - pass
    * - DR-26
      - The template fit synthesizes to about 30,000 LUT against 5,000,
        which takes the design to about 71% of the device against the 57%

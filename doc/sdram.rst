@@ -258,7 +258,13 @@ bits and the worst fill. A release while ``clock_lost`` is still high
 freezes a running capture again at once. A release, or a write that sets
 the run bit, made while a host transfer that writes ring words is busy
 takes effect when that transfer ends, so the transfer never meets running
-capture on the ring.
+capture on the ring. While a release or a run bit waits, ``CAPTURE_CTRL``
+reads the run bit as 0 and ``CAPTURE_STATUS`` still shows the ring frozen.
+The channels and the freeze bit of the same write take effect at once, and
+a later write that clears the run bit also drops a waiting run. The hold
+begins in the cycle that accepts the transfer, one cycle after the
+``HOST_CTRL`` write, so a release written in that cycle waits as well. A
+transfer cut by an SDRAM reset ends the hold.
 
 Host access
 -----------

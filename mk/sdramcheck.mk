@@ -84,7 +84,7 @@ $(eval $(call sdram_run,unit_slow_device,unit_slow_device,,inside.tRAS))
 # faults planted in the SDRAM contents or in the testbench's stimulus
 SDRAM_UNIT_PLANTS := library:loader.word ring:ring.word stamp:record channels:word.3.is fence:fence.broken refused:not.refused \
                      stall:capture.FIFO.overflow reset_access:port.open.in.the.first.cycle \
-                     coverage:host.reads.of.the.capture.bank
+                     coverage:host.reads.of.the.capture.bank early_restart:after.capture.restarted
 $(foreach plant,$(SDRAM_UNIT_PLANTS),$(eval $(call sdram_run,unit_$(word 1,$(subst :, ,$(plant))),unit,+plant=$(word 1,$(subst :, ,$(plant))) +stop_at_failure,$(word 2,$(subst :, ,$(plant))))))
 
 # The rules behind the counterexamples of the SDRAM pipeline model, each
@@ -110,6 +110,8 @@ SDRAM_NO_RELEASE := s/RELEASE      = 32,/RELEASE      = 0,/
 SDRAM_NO_LOSS   := s/frozen_by_loss <= 1.b1;/frozen_by_loss <= 0;/
 SDRAM_XING      := s/fixed_data = last_crossing\[31:0\];/fixed_data = last_crossing[31:0] + 1;/
 SDRAM_NO_ABORT  := s/host_aborted <= 1.b1;/host_aborted <= 0;/
+SDRAM_NO_HOLD_RING := s/assign ring_hold    = (host_busy/assign ring_hold    = 0 \&\& (host_busy/
+SDRAM_RUN_AT_ONCE  := s/run         <= bus_wdata\[0\] \&\& (run || !ring_hold);/run         <= bus_wdata[0];/
 
 $(eval $(call sdram_mutant,no_bypass,sdram_ctrl.sv,$(SDRAM_NO_QUIET),1,activate.of.an.open.bank))
 $(eval $(call sdram_mutant,no_fence,sdram_ports.sv,$(SDRAM_NO_FENCE),2,fence.broken))
@@ -122,6 +124,10 @@ $(eval $(call sdram_mutant,no_release,sdram_ports.sv,$(SDRAM_NO_RELEASE),1,host.
 $(eval $(call sdram_mutant,loss_bit,sdram_unit.sv,$(SDRAM_NO_LOSS),1,loss.bit.wrong))
 $(eval $(call sdram_mutant,freeze_xing,sdram_unit.sv,$(SDRAM_XING),1,FREEZE_XING))
 $(eval $(call sdram_mutant,no_abort,sdram_unit.sv,$(SDRAM_NO_ABORT),1,transfer.cut.by.the.SDRAM.reset))
+
+# a release, or the run bit, that does not wait for a host ring write
+$(eval $(call sdram_mutant,release_during_ring_write,sdram_unit.sv,$(SDRAM_NO_HOLD_RING),1,release.behind.a.ring.write:.status))
+$(eval $(call sdram_mutant,run_during_ring_write,sdram_unit.sv,$(SDRAM_RUN_AT_ONCE),1,run.bit.behind.a.ring.write:.status))
 
 SDRAM_UNIT_OK := $(SDRAMCHECK_OK)
 

@@ -133,13 +133,13 @@ module bin_control
   logic [31:0]             stat, periods;
   logic [WINDOW-1:0][31:0] acf;
   logic [1:0]              chosen;
-  logic                    move;
+  logic                    move, decision;
 
   covariance_tracker u_tracker (
     .clk, .rst_cfg, .rst_loss, .phase, .ref_filled,
     .sel_valid, .sel_gain, .sel_sample, .sel_flags,
     .period, .weight, .dwell, .up, .down,
-    .stat, .periods, .acf, .chosen, .move
+    .stat, .periods, .acf, .chosen, .move, .decision
   );
 
   // loader
@@ -158,6 +158,7 @@ module bin_control
     .clk, .rst_cfg, .rst_loss, .phase,
     .request(force_request || (move && automatic_bin)),
     .request_bin(force_request ? force_bin : chosen),
+    .retry(decision && automatic_bin),
     .guard(load_guard), .base(load_base),
     .bank_active, .host_request_write, .host_request_data(bus_wdata[0]), .derand_tags,
     .bank_request,

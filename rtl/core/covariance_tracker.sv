@@ -25,7 +25,8 @@ module covariance_tracker
   output logic [31:0]                                       periods,
   output logic [WINDOW-1:0][31:0]                           acf,
   output logic [1:0]                                        chosen,
-  output logic                                              move
+  output logic                                              move,
+  output logic                                              decision
 );
 
   localparam int ACC_W      = 48;
@@ -282,7 +283,8 @@ module covariance_tracker
   end
 
   always_ff @(posedge clk) begin
-    move <= 1'b0;
+    move     <= 1'b0;
+    decision <= !rst_loss && decide_line[2];
     if (rst_loss) begin
       agree       <= '0;
       last_target <= '0;

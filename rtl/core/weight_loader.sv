@@ -6,9 +6,10 @@ module weight_loader
   input  logic                     rst_loss,
   input  logic [1:0]               phase,
 
-  // requests: tracker move or BIN_FORCE write
+  // requests: tracker move or BIN_FORCE write, retry at a period end
   input  logic                     request,
   input  logic [1:0]               request_bin,
+  input  logic                     retry,
   input  logic [15:0]              guard,
   input  logic [23:0]              base,
 
@@ -84,6 +85,7 @@ module weight_loader
   // request queue of one, the newest request wins
   logic       pending;
   logic [1:0] pending_bin;
+  logic       retry_now;
 
   typedef enum logic [1:0] {IDLE, ARM, LOAD, FINISH} state_t;
 
@@ -130,7 +132,7 @@ module weight_loader
             state <= IDLE;
         endcase
       end
-      if (request) begin
+      if (request || retry_now) begin
         pending     <= 1'b1;
         pending_bin <= request_bin;
       end
@@ -303,5 +305,13 @@ module weight_loader
   assign active_bin     = half_bin[bank_active];
   assign shadow_bin     = half_bin[!bank_active];
   assign shadow_checked = half_checked[!bank_active];
+
+  // At the end of a period in automatic mode the chosen bin is asked for
+  // again while neither half holds it checked, so a failed load is retried.
+  logic chosen_held;
+
+  assign chosen_held = (half_checked[0] && half_bin[0] == request_bin) ||
+                       (half_checked[1] && half_bin[1] == request_bin);
+  assign retry_now   = retry && !pending && state == IDLE && !chosen_held;
 
 endmodule

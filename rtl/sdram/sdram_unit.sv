@@ -103,19 +103,31 @@ module sdram_unit
   logic       run, frozen, frozen_by_loss, overflow;
   logic [4:0] channel_a, channel_b;
   logic       capturing;
-  logic       release_now;
+  logic       control_write, release_now;
+  logic       ring_hold, release_waiting, run_waiting;
 
-  assign capturing   = run && !frozen;
-  assign release_now = reg_write && bus_addr == ADDR_CAPTURE_CTRL && bus_wdata[2];
+  // A release, or a write that sets the run bit, waits while a host transfer
+  // writes ring words, so that the transfer never meets running capture.
+  assign capturing     = run && !frozen;
+  assign control_write = reg_write && bus_addr == ADDR_CAPTURE_CTRL;
+  assign release_now   = !ring_hold && ((control_write && bus_wdata[2]) || release_waiting);
 
   always_ff @(posedge core_clk) begin
-    if (reg_write && bus_addr == ADDR_CAPTURE_CTRL) begin
-      run       <= bus_wdata[0];
-      channel_a <= bus_wdata[12:8];
-      channel_b <= bus_wdata[20:16];
+    if (control_write) begin
+      run         <= bus_wdata[0] && (run || !ring_hold);
+      run_waiting <= bus_wdata[0] && !run && ring_hold;
+      channel_a   <= bus_wdata[12:8];
+      channel_b   <= bus_wdata[20:16];
       if (bus_wdata[1])
         frozen <= 1'b1;
+    end else if (run_waiting && !ring_hold) begin
+      run         <= 1'b1;
+      run_waiting <= 1'b0;
     end
+    if (control_write && bus_wdata[2] && ring_hold)
+      release_waiting <= 1'b1;
+    else if (release_now)
+      release_waiting <= 1'b0;
     if (capturing && clock_lost) begin
       frozen         <= 1'b1;
       frozen_by_loss <= 1'b1;
@@ -125,11 +137,13 @@ module sdram_unit
       frozen_by_loss <= 1'b0;
     end
     if (rst_cfg) begin
-      run            <= 1'b0;
-      channel_a      <= '0;
-      channel_b      <= '0;
-      frozen         <= 1'b0;
-      frozen_by_loss <= 1'b0;
+      run             <= 1'b0;
+      run_waiting     <= 1'b0;
+      release_waiting <= 1'b0;
+      channel_a       <= '0;
+      channel_b       <= '0;
+      frozen          <= 1'b0;
+      frozen_by_loss  <= 1'b0;
     end
   end
 
@@ -284,12 +298,12 @@ module sdram_unit
 
   transfer_t   transfer;
   logic [23:0] host_base;
-  logic        host_busy, host_refused, host_aborted, host_is_write;
+  logic        host_busy, host_refused, host_aborted, host_is_write, host_ring;
   logic [6:0]  host_index, host_last;
   logic        host_req, host_ack, host_ack_sync;
   logic [23:0] host_req_addr;
   logic [15:0] host_ack_data, host_word;
-  logic        host_start, start_q, start_write, start_ring;
+  logic        host_start, start_q, start_write, start_ring, start_refuse;
   logic [6:0]  start_last;
   logic        host_wraps;
 
@@ -315,6 +329,11 @@ module sdram_unit
 
   assign host_wraps = (&host_base[23:7]) && ({1'b0, host_base[6:0]} + {1'b0, bus_wdata[6:0]}) > 8'd127;
   assign host_start = reg_write && bus_addr == ADDR_HOST_CTRL;
+
+  // the hold also covers the cycle that starts a ring write
+  assign start_refuse = host_busy || (start_write && capturing && start_ring);
+  assign ring_hold    = (host_busy && host_is_write && host_ring) ||
+                        (start_q && !start_refuse && start_write && start_ring);
 
   always_ff @(posedge core_clk) begin
     if (reg_write && bus_addr == ADDR_HOST_ADDR)
@@ -367,13 +386,14 @@ module sdram_unit
     start_ring  <= !host_base[23] || host_wraps;
 
     if (start_q) begin
-      if (host_busy || (start_write && capturing && start_ring)) begin
+      if (start_refuse) begin
         host_refused <= 1'b1;
       end else begin
         host_busy     <= 1'b1;
         host_refused  <= 1'b0;
         host_aborted  <= 1'b0;
         host_is_write <= start_write;
+        host_ring     <= start_ring;
         host_last     <= start_last;
         host_index    <= '0;
         host_req_addr <= host_base;
@@ -403,6 +423,7 @@ module sdram_unit
       host_aborted  <= 1'b0;
       host_req      <= 1'b0;
       host_is_write <= 1'b0;
+      host_ring     <= 1'b0;
       host_last     <= '0;
       host_index    <= '0;
     end

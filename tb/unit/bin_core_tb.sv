@@ -225,6 +225,7 @@ module bin_core_tb;
   int load_start [16], load_end [16], load_request_cycle [16];
   bit load_corrupt [16];
   int corrupt_bin = -1;
+  int repair_place = -1;
 
   initial begin : server
     int index, offset, wait_cycles, request_cycle;
@@ -279,6 +280,13 @@ module bin_core_tb;
         load_word_valid = 1'b0;
         load_end[loads_done] = n;
         half_bin[shadow_half] = load_corrupt[loads_done] ? HALF_CORRUPT : load_bin[loads_done];
+
+        // the word is repaired once the first load has read it, so that only a retry can bring the bin
+        if (load_corrupt[loads_done] && repair_place >= 0) begin
+          lib[repair_place] = lib[repair_place] ^ 16'h0040;
+          repair_place = -1;
+          corrupt_bin = -1;
+        end
         loads_done++;
         @(posedge core_clk);
       end
@@ -495,6 +503,42 @@ module bin_core_tb;
     end
   endtask
 
+  // A retried load starts at the end of the first or second period that ends
+  // after the failed load. The end of a period is taken as its last window
+  // plus 2 to 40 crossings, which spans the sums and the three-cycle decision
+  // that follows STAT.
+  localparam int RETRY_EARLIEST = 2;
+  localparam int RETRY_LATEST   = 40;
+
+  task automatic check_retry(int failed, int retry);
+    int failed_end, window, periods_after, found;
+    failed_end = load_end[failed] / 3 - base;
+    if (loads_started <= retry) begin
+      fail($sformatf("load of bin %0d failed in crossing %0d and was not retried", load_bin[failed], failed_end));
+      return;
+    end
+    periods_after = 0;
+    found = -1;
+    for (int k = 0; k < PERIODS && found < 0; k++) begin
+      window = int'(period_row[8 * k]);
+      if (window + RETRY_LATEST < failed_end)
+        continue;
+      if (load_start[retry] < window + RETRY_EARLIEST)
+        break;
+      periods_after++;
+      if (load_start[retry] <= window + RETRY_LATEST)
+        found = k;
+    end
+    if (load_bin[retry] != load_bin[failed])
+      fail($sformatf("retry reads bin %0d, the failed load read bin %0d", load_bin[retry], load_bin[failed]));
+    if (found < 0 || periods_after > 2)
+      fail($sformatf("load of bin %0d failed in crossing %0d, retry in crossing %0d is not at the end of one of the next two periods",
+                     load_bin[failed], failed_end, load_start[retry]));
+    else
+      $display("crossing %0d: load failed in crossing %0d, retried %0d crossings after window %0d ended period %0d",
+               crossing(), failed_end, load_start[retry] - int'(period_row[8 * found]), period_row[8 * found], found + 1);
+  endtask
+
   // preload half 0 with bin 0 through COEF writes, one write per cycle
   task automatic preload();
     for (int e = 0; e < NUM_ENGINES; e++)
@@ -546,12 +590,13 @@ module bin_core_tb;
     if (loads_started != 0)
       fail("a load started with automatic choice off");
 
-    // forced bin 3 into half 1, the swap follows the next train
+    // Forced bin 2 into half 1, the swap follows the next train. Bin 2 is the
+    // chosen one, so automatic mode later finds it active and asks for no retry.
     write_reg(BIN_CTRL, 1);
     automatic_mode = 1'b1;
     expect_reg(BIN_CTRL, 32'h1, 1, "BIN_CTRL read back");
-    forced_bin = 3;
-    write_reg(BIN_FORCE, 3);
+    forced_bin = 2;
+    write_reg(BIN_FORCE, 2);
     automatic_mode = 1'b0;
     expect_reg(BIN_CTRL, 32'h1, 0, "BIN_CTRL after BIN_FORCE");
     expect_reg(BIN_STATUS, 32'h100, 32'h100, "BIN_STATUS loading");
@@ -564,7 +609,7 @@ module bin_core_tb;
     run_until_swap(1, 3 * ORBIT);
     if (swap_half != 1)
       fail("the first swap does not select half 1");
-    $display("crossing %0d: bin 3 loaded in %0d cycles, swap at window %0d", crossing(), data, swap_window);
+    $display("crossing %0d: bin 2 loaded in %0d cycles, swap at window %0d", crossing(), data, swap_window);
 
     // a forced bin right after the swap waits for the guard, then fails its checksum
     corrupt_bin = 0;
@@ -573,7 +618,7 @@ module bin_core_tb;
     forced_bin = 0;
     write_reg(BIN_FORCE, 0);
     guard_from = swap_window + 3;
-    expect_reg(BIN_STATUS, 32'h303, 32'h203, "BIN_STATUS waiting for the guard");
+    expect_reg(BIN_STATUS, 32'h303, 32'h202, "BIN_STATUS waiting for the guard");
     start = crossing();
     while (loads_started < 2 && crossing() - start < GUARD + 100) begin
       poll();
@@ -591,7 +636,7 @@ module bin_core_tb;
       fail($sformatf("load after the swap at window %0d starts in crossing %0d, guard %0d", swap_window, load_start[1], GUARD));
     expect_reg(LOAD_ERRORS, '1, 1, "LOAD_ERRORS after the bad load");
     expect_reg(LOAD_COUNT, '1, 1, "LOAD_COUNT after the bad load");
-    expect_reg(BIN_STATUS, 32'h1143, 32'h1003, "BIN_STATUS after the bad load");
+    expect_reg(BIN_STATUS, 32'h1143, 32'h1002, "BIN_STATUS after the bad load");
     run_until_crossing(crossing() + 3 * ORBIT);
     if (swaps_seen != 1)
       fail("a load with a bad checksum was swapped in");
@@ -599,12 +644,18 @@ module bin_core_tb;
     corrupt_bin = -1;
     $display("crossing %0d: bad checksum counted, no swap", crossing());
 
-    // automatic move down from bin 2 to 1 loads bin 1 into half 0
+    // Automatic move down from bin 2 to 1. The first load of bin 1 fails its
+    // checksum and STAT stays between the thresholds, so only the retry at a
+    // later period end can bring bin 1 into half 0.
     next_up[1] = 64'hFFFFFFFF;
     next_down[1] = 2 * longint'(LEVEL);
     set_thresholds();
     write_reg(LOAD_BASE, MOVED_BASE);
     expected_base = MOVED_BASE;
+    place = BIN_STRIDE + ENTRY_WORDS * 1000;
+    lib[place] = lib[place] ^ 16'h0040;
+    corrupt_bin = 1;
+    repair_place = place;
     write_reg(BIN_CTRL, 1);
     automatic_mode = 1'b1;
     start = crossing();
@@ -616,29 +667,55 @@ module bin_core_tb;
       poll();
       check_loads();
     end
-    run_until_load_done(3, 12000);
-    expect_reg(LOAD_COUNT, '1, 2, "LOAD_COUNT after the automatic load");
+    while (loads_done < 3) begin
+      if (crossing() - start > 3000 + 12000 || crossing() >= CROSSINGS - 8) begin
+        fail("the first automatic load of bin 1 does not end");
+        break;
+      end
+      poll();
+      check_loads();
+    end
+    if (!load_corrupt[2])
+      fail("the first automatic load did not meet the corrupted word");
+    expect_reg(LOAD_ERRORS, '1, 2, "LOAD_ERRORS after the failed automatic load");
+    expect_reg(LOAD_COUNT, '1, 1, "LOAD_COUNT after the failed automatic load");
+    expect_reg(BIN_STATUS, 32'h1043, 32'h1002, "BIN_STATUS after the failed automatic load");
+    if (swaps_seen != 1)
+      fail("a failed automatic load was swapped in");
+    start = crossing();
+    while (loads_started < 4 && crossing() - start < 6 * ORBIT) begin
+      poll();
+      check_loads();
+    end
+    check_retry(2, 3);
+    run_until_load_done(4, 12000);
+    if (swaps_seen != 1)
+      fail("a failed automatic load was swapped in");
+    expect_reg(LOAD_COUNT, '1, 2, "LOAD_COUNT after the retried load");
+    expect_reg(LOAD_ERRORS, '1, 2, "LOAD_ERRORS after the retried load");
     run_until_swap(2, 3 * ORBIT);
     if (swap_half != 0)
       fail("the second swap does not select half 0");
-    expect_reg(BIN_STATUS, 32'h1173, 32'h0071, "BIN_STATUS after the automatic swap");
-    $display("crossing %0d: automatic move to bin 1 after period %0d, loaded and swapped at window %0d",
-             crossing(), periods_checked, swap_window);
+    expect_reg(BIN_STATUS, 32'h1173, 32'h0061, "BIN_STATUS after the automatic swap");
+    $display("crossing %0d: automatic load of bin 1 failed, retried in crossing %0d, swapped at window %0d",
+             crossing(), load_start[3], swap_window);
     run_until_crossing(crossing() + 4 * ORBIT);
     check_loads();
-    if (loads_started != 3)
-      fail($sformatf("%0d loads, expected 3", loads_started));
+    if (loads_started != 4)
+      fail($sformatf("%0d loads, expected 4", loads_started));
 
     // A loss reset in a train clears the sums, the count and the group. The
     // periods, the bins and the load counters are kept, and the first access
     // after it is made in its first free cycle.
+    if (crossing() > LOSS_FROM - 12)
+      fail("the loss reset comes before the scenario reaches it");
     run_until_crossing(LOSS_FROM - 12);
     while (!rst_loss && crossing() <= LOSS_FROM) tick();
     while (rst_loss) tick();
     expect_reg(TRACKER_PERIODS, '1, periods_checked, "TRACKER_PERIODS in the first cycle after a loss reset");
-    expect_reg(BIN_STATUS, 32'h1F73, 32'h0471, "BIN_STATUS after a loss reset");
+    expect_reg(BIN_STATUS, 32'h1F73, 32'h0461, "BIN_STATUS after a loss reset");
     expect_reg(LOAD_COUNT, '1, 2, "LOAD_COUNT after a loss reset");
-    expect_reg(LOAD_ERRORS, '1, 1, "LOAD_ERRORS after a loss reset");
+    expect_reg(LOAD_ERRORS, '1, 2, "LOAD_ERRORS after a loss reset");
     start = periods_checked;
     run_until_crossing(LOSS_TO + 8 * ORBIT);
     if (periods_checked < start + 5)
@@ -646,29 +723,29 @@ module bin_core_tb;
     $display("crossing %0d: %0d periods after the loss reset at crossing %0d", crossing(), periods_checked - start, LOSS_FROM);
 
     // two requests during a load, the newer one is loaded next and the older is never loaded
-    forced_bin = 2;
-    write_reg(BIN_FORCE, 2);
-    run_until_crossing(crossing() + 200);
-    if (loads_started != 4)
-      fail("the load of bin 2 has not started");
-    check_loads();
     forced_bin = 3;
     write_reg(BIN_FORCE, 3);
+    run_until_crossing(crossing() + 200);
+    if (loads_started != 5)
+      fail("the load of bin 3 has not started");
+    check_loads();
+    forced_bin = 2;
+    write_reg(BIN_FORCE, 2);
     forced_bin = 0;
     write_reg(BIN_FORCE, 0);
     expect_reg(BIN_STATUS, 32'h100, 32'h100, "BIN_STATUS loading with a request waiting");
-    run_until_load_done(5, 2 * 12000);
+    run_until_load_done(6, 2 * 12000);
     expect_reg(LOAD_COUNT, '1, 4, "LOAD_COUNT after the newest request");
     run_until_swap(3, 3 * ORBIT);
     run_until_crossing(crossing() + 3 * ORBIT);
     check_loads();
-    if (loads_started != 5)
-      fail($sformatf("%0d loads, expected 5", loads_started));
+    if (loads_started != 6)
+      fail($sformatf("%0d loads, expected 6", loads_started));
     expect_reg(BIN_STATUS, 32'h1073, {25'd0, 1'b1, 2'(half_bin[1 - swap_half]), 2'b00, 2'(half_bin[swap_half])},
                "BIN_STATUS after the newest request");
     if (half_bin[swap_half] != 0)
       fail($sformatf("the active half holds bin %0d after the newest request, expected 0", half_bin[swap_half]));
-    $display("crossing %0d: bin 0 requested during the load of bin 2 is loaded next, swap at window %0d",
+    $display("crossing %0d: bin 0 requested during the load of bin 3 is loaded next, swap at window %0d",
              crossing(), swap_window);
 
     // A configuration reset in traffic gives no hit while it lasts and

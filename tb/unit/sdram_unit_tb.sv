@@ -333,6 +333,27 @@ module sdram_unit_tb;
         activates_in_host_read++;
     end
 
+  // Ring writes on the SDRAM bus while a host ring write meets a release or the
+  // run bit. Host words carry bit 15, which no sample word has, and banks 0 and
+  // 1 hold the ring.
+  localparam logic [15:0] HOST_MARK = 16'h8000;
+
+  bit ring_watch = 1'b0;
+  bit capture_restarted = 1'b0;
+  int ring_host_words = 0;
+
+  always @(posedge sd_clk)
+    if (ring_watch && sd_cke === 1'b1 && sd_cs_n === 1'b0 && {sd_ras_n, sd_cas_n, sd_we_n} === 3'b100 &&
+        sd_ba[1] === 1'b0) begin
+      if (sd_dq[15] === 1'b1) begin
+        ring_host_words++;
+        if (capture_restarted)
+          fail($sformatf("host word %h written to ring column %0d of bank %0d after capture restarted", sd_dq,
+                         sd_a[8:0], sd_ba));
+      end else
+        capture_restarted = 1'b1;
+    end
+
   // capture
   int channel_a = 5;
   int channel_b = 18;
@@ -508,6 +529,46 @@ module sdram_unit_tb;
     $finish;
   end
 
+  // A host write of ring words 0-127 while capture is stopped or frozen, with a
+  // CAPTURE_CTRL write that starts capture in the next register access. Capture
+  // may start only after the last host word, and then overwrites words 0-127.
+  task automatic ring_write_meets(input logic [31:0] control, input logic [1:0] held_status, input string what);
+    logic [31:0] value, status;
+    logic        hit;
+
+    fill_stale(RING_CHECKED);
+    for (int k = 0; k < 128; k++) begin
+      host_data[k] = HOST_MARK | 16'(k);
+      reg_write(HOST_BUF + k, 32'(host_data[k]));
+    end
+    ring_host_words = 0;
+    capture_restarted = 1'b0;
+    ring_watch = 1'b1;
+    host_start(1'b1, 0, 128, hit);
+    reg_write(CAPTURE_CTRL, control);
+    check(hit === 1'b1, $sformatf("%s: ring write not taken", what));
+    if (plant == "early_restart")
+      capture_restarted = 1'b1;
+    reg_read(HOST_CTRL, value);
+    reg_read(CAPTURE_STATUS, status);
+    check(value[1:0] === 2'b01, $sformatf("%s: HOST_CTRL %h, expected busy", what, value));
+    check(status[2:1] === held_status, $sformatf("%s: status %h during the ring write, expected bits 2:1 at %b",
+                                                 what, status, held_status));
+    host_wait(value);
+    capture_guess = xing - 4;
+    check(value[1] === 1'b0, $sformatf("%s: ring write refused, HOST_CTRL %h", what, value));
+
+    crossings(300);
+    reg_read(CAPTURE_STATUS, status);
+    check(status[2:1] === 2'b01, $sformatf("%s: status %h after the ring write, expected capturing", what, status));
+    reg_write(CAPTURE_CTRL, 32'h3 | (channel_a << 8) | (channel_b << 16));
+    check_freeze(what, 1'b0);
+    ring_watch = 1'b0;
+    check(ring_host_words == 128, $sformatf("%s: %0d host words written to the ring, 128 expected", what, ring_host_words));
+    check(capture_restarted, $sformatf("%s: capture did not start after the ring write", what));
+    $display("%s: %0d host words reached the ring", what, ring_host_words);
+  endtask
+
   // capture at full rate with the loader and the host on the capture bank
   task automatic unit_run();
     logic [31:0] value, status;
@@ -573,6 +634,10 @@ module sdram_unit_tb;
     load_finish(2000);
     reg_write(CAPTURE_CTRL, 32'h3 | (channel_a << 8) | (channel_b << 16));
     check_freeze("host freeze", 1'b0);
+
+    ring_write_meets(32'h5 | (channel_a << 8) | (channel_b << 16), 2'b10, "release behind a ring write");
+    reg_write(CAPTURE_CTRL, 32'h4 | (channel_a << 8) | (channel_b << 16));
+    ring_write_meets(32'h1 | (channel_a << 8) | (channel_b << 16), 2'b00, "run bit behind a ring write");
 
     // release, capture again and freeze by clock loss
     fill_stale(RING_CHECKED);
