@@ -174,41 +174,20 @@ module board_top
     unit_select[CORE]  = !unit_select[BOARD] && (unit_select[UNITS-1:CORE+1] == '0);
   end
 
-  // The decode is registered before the copies, so each copy's select
-  // comes from a flip-flop rather than from logic shared by all units.
-  logic [UNITS-1:0]      select_q;
-  logic                  valid_q, write_q;
-  logic [REG_ADDR_W-1:0] addr_q;
-  logic [31:0]           wdata_q;
-
-  always_ff @(posedge core_clk) begin
-    select_q <= unit_select;
-    valid_q  <= bus_valid;
-    write_q  <= bus_write;
-    addr_q   <= bus_addr;
-    wdata_q  <= bus_wdata;
-  end
-
   always_ff @(posedge core_clk) begin
     for (int u = 0; u < UNITS; u++) begin
-      unit_valid[u] <= valid_q && select_q[u];
-      unit_write[u] <= write_q && select_q[u];
-      unit_addr[u]  <= select_q[u] ? addr_q : '0;
-      unit_wdata[u] <= select_q[u] ? wdata_q : '0;
+      unit_valid[u] <= bus_valid && unit_select[u];
+      unit_write[u] <= bus_write && unit_select[u];
+      unit_addr[u]  <= unit_select[u] ? bus_addr : '0;
+      unit_wdata[u] <= unit_select[u] ? bus_wdata : '0;
     end
   end
 
   // The reset copies are primitive flip-flops because synthesis merges
-  // identical inferred registers back into one. They take two stages like
-  // the bus.
-  logic rst_cfg_q, rst_loss_q;
-
-  FD1S3AX #(.GSR("DISABLED")) u_rst_cfg_q  (.D(rst_cfg),  .CK(core_clk), .Q(rst_cfg_q));
-  FD1S3AX #(.GSR("DISABLED")) u_rst_loss_q (.D(rst_loss), .CK(core_clk), .Q(rst_loss_q));
-
+  // identical inferred registers back into one.
   for (genvar u = 0; u < UNITS; u++) begin : g_unit_reset
-    FD1S3AX #(.GSR("DISABLED")) u_rst_cfg  (.D(rst_cfg_q),  .CK(core_clk), .Q(unit_rst_cfg[u]));
-    FD1S3AX #(.GSR("DISABLED")) u_rst_loss (.D(rst_loss_q), .CK(core_clk), .Q(unit_rst_loss[u]));
+    FD1S3AX #(.GSR("DISABLED")) u_rst_cfg  (.D(rst_cfg),  .CK(core_clk), .Q(unit_rst_cfg[u]));
+    FD1S3AX #(.GSR("DISABLED")) u_rst_loss (.D(rst_loss), .CK(core_clk), .Q(unit_rst_loss[u]));
   end
 
   board_regs u_board_regs (
