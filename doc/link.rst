@@ -250,12 +250,24 @@ when its clock stopped cannot pass a stale result.
    * - ``LINK_CTRL`` bit 0
      - reset for 16 ``core_clk`` cycles, then training
      - ``aligned`` low
+   * - ``LINK_CTRL`` bit 3
+     - reset while the hold lasts, then training
+     - ``aligned`` low, ``LINK_STATUS`` bit 3 set
    * - 4 frame errors in 64 crossings
      - training restarts
      - ``aligned`` low until the new result is taken
    * - FIFO read check fails
      - reset, then training
      - ``aligned`` low, ``LINK_STATUS`` bit 2 set
+
+``LINK_CTRL`` bit 3 holds one link domain in reset from the register bus,
+with the outcome of a stopped link clock. The hold lasts while the bit is
+set. A write that sets the bit with a nonzero count in bits 15:8 holds the
+domain for that many ``core_clk`` cycles, after which the bit clears
+itself. The hold is not stretched, so the reset request drops in the cycle
+after the hold ends, and a register access can be timed against that
+cycle. Every write to ``LINK_CTRL`` also sets bit 1 from its data, so a
+hold of a calibrated link must carry bit 1.
 
 ``LANE_OFFSET`` reaches ``link_clk`` as a quasi-static value. Each write
 toggles a flag that is synchronized into ``link_clk``, and the link side
@@ -281,13 +293,15 @@ address in the block is unmapped and gives no ``bus_hit``.
      - ``LINK_CTRL``
      - RW
      - bit 0 retrain (reads 0), bit 1 calibrated phase valid, bit 2 clear
-       counters (reads 0)
+       counters (reads 0), bit 3 hold, bits 15:8 hold count in ``core_clk``
+       cycles (reads the cycles left)
    * - 0x01
      - ``LINK_STATUS``
      - RO
      - bit 0 aligned, bit 1 link clock running, bit 2 FIFO read error,
-       bits 14:8 centre tap of the frame lane, bits 20:16 arrival phase
-       (0 to 13), bits 26:24 presented crossing minus measured crossing
+       bit 3 link domain reset requested, bits 14:8 centre tap of the
+       frame lane, bits 20:16 arrival phase (0 to 13), bits 26:24
+       presented crossing minus measured crossing
    * - 0x02
      - ``LINK_CAL_PHASE``
      - RW
@@ -306,7 +320,8 @@ address in the block is unmapped and gives no ``bus_hit``.
      - presented words of lane m with gain code 11, saturating at 65,535
 
 The counters count only while ``aligned`` is high. ``rst_cfg`` clears
-``LINK_CTRL`` bit 1, ``LINK_CAL_PHASE`` and ``LANE_OFFSET``. ``rst_loss``
+``LINK_CTRL`` bits 1 and 3, the hold count, ``LINK_CAL_PHASE`` and
+``LANE_OFFSET``. The hold is kept through ``rst_loss``. ``rst_loss``
 and ``LINK_CTRL`` bit 2 clear the counters and bit 2 of ``LINK_STATUS``.
 
 Primitive models
@@ -397,3 +412,11 @@ runs it in three configurations.
      - both the right and the late crossing occur
    * - the same after calibration, six relocks
      - the arrival phase moves, the presentation crossing does not
+
+Two board cases of the testbench manual cover this unit at the pins. In
+``link_hold`` each link in turn is held through ``LINK_CTRL`` bit 3 in
+traffic while the other two stay aligned, and a read of its
+``LINK_STATUS`` reaches the unit in the first cycle after the hold. In
+``dr17`` link 1 arrives where its measured phase wraps and link 2 1 ns
+before a bunch-clock edge, both are calibrated, and six relocks keep the
+latency at 16 crossings. The unit testbench does not exercise the hold.

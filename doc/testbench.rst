@@ -34,6 +34,10 @@ Structure
    * - ``tb/board_ol_monitor.sv``
      - ``board_ol_monitor``
      - deserializer of the output link
+   * - ``tb/sdram_model.sv``
+     - ``sdram_model``
+     - the SDRAM device on the board's SDRAM pins, shared with the SDRAM
+       unit testbench
    * - ``tb/board_probe.sv``
      - ``board_probe``
      - second top level for runs against ``board_top``, which compares
@@ -48,6 +52,10 @@ Structure
    * - ``tb/board_selftest.py``
      -
      - runs against ``board_ideal``, including the planted faults
+   * - ``tb/board_faults.py``
+     -
+     - board cases against copies of the RTL with one planted fault each,
+       and against wrong stimuli
 
 Clocks
 ~~~~~~
@@ -90,6 +98,11 @@ links.
 
 With a bit of 1.79 ns and a skew of 0.4 ns, every last bit lies at least
 3.3 ns inside its crossing, so the crossing of arrival is never in doubt.
+Case ``dr17`` moves link 1 to 14.2 ns, where its measured arrival phase
+changes between 13 and 1 from one relock to the next, and link 2 to
+24.0 ns, 1 ns before the next bunch-clock edge, where its measured phase
+changes between 5 and 7 and so crosses the boundary judged without
+calibration.
 
 ``bcr`` and ``l1a`` change 1 ns after the rising edge and hold for the
 whole crossing of their line.
@@ -108,6 +121,35 @@ locked) and then 5 µs, writes ``regs.txt``, and waits until ``led[2]`` is
 high and ``led[3]`` low for 100 crossings in a row. A pass starts 2 µs
 later. Alignment that does not come within 500 µs is a failure
 (``+align_timeout_us=``).
+
+SDRAM
+~~~~~
+
+The behavioural SDRAM model sits on the SDRAM pins. It checks every
+command, timing, refresh interval and clock period of the data sheet and
+counts each violation. The read round trip of the interface budget
+(5.5 ns) is added to the model's output time, as in the SDRAM unit
+testbench with ``READ_DELAY`` 8, so its bus turn-around checks are off.
+Under Verilator the testbench drives ``sd_dq`` from the model's
+``driven_bytes`` and ``dq_out``, because the model's own tristate driver
+does not resolve below the top module.
+
+The power-up wait is not shortened. The model asks for the data sheet's
+100 µs and the controller waits its 16,384 cycles (102.4 µs), so the
+SDRAM is initialized about 123 µs into a run, long before the
+configuration ends. When LOCK rises, the local PLL model moves its outputs
+from a random phase to the locked one, and ``sd_clk`` then has one pulse
+of 1.1 ns (period 4.25 ns) 13 ns before ``sdram_rst`` ends. The data sheets
+ask for a stable clock only from the start of the power-up wait, so the
+violations counted before the first release of ``sdram_rst`` are reported
+apart, and every later one fails the case.
+
+In ``dr11`` and ``rst_sdram`` the weight library that
+``python3 -m model.calo.library --memh`` writes is loaded into the model's
+memory by its back door (``poke``) before the run, at 0x900000 for bin 0,
+and the ring words 0 to 131,071 and their timestamp records are filled
+with 0xDEAD. The image must hold a good checksum in every bin. The ring
+and the records are read back through the same back door (``peek``).
 
 Register frames
 ~~~~~~~~~~~~~~~
@@ -143,6 +185,27 @@ after two bad frame words in a row. For each word the monitor keeps the
 pin crossing in which its first bit left, counted in rising edges of
 ``bunch_clk``.
 
+The edge clock of the output link is stopped and moved from the bunch PLL
+to the local PLL during a clock loss, and again at the relock. In ``dr8``
+``ol_clk`` stops from 0.21 to 0.57 µs after the last bunch-clock edge, and
+the five lanes stay at a fixed level during the stop. The clock-lost frame
+reaches the pins within a few nanoseconds of the start of the stop, so in
+some runs one clock-lost frame leaves before it and in others none does.
+When the clock returns, the word boundary is either where it was or two
+bits (one ``ol_clk`` period) later, depending on the run, so a receiver
+must find the boundary again from the header and parity of the frame
+lane. The monitor, which gives up a boundary after two bad frame words
+and takes one after four good ones, sees the clock-lost frame again at
+most 0.15 µs after the clock returns (0.59 to 0.72 µs after the last
+edge in the runs of record). Every word after that is the clock-lost
+frame until the bunch PLL has locked again.
+
+During every bunch-clock loss the testbench records the first pause of
+``ol_clk`` longer than 20 ns. The clock-lost frame must be seen in a word
+that starts after the pause, within 10 µs of the last bunch-clock edge,
+and every word from then until ``led[1]`` shows the bunch PLL locked again
+must be the clock-lost frame.
+
 Comparison and latency
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -161,6 +224,9 @@ every such word, or if no word gave a distance at all.
 A disturbance (a forced reset, a retrain or a clock stop) excludes the
 crossings driven from 20 crossings before it until the end of that pass.
 After recovery a new pass starts, and all of its words are compared again.
+In ``rst_fit`` the excluded words are still compared in part: the frame
+word must be exact, and so must every tower whose flag the model leaves
+clear, because a tower without a clipped window holds no fit term.
 
 Cases
 -----
@@ -210,13 +276,48 @@ Each case is one run, selected by ``+case=`` with its folder in
      - ``eth_rst`` forced a third into pass 0, a retrain frame for link 2
        sent during the reset, and another in the first cycle after it
    * - ``rst_fit``
-     - ``smoke``
-     - ``fit_rst`` forced for 1 µs a third into pass 0, with every word of
-       the pass compared, then a second pass
+     - ``dr18_fit_overlap``
+     - ``fit_rst`` forced at line 150 of pass 0 while the fits of crossings
+       140 and 141 are in flight, released so that a read of the fit
+       registers reaches the core in the first cycle after it, then a
+       second pass
    * - ``rst_sdram``
+     - ``dr7_full_rate``
+     - capture running, a host read of 128 words started, ``sdram_rst``
+       forced for 1 µs and released so that a read of ``CAPTURE_STATUS``
+       reaches the SDRAM unit in the first cycle after it, then a host
+       read, a freeze and the ring
+   * - ``link_hold``
      - ``smoke``
-     - ``sdram_rst`` forced for 1 µs a third into pass 0, with every word of
-       the pass compared, then a second pass
+     - for each link in turn, a hold through ``LINK_CTRL`` bit 3 a third
+       into a pass, timed holds until a read of ``LINK_STATUS`` lands in
+       the first cycle after the hold, then a full pass
+   * - ``raw``
+     - ``dr7_full_rate``
+     - the raw-sample buffer armed, an accept on line 200, then reads of
+       ``RAW_STATUS`` and 35 rows of ``RAW_SAMPLE``, and a release
+   * - ``dr17``
+     - ``smoke``
+     - links 1 and 2 at the arrival times above, a full pass, calibration
+       of both links, then six relocks after 1.2 µs gaps, each followed by
+       a full pass
+   * - ``dr6``
+     - ``dr6_bank1_loss``
+     - bank 1 loaded and requested in the configuration, the bunch clock
+       stopped for 2 ms a third into pass 0, then a full pass without a
+       register write
+   * - ``dr2``
+     - ``dr2_clip_tower``
+     - one pass with clipped pulses in tower 0, then the fit registers
+   * - ``dr18``
+     - ``dr18_fit_overlap``
+     - one pass with clipped channels in successive crossings, deferred
+       and dropped requests, then the fit registers
+   * - ``dr11``
+     - ``dr7_full_rate``
+     - passes without end while capture runs, host reads, a weight load
+       of bin 2 through ``BIN_FORCE``, a host freeze and its ring, then a
+       release, a 1.2 µs stop of the bunch clock and the ring frozen by it
 
 In ``dr8`` and ``relock`` the first clock-lost frame (0xC81 with zero
 towers) must leave the pins within 10 µs of the last bunch clock edge,
@@ -230,19 +331,137 @@ In ``link_stop`` the read must be answered within 20 µs. The record may
 fail, and if it does not, ``LINK_STATUS`` must show the link not aligned.
 
 In ``rst_core`` and ``rst_link``, ``led[2]`` must drop during the reset or
-within 5 µs of the release. In ``rst_core`` the request that writes and
-reads ``SCRATCH`` is sent at the release and must be answered correctly.
-Its records reach the register bus about 0.6 µs later, after the frame
-itself, so this access is the first after the reset but not in its first
-cycle. In ``rst_eth`` the frame sent during the reset must not be answered
-within 3 µs or executed, so ``led[2]`` must stay high, and the frame sent
-right after the release must be answered and retrain link 2, so ``led[2]``
-must drop within 5 µs.
+within 5 µs of the release. In ``rst_core`` a request is sent during the
+reset that writes ``TOWER_SHIFT`` with its configured value, reads it back
+and then writes and reads ``SCRATCH`` and reads ``BOARD_ID``. The reset is
+released in the cycle in which the first record is on the register bus, so
+the core takes the write in its first cycle out of reset, and the testbench
+checks that cycle at the core's ports. Every record must be answered
+correctly. In ``rst_eth`` the frame sent during the reset must not be
+answered within 3 µs or executed, so ``led[2]`` must stay high, and the
+frame sent right after the release must be answered and retrain link 2, so
+``led[2]`` must drop within 5 µs.
 
-``rst_fit`` and ``rst_sdram`` expect no effect on the output link, because
-the towers are made in ``core_clk`` and the specification names no other
-outcome. A second pass runs once the links are aligned again, which shows
-whether the board recovers from whatever the reset did.
+In ``link_hold`` the read of all three ``LINK_STATUS`` registers 50 µs
+into the hold, longer than a training, must show the held link not aligned
+with its clock running and bit 3 set, and the other two links aligned.
+Every output word during the hold must carry the link error bit and zero
+towers. The hold is then replaced by a timed one of n cycles, followed in
+the same request by a read of ``LINK_STATUS``. The testbench counts the
+cycles from the first one after the link's reset request fell to the read
+at the link's bus port, and corrects n by that count after the first
+request and by one cycle after each later one. The read must come in the
+first cycle within 16 requests. Every such read must answer with the link
+not aligned and its clock running, and with bit 3 set only if it came
+before the end of the reset. Record spacing
+depends on the Ethernet and core clocks, so n is found by measurement
+rather than fixed.
+
+In ``raw`` the L1A bit of line 200 is set by the testbench, which leaves
+the towers unchanged. The buffer is armed while the links repeat line 0,
+512 crossings after alignment, so every row holds a known word.
+``RAW_STATUS`` must show armed before the pass and frozen with arm clear
+after it. Rows 8 before to 8 after the accepted row, every 32nd row back
+to the oldest, and the rows of the first line of the pass and the crossing
+before it are read for all 24 channels, and every word must equal the
+link word driven in that pin crossing. The release must clear armed and
+frozen.
+
+In ``dr17`` the first pass must give latency 16 before the arrival phases
+of links 1 and 2 are written to ``LINK_CAL_PHASE`` and bit 1 of
+``LINK_CTRL`` is set. Every later pass must give latency 16 as well. The
+case fails unless link 1's measured phase lies more than 7 from the
+calibrated one after at least one relock, and link 2's lies on the other
+side of phase 6 (``ARRIVAL_OFFSET`` modulo 14) after at least one.
+
+In ``dr6`` the model starts in bank 0 and swaps at window 3, so only the
+windows that ``channels.txt`` gives as filtered with bank 1 are compared
+(189 of 192). ``BANK_ACTIVE`` must read 1 before the loss, 1 ms into the
+loss and after the pass that follows the relock, with ``SWAP_COUNT``
+unchanged. The relock
+wait and the PLL lock time are shortened as in every case, but the 2 ms
+stop is simulated in full.
+
+In ``dr2`` and ``dr18`` the towers are compared like in every pass, and
+then the registers of ``fit.txt`` are read: ``FIT_CTRL``, the four
+counters, ``FIT_LATE_NEXT``, the last energy and time of every channel and
+the late-fit table. Every value must equal the model's. The crossing
+labels count from the release of ``rst_cfg``, so the labels are compared
+after adding one offset, taken from the first nonzero label read.
+
+Capture
+~~~~~~~
+
+``dr11`` and ``rst_sdram`` capture channel 3 (link 0) as channel A and
+channel 20 (link 2) as channel B, and drive the passes back to back with
+8 to 14 idle crossings between them. The idle gaps differ so that the
+driven words never repeat with the period of a pass.
+
+A frozen ring is judged from ``CAPTURE_STATUS``, ``FREEZE_ADDR``,
+``FREEZE_XING_LO``, ``FREEZE_XING_HI`` and ``CAPTURE_WORDS``, read in one
+request 200 crossings after the freeze:
+
+* ``CAPTURE_STATUS`` must show frozen, not capturing, no overflow, and the
+  loss bit only for a freeze by clock loss.
+* ``FREEZE_ADDR`` must be a channel B word, and ``CAPTURE_WORDS`` must be
+  ``FREEZE_ADDR`` + 1.
+* Ring words 0 to ``FREEZE_ADDR`` must equal the words driven at the pins
+  for exactly one first pin crossing p, pair k holding the words of pin
+  crossing p + k with bit 14 set in the channel B word. Pairs taken after
+  the last bunch-clock edge of a loss, and from its last three crossings,
+  are not compared, and there may be at most 24 of them.
+* The 64 words after ``FREEZE_ADDR`` must still hold 0xDEAD, where the
+  ring was filled before the capture.
+* The record of block i must hold the crossing count of pin crossing
+  p + 256·i plus one offset, the same for every block, and 0xA000 +
+  32·20 + 3 in word 3.
+* ``FREEZE_XING`` must be the count of the newest pair by the same offset,
+  and for a host freeze the newest pair must have been driven between 16
+  crossings before the freeze request was sent and its reply.
+
+In ``dr11`` a host read of 128 library words of bin 2 and one of ring words
+0 to 127 follow the start of capture, each through ``HOST_ADDR``,
+``HOST_CTRL``, polling of its busy bit every 2 µs and two requests that read
+``HOST_BUF``. The library words must equal the image and the ring words the
+model's memory. The write of ``BIN_FORCE`` then starts a load of bin 2, and
+host reads of bin 3 are repeated until ``BIN_STATUS`` shows neither loading
+nor waiting. ``LOAD_COUNT`` must have grown by one, ``LOAD_ERRORS`` must be
+unchanged, ``BIN_STATUS`` bit 12 clear, and one half must hold bin 2. The
+loaded weights replace those of the configuration, so no tower is compared
+from the ``BIN_FORCE`` write on. The host freeze follows, the traffic stops,
+the ring is filled with 0xDEAD again and released with run set, and the
+bunch clock stops for 1.2 µs at line 200 of the next pass. After the relock
+and one more pass the ring frozen by the loss is judged with the loss bit.
+
+Resets of the SDRAM and fit domains
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In ``rst_sdram`` capture runs for 600 crossings, a host read of 128 words
+is started, and ``sdram_rst`` is forced as soon as that request has been
+answered, while the transfer (about 16 µs) still runs. While the reset is
+held a
+request is sent with a read of ``CAPTURE_STATUS``, a read of ``HOST_CTRL``,
+a read of ``CAPTURE_CTRL`` and a write of ``HOST_CTRL``. The testbench
+samples the ports 50 ps after every ``core_clk`` edge. A read before the
+capture gives the number of cycles from the register bus (``bus_valid`` of
+``u_regs``) to the unit's port, two since the decode is registered, and the
+reset is released that number less one of cycles after the request's first
+record is on the register bus. The read must be at the unit's bus port in
+the first cycle in which ``sdram_rst`` is low there. ``CAPTURE_STATUS`` must show the port closed,
+``HOST_CTRL`` must read 0x4 (the cut transfer aborted, not busy, not
+refused), ``CAPTURE_CTRL`` must keep run and the two channels, and the
+``HOST_CTRL`` write must fail. Once the port is open again,
+``SDRAM_REFRESHES`` must be at most 8, a host read of 128 library words
+must be right, and after 600 crossings a host freeze must give a ring that
+starts after the reset at word 0. Every tower word is compared throughout.
+
+In ``rst_fit`` the request sent during the reset reads ``FIT_CTRL``,
+``FIT_KAPPA`` of channel 0 gain 0 and the four counters, and is timed in
+the same way against ``fit_rst`` at the core's port, after a read of
+``FIT_CTRL`` before the pass has measured the cycles to the core. ``FIT_CTRL`` and the κ
+must read their configured values. The counters are shown but not judged.
+The windows of the rest of the pass are compared in part, as described
+under comparison, and the second pass in full.
 
 Forced signals
 ~~~~~~~~~~~~~~
@@ -256,8 +475,9 @@ Forced signals
      - Released
    * - ``rst_core``
      - ``board_tb.dut.u_clocks.rst_loss``
-     - 12 ``core_clk`` cycles, from 0.1 ns after an edge
-     - 0.1 ns after a ``core_clk`` edge
+     - from 0.1 ns after an edge until the first record of a request sent
+       during the reset is on the bus, about 0.7 µs
+     - 0.1 ns after the ``core_clk`` edge that puts the record on the bus
    * - ``rst_link``
      - ``board_tb.dut.u_clocks.link_hold``
      - 1 µs
@@ -269,17 +489,29 @@ Forced signals
        following falling edge of ``rgmii_rx_clk``
    * - ``rst_fit``
      - ``board_tb.dut.u_clocks.fit_rst``
-     - 1 µs
-     - at once
+     - from line 150 for 1 µs and until the first record of a request sent
+       during the reset is on the bus
+     - 0.1 ns after the ``core_clk`` edge one cycle before the record
+       reaches the core
    * - ``rst_sdram``
      - ``board_tb.dut.u_clocks.sdram_rst``
-     - 1 µs
-     - at once
+     - from 0.1 ns after an ``sdram_clk`` edge for 1 µs and until the first
+       record of a request sent during the reset is on the bus
+     - 0.1 ns after the ``core_clk`` edge one cycle before the record
+       reaches the SDRAM unit
 
 The outputs of ``u_clocks`` are forced rather than the inputs of the units,
-because Icarus merges an input port with the net that drives it. A force
-on ``g_link[1].u_link.link_hold`` therefore holds all three links, so one
-link cannot be reset alone without an internal name inside ``link_rx``.
+because Icarus merges an input port with the net that drives it. Icarus
+also rejects a force inside a task, so ``rst_fit`` and ``rst_sdram`` set a
+flag that a process of its own turns into the force. One link
+is reset alone through ``LINK_CTRL`` bit 3 instead (case ``link_hold``).
+
+Against ``board_top`` the testbench also reads a few internal names, only
+to time accesses: ``reset_request``, ``bus_valid`` and ``bus_write`` of
+each ``link_rx``, ``rst_loss``, ``fit_rst`` and ``bus_valid`` of
+``u_core``, ``sdram_rst`` and ``bus_valid`` of ``u_sdram``, and
+``bus_valid`` of ``u_regs``. Against ``board_ideal`` these checks, the SDRAM
+model and the cases ``dr11`` and ``rst_sdram`` are left out.
 
 Running
 -------
@@ -301,10 +533,15 @@ Running
      - the testbench against ``board_ideal`` in Icarus
    * - ``make board-sim-verilator``
      - five of the self-test runs built with Verilator
+   * - ``make board-sim-faults``
+     - the planted faults of the board cases, two runs at a time, outside
+       CI
 
 ``board-sim`` and ``board-sim-all`` first build the vectors with
-``make vectors``. The RTL list is every file under ``rtl/`` with
-``rtl/board_pkg.sv`` first, and the primitive models under ``sim/ecp5/``.
+``make vectors``. Every run starts in the top folder of the checkout,
+because the RTL reads its table files by paths from there. The RTL list
+is every file under ``rtl/`` with the packages first, ``rtl/board_pkg.sv``
+ahead of the others, and the primitive models under ``sim/ecp5/``.
 ``board_top`` gets ``RELOCK_WAIT`` = 250 (10 µs of the oscillator instead of
 1 ms), and the PLL model gets ``+pll_lock_us=20`` instead of 15 ms, so that a
 relock fits in a short run.
@@ -322,7 +559,7 @@ relock fits in a short run.
      -
      - vector folder, required
    * - ``+timeout_us=``
-     - 4000
+     - 4000, 8000 in ``dr6``
      - simulated time after which the run fails
    * - ``+align_timeout_us=``
      - 500
@@ -334,6 +571,28 @@ relock fits in a short run.
      -
      - inverts the lowest bit of tower 3 in the expected word of one line,
        to see the check fail
+   * - ``+loss_limit_us=``
+     - 10
+     - limit for the clock-lost frame after the last bunch-clock edge
+   * - ``+dr17_relocks=``
+     - 6
+     - relocks in ``dr17``
+   * - ``+dr17_no_calibration``
+     -
+     - leaves links 1 and 2 without calibration in ``dr17``
+   * - ``+rst_core_late_release``, ``+rst_sdram_late_release``,
+       ``+rst_fit_late_release``
+     -
+     - releases the reset in ``rst_core``, ``rst_sdram`` or ``rst_fit`` one
+       cycle late, to see the check fail
+   * - ``+library=``
+     -
+     - image of the weight library, required by ``dr11`` and ``rst_sdram``
+       (``make`` passes ``build/tb/library.memh``)
+   * - ``+plant_ring``, ``+plant_record``
+     -
+     - inverts ring word ``FREEZE_ADDR``/2, or flips bit 0 of the second word
+       of record 0, before the ring is judged
 
 A run ends with a table of counts and ``PASS case`` or ``FAIL case``, and
 exit code 0 only on a pass. A mismatch, a missing or duplicated word, a
@@ -380,6 +639,103 @@ plusargs, and each must make the testbench fail with its own message.
 The self-test also recomputes ``towers.txt`` of the smoke folder with
 ``tb/board_handcase.py --check``.
 
+Planted faults of the board cases
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``tb/board_faults.py`` copies ``rtl/`` into the build folder, makes one
+edit in the copy, builds it with Verilator and runs one case, or runs a
+case of the clean build with a wrong stimulus. An edit whose pattern is
+not found as often as listed (once, twice for ``no_unwrap``) is an error.
+Each run must fail with its message.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Fault
+     - Case
+     - Expected message
+   * - ``hold_ignored``
+     - ``link_rx`` ignores the host hold
+     - ``link_hold``
+     - ``LINK_STATUS of held link 0``
+   * - ``raw_short``
+     - the raw-sample buffer stops 7 rows after the accept
+     - ``raw``
+     - ``MISMATCH raw row``
+   * - ``loss_lapse``
+     - the clock-lost flag of the output link drops for one cycle in every
+       129
+     - ``dr8``
+     - ``words other than the clock-lost frame before the relock``
+   * - ``no_unwrap``
+     - the arrival phase is not unwrapped
+     - ``dr17``
+     - ``latency``
+   * - ``bank_lost``
+     - the loss reset returns the active bank to 0, the request stays
+     - ``dr6``
+     - ``the bank was not kept``
+   * - ``bank_reset``
+     - the loss reset clears the active bank and ``SWAP_COUNT``
+     - ``dr6``
+     - ``during the loss``
+   * - ``no_calibration``
+     - ``+dr17_no_calibration``
+     - ``dr17``
+     - ``latency``
+   * - ``late_release``
+     - ``+rst_core_late_release``
+     - ``rst_core``
+     - ``first record at the core -1 cycles after its loss reset``
+   * - ``loss_limit``
+     - ``+loss_limit_us=0.5``
+     - ``dr8``
+     - ``clock-lost frame seen again only``
+   * - ``fit_dropped``
+     - ``FIT_DROPPED`` never counts
+     - ``dr18``
+     - ``fit registers differ from the model``
+   * - ``sdram_no_quiet``
+     - the controller's stage A ignores the quiet cycles after ACT, PRE
+       and REF
+     - ``dr11``
+     - ``sdram_ctrl: ACT of requester``, the controller's own bank-table
+       check, which stops the run before the ACT reaches the model
+   * - ``slow_refresh``
+     - the refresh interval doubled to 2,496 cycles
+     - ``dr11``
+     - ``violations reported by the SDRAM model``
+   * - ``freeze_xing``
+     - ``FREEZE_XING_LO`` reads one more than the count
+     - ``dr11``
+     - ``FREEZE_XING``
+   * - ``ring_word``
+     - ``+plant_ring``
+     - ``dr11``
+     - ``matches the driven words from 0 pin crossings``
+   * - ``ring_record``
+     - ``+plant_record``
+     - ``dr11``
+     - ``ring words or records wrong``
+   * - ``sdram_late``
+     - ``+rst_sdram_late_release``
+     - ``rst_sdram``
+     - ``first record at the SDRAM unit -1 cycles after its reset``
+   * - ``fit_late``
+     - ``+rst_fit_late_release``
+     - ``rst_fit``
+     - ``first record at the core -1 cycles after the fit reset``
+   * - ``fit_reset_tower``
+     - ``+corrupt_line=200``, tower 3 has no flag in that window
+     - ``rst_fit``
+     - ``unflagged tower during the fit reset``
+   * - ``dr2_tower``, ``dr18_tower``
+     - ``+corrupt_line=84`` and ``+corrupt_line=141``
+     - ``dr2``, ``dr18``
+     - ``MISMATCH case dr2 pass 0 crossing 84``, and the same for
+       ``dr18`` at 141
+
 Test plan
 ---------
 
@@ -402,22 +758,55 @@ Test plan
      - DR-10, bank swap after a request mid-train
      - pass
    * - ``dr8``
-     - DR-8, clock-lost frame, running ``ol_clk``, relock without host
-       action, and DR-6 in part (a 20 µs stop with bank 0 active)
+     - DR-8, clock-lost frame, its return after the pause of ``ol_clk``
+       and its hold until the relock, relock without host action
+     - pass
+   * - ``dr6``
+     - DR-6, a 2 ms stop with bank 1 active and its own weights, then
+       towers of bank 1 without a register write
+     - pass
+   * - ``dr17``
+     - DR-17, arrival at the phase wrap and at the judged boundary, six
+       relocks at latency 16 after calibration
      - pass
    * - ``relock``
      - a gap just above the loss limit and a restart at another phase
      - pass
-   * - ``rst_core``, ``rst_link``, ``rst_eth``, ``rst_fit``
-     - one clock domain reset alone in traffic, a transfer right after it
+   * - ``rst_core``, ``rst_link``, ``rst_eth``
+     - one clock domain reset alone in traffic, a transfer right after it,
+       in the first cycle after the reset for ``rst_core`` and ``rst_eth``
+     - pass
+   * - ``rst_fit``
+     - the fit domain reset alone with fits in flight, a read of the fit
+       registers in the first cycle after it, frame words and unflagged
+       towers through it, then a full pass
+     - pass
+   * - ``link_hold``
+     - each link domain reset alone through a register in traffic, a read
+       of its registers in the first cycle after, towers after realignment
+     - pass
+   * - ``raw``
+     - raw-sample buffer through the register frames: arm, accept, freeze,
+       rows against the link words, release
      - pass
    * - ``rst_sdram``
-     - the SDRAM domain reset alone in traffic
-     - pass since the clock monitor keeps its verdict through the reset
-       (see results)
-   * - template fit, successive clipped crossings
-     - fit contexts when clipped channels arrive in successive crossings
-     - planned, the template fit is not built
+     - the SDRAM domain reset alone in mid-capture and mid-transfer, the
+       register access in the first cycle after it, the ring restarted at
+       word 0, towers unchanged throughout
+     - pass
+   * - ``dr2``
+     - DR-2, clipped windows in a tower, fitted, forced and unfitted, with
+       the fit registers
+     - pass
+   * - ``dr18``
+     - DR-18, clipped channels in successive crossings, the last slot that
+       meets the deadline, deferred and dropped requests
+     - pass
+   * - ``dr11``
+     - DR-11, capture of two channels at full rate with traffic, host
+       reads and a weight load, host freeze and clock-loss freeze against
+       the driven words, the records and the freeze registers
+     - pass
    * - ``link_stop``
      - a register read of a link whose clock has stopped is answered and
        shows the link not aligned
@@ -543,3 +932,173 @@ about 5.5 minutes in Icarus, and since then the smoke case took 12 minutes
 28 seconds. In Verilator a case takes 30 to 50 seconds on one core. Most of the time goes
 into the 125 register frames of the configuration, each of which waits
 for its reply.
+
+The cases ``link_hold``, ``raw``, ``dr17`` and ``dr6``, and ``rst_core``
+with the release timed to the first record, were run in Verilator only
+(``make board-sim``), on a tree that already held parts of the template fit
+and the SDRAM unit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Words compared
+     - Mismatches
+     - Latency
+     - Words giving a latency
+     - Result
+   * - ``link_hold``
+     - 1095
+     - 0
+     - 16
+     - 768
+     - pass
+   * - ``raw``
+     - 256
+     - 0
+     - 16
+     - 165
+     - fail, 573 of 840 ``RAW_SAMPLE`` reads failed and 3 returned other
+       data
+   * - ``dr17``
+     - 2478
+     - 0
+     - 16
+     - 1742
+     - pass
+   * - ``dr6``
+     - 231
+     - 0
+     - 16
+     - 159
+     - pass
+   * - ``rst_core``
+     - 365
+     - 0
+     - 16
+     - 256
+     - pass
+
+In ``link_hold`` the read of ``LINK_STATUS`` landed in the first cycle
+after the hold at the 7th, 3rd and 4th request for links 0, 1 and 2. The
+first request (11 cycles) landed 2 or 3 cycles late, and later ones
+alternated between one cycle early and one cycle late before landing,
+because the spacing of two records varies by up to two ``core_clk``
+cycles. During each hold all 2,124 or so output words carried the link
+error bit and zero towers.
+
+In ``raw`` the buffer accepted line 200 in row 191. The reads of rows 128
+to 255 lie at 0x05000 to 0x05FFF, where the template fit's registers are
+decoded, and rows 384 to 391 at the SDRAM unit's 0x06000 to 0x060FF, so
+these reads fail or return fit registers. Every read outside these rows
+returned the driven word. Before the fit registers were decoded the case
+passed with the accepted row at 372 (840 words, none wrong). In a copy
+with ``RAW_SAMPLE`` moved to 0x08000 + 32·r + c it passed again, and with
+the buffer stopping 7 rows after the accept it failed on the 24 words of
+the eighth row.
+
+In ``dr17`` the arrival phases after power-up and the six relocks were
+1 1 13 1 1 1 13 for link 1 and 5 7 5 7 7 7 5 for link 2. Without
+calibration the same case gave 358 mismatches and latencies of 15 to 19
+crossings.
+
+In ``dr6`` every word from the first clock-lost frame until the bunch PLL
+had locked again, 2,033 µs after the last edge, was the clock-lost frame
+(81,284 words). ``BANK_ACTIVE`` read 1 and ``SWAP_COUNT`` 1 before the
+loss, 1 ms into it and after the pass that followed the relock.
+
+``make board-sim-faults`` caught 8 of its 9 runs. ``raw_short`` was not
+caught, because the eighth row after the accept (row 199) lies in the
+address range of the fit registers, so its read fails in the clean case as
+well. In the copy with ``RAW_SAMPLE`` at 0x08000 the same fault was caught.
+
+The cases with the SDRAM model on the pins were run in Verilator with
+``make board-sim`` on a tree based on commit 226e978. All 19 cases passed, and in every
+one the model counted two violations before ``sdram_rst`` ended at
+20.043 µs (the short ``sd_clk`` pulse above) and none after it. The counts
+of the cases that were there before did not change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Words compared
+     - Mismatches
+     - Latency
+     - Words giving a latency
+     - Result
+   * - ``dr2``
+     - 256
+     - 0
+     - 16
+     - 140
+     - pass
+   * - ``dr18``
+     - 256
+     - 0
+     - 16
+     - 120
+     - pass
+   * - ``dr11``
+     - 6,039
+     - 0
+     - 16
+     - 3,891
+     - pass
+   * - ``rst_fit``
+     - 387, and 125 in part
+     - 0
+     - 16
+     - 188
+     - pass
+   * - ``rst_sdram``
+     - 4,864
+     - 0
+     - 16
+     - 3,135
+     - pass
+
+In ``dr2`` and ``dr18`` all 70 fit registers of ``fit.txt`` read the
+model's values, with the crossing labels 816 ahead of the vector lines.
+
+In ``dr11`` the load of bin 2 took 31,544 ``core_clk`` cycles (263 µs)
+while capture ran and two host reads of bin 3 were made, and left bin 2
+in the active half. The host freeze gave ``FREEZE_ADDR`` 0x9809, so 38,922
+ring words in 77 blocks were checked, and the worst capture FIFO fill was
+41 entries. The freeze by the 1.2 µs clock stop gave 602 ring words, of
+which the last three pairs came after the last bunch-clock edge and were
+not compared. ``CAPTURE_STATUS`` read 0x0007000D after the relock.
+
+In ``rst_sdram`` the read of ``CAPTURE_STATUS`` reached the unit in the
+first cycle after the reset and read 0x00090000, ``HOST_CTRL`` read 0x4
+and the ``HOST_CTRL`` write failed. ``SDRAM_REFRESHES`` read 0 right after
+the port had opened again. The ring frozen afterwards began with
+the words of the pin crossing 91 crossings after the reset.
+
+In ``rst_fit`` the read reached the core in the first cycle after the
+reset. The counters then read 39 launched, 16 deferred and 6 dropped,
+where the model counts 37, 17 and 7 over the whole pass, because requests
+during the reset are counted as launched. In the 125 windows compared in
+part no frame word and no unflagged tower differed, and 5 flagged towers
+differed from the model, so fits were in flight and were abandoned.
+
+``rst_sdram`` also passed in Icarus (``vvp`` of ``build/tb/board.vvp``,
+16 minutes), with the same counts and the ring restarting 92 crossings
+after the reset. There the SDRAM model counted no violation at all, not
+even before ``sdram_rst`` ended.
+
+``make board-sim-faults`` then caught all 20 of its runs, the 11 of the
+fit, capture and reset checks among them, and ``raw_short`` as well, now
+that ``RAW_SAMPLE`` lies at 0x08000. ``sdram_no_quiet`` was first expected
+to end with the SDRAM model's report, but the controller's own bank-table
+check stops the run at the first ACT to an open bank, before the model can
+report it. The model's check was then seen to fail with ``slow_refresh``
+(``refresh overdue, 9 refreshes owed`` at 255.8 µs).
+
+On a later tree, based on commit e649640 with the register decode
+registered in ``board_top``, 16 of the 19 cases passed. ``raw`` failed
+with all 840 ``RAW_SAMPLE`` reads failed, ``dr17`` with towers of link 2
+one crossing late in pass 0, and ``dr11`` with a host-frozen ring of
+39,180 words that matches the driven words from no pin crossing, its
+first pair holding 0x1438 and 0x5438. The ring frozen by the clock loss in
+the same run was right.

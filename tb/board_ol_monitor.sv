@@ -28,6 +28,14 @@ module board_ol_monitor #(
   real         max_gap;
   logic        gap_armed;
 
+  // first pause of ol_clk while armed
+  int          pauses;
+  real         pause_begin;
+  real         pause_end;
+  logic [4:0]  pause_lanes;
+  int          pause_changes;
+  int          boundary_losses;
+
   logic        clk_late;
   logic [11:0] shift [0:4];
   int          bit_crossing [0:11];
@@ -59,6 +67,11 @@ module board_ol_monitor #(
     max_gap = 0.0;
     last_edge_time = 0.0;
     gap_armed = 1'b0;
+    pauses = 0;
+    pause_begin = 0.0;
+    pause_end = 0.0;
+    boundary_losses = 0;
+    pause_changes = 0;
     last_bunch_edge = 0.0;
     for (int i = 0; i < 12; i++)
       good_run[i] = 0;
@@ -75,12 +88,24 @@ module board_ol_monitor #(
     rise_offset = $realtime - last_bunch_edge;
   end
 
-  // clock gap
+  // clock gap and the first pause
   always @(ol_clk) begin
     if (gap_armed && $realtime - last_edge_time > max_gap)
       max_gap = $realtime - last_edge_time;
+    if (gap_armed && $realtime - last_edge_time > 20000.0) begin
+      if (pauses == 0) begin
+        pause_begin = last_edge_time;
+        pause_end = $realtime;
+        pause_lanes = {ol_frame, ol_lane};
+      end
+      pauses++;
+    end
     last_edge_time = $realtime;
   end
+
+  always @(ol_frame, ol_lane)
+    if (gap_armed && pauses == 0 && $realtime - last_edge_time > 5000.0)
+      pause_changes++;
 
   always @(clk_late) begin
     shift[0] = {shift[0][10:0], ol_frame};
@@ -110,7 +135,8 @@ module board_ol_monitor #(
           relocks++;
           for (int i = 0; i < 12; i++)
             good_run[i] = (i == phase) ? LOCK_WORDS : 0;
-          $display("%t ol_monitor: word boundary found, frame %h", $realtime, shift[0]);
+          $display("%t ol_monitor: word boundary found at bit %0d of 12, frame %h", $realtime, phase,
+                   shift[0]);
         end
       end else if (good_run[phase] > 0) begin
         if (!frame_ok(shift[0])) begin
@@ -119,6 +145,7 @@ module board_ol_monitor #(
           if (bad_run >= 2) begin
             locked = 1'b0;
             good_run[phase] = 0;
+            boundary_losses++;
             $display("%t ol_monitor: word boundary lost", $realtime);
           end
         end else begin

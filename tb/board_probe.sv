@@ -10,9 +10,12 @@ module board_probe;
   int bus_file;
 
   initial begin
+    string name;
     bus_writes = 0;
     bus_errors = 0;
-    bus_file = $fopen("probe_bus.txt", "w");
+    if (!$value$plusargs("probe_file=%s", name))
+      name = "probe_bus.txt";
+    bus_file = $fopen(name, "w");
   end
 
   always @(posedge board_tb.host.busy)

@@ -167,12 +167,15 @@ module link_rx
 
   // link domain reset request
   logic       hold_sync;
+  logic       host_hold;
   logic       retrain;
   logic [3:0] reset_stretch;
   logic       reset_request;
 
   link_sync u_hold_sync (.clk(core_clk), .d(link_hold), .q(hold_sync));
 
+  // A host hold skips the stretch, so the link domain leaves reset in the
+  // cycle after the hold ends and an access can be timed against it.
   always_ff @(posedge core_clk) begin
     if (rst_loss || hold_sync || !clock_ok || retrain) begin
       reset_stretch <= '1;
@@ -180,7 +183,7 @@ module link_rx
     end else if (reset_stretch != 0) begin
       reset_stretch <= reset_stretch - 4'd1;
     end else begin
-      reset_request <= 1'b0;
+      reset_request <= host_hold;
     end
   end
 
@@ -424,11 +427,13 @@ module link_rx
   logic       write_q;
   logic [6:0] offset_q;
   logic [6:0] wdata_q;
+  logic [7:0] hold_q;
 
   always_ff @(posedge core_clk) begin
     write_q  <= bus_valid && bus_write && mapped && !rst_cfg;
     offset_q <= offset;
     wdata_q  <= bus_wdata[6:0];
+    hold_q   <= bus_wdata[15:8];
   end
 
   assign write_strobe = write_q;
@@ -437,7 +442,24 @@ module link_rx
 
   logic unused_wdata;
 
-  assign unused_wdata = ^bus_wdata[31:7];
+  assign unused_wdata = ^{bus_wdata[31:16], bus_wdata[7]};
+
+  // host hold, a level or a count of core_clk cycles
+  logic [7:0] hold_cycles;
+
+  always_ff @(posedge core_clk) begin
+    if (rst_cfg) begin
+      host_hold   <= 1'b0;
+      hold_cycles <= '0;
+    end else if (write_strobe && offset_q == 7'h00) begin
+      host_hold   <= wdata_q[3];
+      hold_cycles <= wdata_q[3] ? hold_q : 8'd0;
+    end else if (hold_cycles != 0) begin
+      hold_cycles <= hold_cycles - 8'd1;
+      if (hold_cycles == 8'd1)
+        host_hold <= 1'b0;
+    end
+  end
 
   always_ff @(posedge core_clk) begin
     clear_counters <= 1'b0;
@@ -473,6 +495,7 @@ module link_rx
     status[0]     = aligned;
     status[1]     = clock_ok;
     status[2]     = read_error;
+    status[3]     = reset_request;
     status[14:8]  = result_tap;
     status[20:16] = {1'b0, result_phase};
     status[26:24] = read_delay;
@@ -487,7 +510,7 @@ module link_rx
         case (offset[6:3])
           4'h0:
             case (offset[2:0])
-              3'd0: bus_rdata <= {30'd0, cal_valid, 1'b0};
+              3'd0: bus_rdata <= {16'd0, hold_cycles, 4'd0, host_hold, 1'b0, cal_valid, 1'b0};
               3'd1: bus_rdata <= status;
               3'd2: bus_rdata <= {27'd0, cal_phase};
               default: ;
