@@ -37,11 +37,11 @@ test exists and passes.
      - Two loop pipelines with 32 multipliers and 14 contexts, fit weights
        per time step, up to 6 launches per crossing, and a saturated tower
        beyond that (see DR-18).
-     - fit unit testbench fit_core_tb on the vectors of dr2_clip_tower, 1,
-       2 and 6 clipped channels of one tower at N = 3 and N = 5, and 12 in
-       one crossing, towers bit for bit at the pins in crossing j+16
-     - pass in the unit testbench, the fit misses its size and timing
-       budgets
+     - fit unit testbench fit_core_tb and board case dr2 on the vectors of
+       dr2_clip_tower, 1, 2 and 6 clipped channels of one tower at N = 3
+       and N = 5, and 12 in one crossing, towers bit for bit at the pins in
+       crossing j+16
+     - pass, the fit misses its size and timing budgets
    * - DR-3
      - An accept with 24 channels takes 54 crossings on 4 multipliers. At an
        L1A latency of 100 crossings the ninth accept of a burst reads a
@@ -121,7 +121,7 @@ test exists and passes.
      - SDRAM unit testbench sdram_unit_tb (every ring word, timestamp
        record and freeze field at full rate with a load and host reads),
        board testbench case dr11_capture
-     - pass in the unit testbench, board case BOARD_DR11
+     - pass in the unit testbench and in board case dr11
    * - DR-12
      - An update that loads but hangs never reboots. A boot record cleared
        only with bunch clock and host drops a good update started without
@@ -189,12 +189,11 @@ test exists and passes.
      - Two loop pipelines of 7 contexts with 32 multipliers, a launch rule
        and selection order, a deferred queue, and defined tower and event
        results when every slot is busy (budgets manual, Template fit).
-     - fit unit testbench fit_core_tb on the vectors of dr18_fit_overlap, 6
-       clipped in n and 1 in n+1 at N = 3, then 6 and 6 in consecutive
-       crossings, towers bit for bit against the model, and model tests of
-       the slot outcomes
-     - pass in the unit testbench, the fit misses its size and timing
-       budgets
+     - fit unit testbench fit_core_tb and board case dr18 on the vectors of
+       dr18_fit_overlap, 6 clipped in n and 1 in n+1 at N = 3, then 6 and 6
+       in consecutive crossings, towers bit for bit against the model, and
+       model tests of the slot outcomes
+     - pass, the fit misses its size and timing budgets
    * - DR-19
      - A register access to a link whose clock has stopped never completes,
        and the register bus hangs.
