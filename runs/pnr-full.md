@@ -444,6 +444,65 @@ fewer by about 56 a second, so the run has no routed figures. The margin
 won in run K does not cover the landed units, and the fit has to shrink to
 its budget before a routed run of the whole design means anything.
 
+## Run M, the fit at 25,700 LUT, four seeds and router2
+
+Commit e649640 shrinks the template fit (request side rebuilt, tables in
+one copy, last-fit and late-fit tables in LUT RAM) and registers the bus
+decode of `board_top`. It was synthesized with `make synth` and run with
+`make pnr-seeds` (heap placer, router1, one thread per seed, seeds 1, 11,
+23 and 37 side by side). Because router1 had made no routed result in run
+L, seeds 1 and 11 were also run with `--router router2`, the router that
+routed where router1 stalled in the first runs of this record. Synthesis
+gives 54,252 LUT (65 % of the device), 38,566 FF, 77 DP16KD and 136
+MULT18X18D:
+
+```
+budget unit                          LUT  budget  DP16KD  budget    MULT  budget  result
+link receivers                      5695    3600       0       0       0       0  over in LUT
+normalizer, raw-sample buffer       5512    3000      10      12       0       0  over in LUT
+filter engines                      9152   17600      48      48      96      96  within
+bank selector, tracker, loader      3835    4500       1       3       6       6  within
+template fit                       24874    5000      14       9      34      32  over in LUT, DP16KD, MULT18X18D
+time, quality, event builder           -    5000       -      68       -       4  not built
+tower sums, output link             1312    1200       0       0       0       0  over in LUT
+SDRAM unit                          2340    2500       3       6       0       0  within
+MAC, registers, clocks              1294    5500       1      12       0       0  within
+```
+
+nextpnr's estimates after placement, before routing:
+
+| Seed | core_clk | fit_clk | sdram_clk | link_clk 0 / 1 / 2 |
+| --- | --- | --- | --- | --- |
+| 1 | 66.86 | 62.45 | 168.04 | 124.18 / 156.62 / 100.88 |
+| 11 | 71.81 | 53.17 | 181.26 | 117.83 / 158.30 / 96.65 |
+| 23 | 66.36 | 54.06 | 144.38 | 113.68 / 153.63 / 102.81 |
+| 37 | 66.66 | 59.02 | 166.31 | 121.29 / 175.53 / 100.88 |
+
+In run K the same estimate was 95.1 MHz for `core_clk` and 163 to 200 MHz
+for the link clocks, and routing raised `core_clk` to 136.7 MHz. Here the
+link clocks, which no change of this record touched, are estimated 35 %
+lower, so the placement is crowded around the links and the fit, not held
+back by one path.
+
+No run finished routing. After about 59 minutes of router1 the overused
+arcs stood at 129,696 on seed 1 and 149,188 to 153,551 on seeds 11, 23
+and 37, falling by about 600 a minute on seed 1, which would need more
+than three hours more. Router2 on seeds 1 and 11 went from 55,714 and
+60,032 overused wires at its fourth iteration to 67,201 and 74,326 at its
+tenth and ninth, so it did not converge. All six runs were stopped, and
+run M has no routed figures, no placement picture and no hold report.
+
+| Attempt | Commit | Template fit LUT | Result |
+| --- | --- | --- | --- |
+| run L, seed 1, router1 | 98a246b | 29,708 | stopped after 18 minutes, 195,869 arcs unrouted |
+| run M, four seeds, router1 | e649640 | 24,874 | stopped after 59 minutes, 129,696 to 153,551 overused |
+| run M, seeds 1 and 11, router2 | e649640 | 24,874 | overuse rising after nine iterations, stopped |
+
+The cause is the size of the new units against the fabric around them,
+not one long path: the fit must come down towards its budget, and the
+link receivers and the normalizer towards theirs, before a routed run of
+the whole design can be expected.
+
 ## Not checked
 
 The core_clk margin of run J is 0.1 % on seed 11 and 7 to 10 % on the
@@ -453,7 +512,7 @@ units that are not yet built will take some of it. The four seeds of run K
 ran one after another, not side by side through `make pnr-seeds`. The
 register decodes of the links and of `board_top` and the bank selection's
 pattern RAM path are not changed. The design with the template fit, the
-tracker and the SDRAM unit (run L) was placed but not routed, so its
-clocks, `fit_clk` among them, have no routed figures. Hold is taken as met
+tracker and the SDRAM unit (runs L and M) was placed but not routed to the
+end, so its clocks, `fit_clk` among them, have no routed figures. Hold is taken as met
 because routing completed and nextpnr printed no hold violation. The
 bitstream was not packed in these runs.
