@@ -262,6 +262,13 @@ per crossing. ``bank_select`` has no port for the flag, so ``calo_core``
 reads it through the hierarchy. Yosys ``read_slang``, Verilator and Icarus
 Verilog accept the reference, and it breaks if the register is renamed.
 
+A window counts only when every link has been aligned for at least ten
+crossings at its slot-1 result, because an unaligned link delivers zero
+codes that the pedestal subtraction turns into samples near minus the
+pedestal. The condition is taken with the slot-1 result and held for the
+window's other two slots, so a window counts for all three slots or for
+none.
+
 Each channel has a 24-bit sum, to which every valid P result of an empty
 window is added, sign-extended. A window counter advances at slot 0, the
 last result of a window. One cycle after the slot-0 result of the 256th
@@ -623,9 +630,11 @@ planted fault each. It first runs the unchanged design, which must pass.
 
 ``make bin-align-unit`` runs ``bin_align_tb``, which holds link 0
 unaligned for 600 crossings with zero codes against pedestals of 1000 and
-checks that no tracker period ends, then aligns it and checks that periods
-end with STAT and ACF zero. It runs again on a copy of ``calo_core``
-without the alignment gate, where it must fail.
+checks that no tracker period ends and that ``PEDESTAL_MEAN`` of channel 0
+stays zero, then aligns it and checks that periods end with STAT and ACF
+zero. It runs again on two copies of ``calo_core``, one without the
+tracker's alignment gate and one without the pedestal monitor's, and must
+fail on both.
 
 ``make bin-core-unit`` builds and runs the testbench in Verilator, with
 its C++ compiled without optimization, which takes about 15 s to build and

@@ -233,10 +233,12 @@ test exists and passes.
        climbs to bin 3.
      - serious
      - The tracker takes a window only after every link has been aligned
-       for seven crossings.
+       for seven crossings, and the pedestal monitor, which has the same
+       exposure, after ten.
      - unit test bin_align_tb, link 0 unaligned for 600 crossings, no
-       period ends, then STAT zero; fails on a copy without the gate
-     - pass. The pedestal monitor has the same exposure and no fix yet
+       period ends and no pedestal mean is latched, then STAT zero; fails
+       on copies without either gate
+     - pass
    * - DR-23
      - In automatic mode a load with a bad checksum is not retried. When
        STAT stays between the thresholds after the failed load, no new

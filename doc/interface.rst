@@ -399,7 +399,7 @@ power-up reset, so a ring frozen by a clock loss keeps its freeze record.
      - ``PEDESTAL_MEAN``
      - RO
      - mean of P of channel c over the last 256 windows whose reference
-       crossing was empty, signed, bits 15:0, updated every 256 such windows
+       crossing was empty and whose links were aligned, signed, bits 15:0, updated every 256 such windows
    * - 0x03000
      - ``RAW_CTRL``
      - RW

@@ -50,27 +50,39 @@ model-stats-bins:
 	@mkdir -p $(BUILD)/model
 	$(PYTHON) -m model.calo.bin_stats --json $(BUILD)/model/bin_statistics.json
 
-# An unaligned link must keep the tracker from using windows. The same
-# testbench runs on a copy of calo_core without the alignment gate and must
-# fail there.
-BIN_ALIGN_GATE := tracker_flags[e] = sel_flags[e] | {aligned_run < 4'd7, 1'b0};
+# An unaligned link must keep the tracker and the pedestal monitor from
+# using windows. The same testbench runs on two copies of calo_core, one
+# without each gate, and must fail on both.
+BIN_ALIGN_GATE    := tracker_flags[e] = sel_flags[e] | {aligned_run < 4'd7, 1'b0};
+BIN_ALIGN_PEDGATE := assign window_empty = stream_valid && !filled_line[4] && ped_aligned;
+BIN_ALIGN_FAULTS  := gate_removed pedestal_gate_removed
 
 TEST_TARGETS += bin-align-unit
 .PHONY: bin-align-unit
 
+# $(1) name, $(2) calo_core source
+define bin_align_build
+	verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -CFLAGS -O0 \
+	  --top-module bin_align_tb -Mdir $(BINS_BUILD)/align/$(1) -o bin_align_tb \
+	  $(filter-out rtl/core/calo_core.sv,$(BINS_SOURCES)) $(2) \
+	  tb/unit/bin_align_tb.sv > $(BINS_BUILD)/align/$(1).log 2>&1 || { tail -20 $(BINS_BUILD)/align/$(1).log; exit 1; }
+endef
+
 bin-align-unit:
-	@mkdir -p $(BINS_BUILD)/align/gate_removed
-	@grep -qF "$(BIN_ALIGN_GATE)" rtl/core/calo_core.sv || { echo "alignment gate not found in calo_core.sv"; exit 1; }
+	@mkdir -p $(BINS_BUILD)/align/gate_removed $(BINS_BUILD)/align/pedestal_gate_removed
+	@grep -qF "$(BIN_ALIGN_GATE)" rtl/core/calo_core.sv || { echo "tracker alignment gate not found in calo_core.sv"; exit 1; }
+	@grep -qF "$(BIN_ALIGN_PEDGATE)" rtl/core/calo_core.sv || { echo "pedestal alignment gate not found in calo_core.sv"; exit 1; }
 	sed 's/ | {aligned_run < 4.d7, 1.b0};/;/' rtl/core/calo_core.sv > $(BINS_BUILD)/align/gate_removed/calo_core.sv
-	@! cmp -s rtl/core/calo_core.sv $(BINS_BUILD)/align/gate_removed/calo_core.sv || { echo "planted fault changed nothing"; exit 1; }
-	verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -CFLAGS -O0 \
-	  --top-module bin_align_tb -Mdir $(BINS_BUILD)/align/vsim -o bin_align_tb \
-	  $(BINS_SOURCES) tb/unit/bin_align_tb.sv > $(BINS_BUILD)/align/vsim.log 2>&1 || { tail -20 $(BINS_BUILD)/align/vsim.log; exit 1; }
-	verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -CFLAGS -O0 \
-	  --top-module bin_align_tb -Mdir $(BINS_BUILD)/align/vsim_fault -o bin_align_tb \
-	  $(filter-out rtl/core/calo_core.sv,$(BINS_SOURCES)) $(BINS_BUILD)/align/gate_removed/calo_core.sv \
-	  tb/unit/bin_align_tb.sv > $(BINS_BUILD)/align/vsim_fault.log 2>&1 || { tail -20 $(BINS_BUILD)/align/vsim_fault.log; exit 1; }
-	$(BINS_BUILD)/align/vsim/bin_align_tb > $(BINS_BUILD)/align/run.log 2>&1; cat $(BINS_BUILD)/align/run.log | grep -E "^(PASS|FAIL)"
+	sed 's/ \&\& ped_aligned;/;/' rtl/core/calo_core.sv > $(BINS_BUILD)/align/pedestal_gate_removed/calo_core.sv
+	@for fault in $(BIN_ALIGN_FAULTS); do \
+	  ! cmp -s rtl/core/calo_core.sv $(BINS_BUILD)/align/$$fault/calo_core.sv || { echo "$$fault: planted fault changed nothing"; exit 1; }; done
+	$(call bin_align_build,vsim,rtl/core/calo_core.sv)
+	$(call bin_align_build,vsim_gate_removed,$(BINS_BUILD)/align/gate_removed/calo_core.sv)
+	$(call bin_align_build,vsim_pedestal_gate_removed,$(BINS_BUILD)/align/pedestal_gate_removed/calo_core.sv)
+	$(BINS_BUILD)/align/vsim/bin_align_tb > $(BINS_BUILD)/align/run.log 2>&1; grep -E "^(PASS|FAIL)" $(BINS_BUILD)/align/run.log
 	@grep -q "^PASS bin_align_tb" $(BINS_BUILD)/align/run.log
-	$(BINS_BUILD)/align/vsim_fault/bin_align_tb > $(BINS_BUILD)/align/fault.log 2>&1; grep -E "^FAIL" $(BINS_BUILD)/align/fault.log | head -3
-	@grep -q "^FAIL bin_align_tb" $(BINS_BUILD)/align/fault.log && echo "gate_removed: planted fault caught"
+	@for fault in $(BIN_ALIGN_FAULTS); do \
+	  $(BINS_BUILD)/align/vsim_$$fault/bin_align_tb > $(BINS_BUILD)/align/$$fault.run.log 2>&1; \
+	  grep -E "^FAIL" $(BINS_BUILD)/align/$$fault.run.log | head -2; \
+	  grep -q "^FAIL bin_align_tb" $(BINS_BUILD)/align/$$fault.run.log || { echo "$$fault: planted fault not caught"; exit 1; }; \
+	  echo "$$fault: planted fault caught"; done

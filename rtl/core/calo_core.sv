@@ -205,6 +205,23 @@ module calo_core
     end
   end
 
+  // An unaligned link delivers zero codes, which pass the pedestal
+  // subtraction as large clean high-gain samples. The tracker takes a
+  // window only after every link has been aligned for seven crossings, and
+  // the pedestal monitor, which sees the window four crossings later, after
+  // ten.
+  logic [3:0]                   aligned_run;
+  logic [NUM_ENGINES-1:0][1:0]  tracker_flags;
+
+  always_ff @(posedge core_clk) begin
+    if (rst_cfg)
+      aligned_run <= 4'd15;
+    else if (!(&link_aligned))
+      aligned_run <= '0;
+    else if (bank_phase == 2'd0 && aligned_run != 4'd15)
+      aligned_run <= aligned_run + 4'd1;
+  end
+
   // pedestal monitor
   // The reference flag of window j is held from phase 1 of crossing j+3 to
   // phase 0 of j+4, and the window's P results leave in crossing j+8. The
@@ -221,7 +238,15 @@ module calo_core
     if (bank_phase == 2'd2)
       filled_line <= {filled_line[3:0], ref_filled};
 
-  assign window_empty = stream_valid && !filled_line[4];
+  // the gate is taken with the first slot so a window counts whole or not at all
+  logic ped_aligned, ped_aligned_q;
+
+  always_ff @(posedge core_clk)
+    if (stream_slot == 2'd1)
+      ped_aligned_q <= (aligned_run >= 4'd10);
+
+  assign ped_aligned  = (stream_slot == 2'd1) ? (aligned_run >= 4'd10) : ped_aligned_q;
+  assign window_empty = stream_valid && !filled_line[4] && ped_aligned;
 
   always_ff @(posedge core_clk) begin
     mean_latch <= 1'b0;
@@ -404,21 +429,6 @@ module calo_core
     .tower, .tower_flag, .frame_bcr, .frame_link_error,
     .ol_lane, .ol_frame, .ol_clk
   );
-
-  // An unaligned link delivers zero codes, which pass the pedestal
-  // subtraction as large clean high-gain samples, so the tracker takes a
-  // window only after every link has been aligned for seven crossings.
-  logic [3:0]                   aligned_run;
-  logic [NUM_ENGINES-1:0][1:0]  tracker_flags;
-
-  always_ff @(posedge core_clk) begin
-    if (rst_cfg)
-      aligned_run <= 4'd15;
-    else if (!(&link_aligned))
-      aligned_run <= '0;
-    else if (bank_phase == 2'd0 && aligned_run != 4'd15)
-      aligned_run <= aligned_run + 4'd1;
-  end
 
   always_comb
     for (int e = 0; e < NUM_ENGINES; e++)

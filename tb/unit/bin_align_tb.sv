@@ -98,7 +98,7 @@ module bin_align_tb;
     repeat (3 * count) tick();
   endtask
 
-  logic [31:0] periods_unaligned, periods_aligned, stat, acf0;
+  logic [31:0] periods_unaligned, periods_aligned, stat, acf0, mean_unaligned, mean_aligned;
 
   initial begin
     repeat (12) tick();
@@ -110,13 +110,22 @@ module bin_align_tb;
       write_reg(32'(REG_PED_BASE) + 4 * c, PEDESTAL_CODE);
     write_reg(32'(REG_BANK_BASE) + 32'h10, 7);
 
+    // P of channel 0 is its newest sample, so its pedestal mean shows what was counted
+    write_reg(32'(REG_ENGINE_BASE) + 32'h11, 1);
+    write_reg(32'(REG_COEF_BASE) + 5 * 32'h200, 0);
+
     // link 0 unaligned: its windows hold -1000 in high gain and must not be used
     link_aligned = 3'b110;
     crossings(UNALIGNED);
     read_reg(32'(REG_BANK_BASE) + 32'h21, periods_unaligned);
+    read_reg(32'(REG_PED_MEAN_BASE), mean_unaligned);
     if (periods_unaligned != 0) begin
       fails++;
       $display("FAIL %0d tracker periods ended while link 0 was unaligned", periods_unaligned);
+    end
+    if (mean_unaligned != 0) begin
+      fails++;
+      $display("FAIL PEDESTAL_MEAN of channel 0 is %0d while link 0 was unaligned", $signed(mean_unaligned[15:0]));
     end
 
     // aligned again: every sample is zero after the pedestal
@@ -125,6 +134,7 @@ module bin_align_tb;
     read_reg(32'(REG_BANK_BASE) + 32'h21, periods_aligned);
     read_reg(32'(REG_BANK_BASE) + 32'h20, stat);
     read_reg(32'(REG_BANK_BASE) + 32'h28, acf0);
+    read_reg(32'(REG_PED_MEAN_BASE), mean_aligned);
     if (periods_aligned == periods_unaligned) begin
       fails++;
       $display("FAIL no tracker period ended after the link aligned");
@@ -132,6 +142,11 @@ module bin_align_tb;
     if (stat != 0 || acf0 != 0) begin
       fails++;
       $display("FAIL STAT %0d and ACF_0 %0d after the link aligned, zero expected", $signed(stat), $signed(acf0));
+    end
+
+    if (mean_aligned != 0) begin
+      fails++;
+      $display("FAIL PEDESTAL_MEAN of channel 0 is %0d after the link aligned", $signed(mean_aligned[15:0]));
     end
 
     if (fails == 0)

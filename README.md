@@ -176,12 +176,10 @@ run unless a line names another.
 18. The read in the first cycle after a link hold (`link_hold` case) is
     found by measurement: the hold count is corrected from request to
     request, and the case needed 7, 3 and 4 requests for links 0, 1 and 2.
-19. The pedestal monitor still averages windows of an unaligned link
-    (the same exposure as DR-22, fixed only for the tracker).
-20. Open findings of the review of the new units: DR-24, DR-27 (`fit_rst`
+19. Open findings of the review of the new units: DR-24, DR-27 (`fit_rst`
     alone still assigns launch slots), DR-29, DR-30 and DR-32
     (`doc/design_review.rst`).
-21. The fit's request side drops a new request of a channel that still has
+20. The fit's request side drops a new request of a channel that still has
     a request in the deferred queue (counted in `FIT_DROPPED`), a rule the
     budgets manual does not have. No unit case makes a channel request
     again while its queued entry is pending, or right after its entry took
@@ -189,20 +187,20 @@ run unless a line names another.
     comparison test that is not committed. The fit table write port and
     the order of late-fit entries are checked only by tests outside the
     repository.
-22. The tracker model does not time the serial forming of STAT, so it
+21. The tracker model does not time the serial forming of STAT, so it
     keeps a period that ends within P + 66 cycles before a loss reset,
     which the board drops; the bin testbench keeps its loss reset away
     from period ends. The `TRACKER_PERIOD` limit of 23 is checked in the
     model only. The tracker runs use steady deposit rates; a host must
     derive thresholds for its real bunch pattern.
-23. SDRAM host transfers take up to 135 µs for 128 words during a bin
+22. SDRAM host transfers take up to 135 µs for 128 words during a bin
     load, because each host word waits behind the capture words fenced
     ahead of it. The worst capture FIFO fill (43 entries) comes from one
     run, not from a proof of the bound.
-24. `make model-variants`: the register-protocol variants no_session_id
+23. `make model-variants`: the register-protocol variants no_session_id
     and shared_session sometimes report a different assertion first, so
     the target can fail on them although the broken model is caught.
-25. In the board testbench the SDRAM model counts two violations from a
+24. In the board testbench the SDRAM model counts two violations from a
     1.1 ns `sd_clk` pulse 13 ns before `sdram_rst` ends, when the local PLL
     model moves to its locked phase. They are reported but do not fail a
     case, because data sheets require a stable clock only from the start
@@ -210,7 +208,7 @@ run unless a line names another.
     not known. dr11 compares no towers after its weight load, because the
     library's weights differ from the configured ones, and rst_fit does
     not judge the fit counters or the flagged towers during the reset.
-26. A register decode stage in `board_top` that removed the decode from
+25. A register decode stage in `board_top` that removed the decode from
     the worst `core_clk` paths of run K made the board cases raw, dr17 and
     dr11 fail (RAW_SAMPLE answers fell outside the master's window) and
     was taken out again. The place-and-route runs of commit e649640 carry
