@@ -213,3 +213,13 @@ run unless a line names another.
     dr11 fail (RAW_SAMPLE answers fell outside the master's window) and
     was taken out again. The place-and-route runs of commit e649640 carry
     it.
+26. `make model-tables` still writes the stationary bin thresholds
+    (`bins.txt`), which assume pileup in every crossing; the thresholds
+    that the tracker needs for a bunch pattern come from
+    `tracker.expected_statistic` (`make model-stats-bins`).
+27. The multiplier wrapper of the fit repeats most of the engine's, the
+    unit testbenches each carry their own copy of the shared clock grid,
+    and the planted-fault scripts of the fit, the bins and the SDRAM unit
+    match exact RTL lines, so a rewritten line makes them fail until their
+    text is updated. The DP16KD black box for synthesis sits in
+    `rtl/sdram/sdram_ram.sv` rather than in `rtl/primitives_bb.sv`.
