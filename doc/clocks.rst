@@ -172,10 +172,14 @@ start from their initial values, which form the power-on reset.
      - as ``rst_loss``
      - as ``rst_loss``
 
-``clock_lost`` is high from power-up until the first lock, and during every
-loss. ``LOSS_COUNT`` counts its rising edges, so a board that powers up
-without the bunch clock counts no loss. ``rst_cfg`` clears ``LOSS_COUNT``
-and ``SCRATCH``.
+``clock_lost`` and the lamp registers run on ``core_clk``, which starts
+when the local PLL locks, about 11 µs after configuration. Until then they
+hold their configuration value of zero, so the lamps are off and ``led[3]``
+does not yet show the loss. ``clock_lost`` is high from the first
+``core_clk`` cycles until the first lock, and during every loss.
+``LOSS_COUNT`` counts its rising edges, so a board that powers up without
+the bunch clock counts no loss. ``rst_cfg`` clears ``LOSS_COUNT`` and
+``SCRATCH``.
 
 Crossings
 ---------

@@ -192,12 +192,18 @@ while the loader writes fails.
 Bank selection
 --------------
 
-``bcr_pad`` and ``l1a_pad`` are sampled in the cycle whose ``xphase``
-equals ``TRIGGER_PHASE``. The value sampled in core crossing c is taken to
-be the pad state of input crossing c. A ``TRIGGER_PHASE`` of 3 never
-samples. Both samples pass through a line of three registers that shifts
-at phase 0, so ``bcr_link`` and ``l1a_link`` give the input crossing whose
-link words are presented in phase 0.
+``bcr_pad`` and ``l1a_pad`` are sampled at the ``core_clk`` edge that ends
+the cycle whose ``xphase`` equals ``TRIGGER_PHASE`` (p). That edge lies
+8.33·(p+1) + 2.08 ns after the bunch-clock edge of crossing c at the PLL
+input, so phase 0 samples at 10.4 ns, phase 1 at 18.8 ns and phase 2 at
+2.08 ns after the next bunch-clock edge. The value sampled in core crossing
+c is taken to be the pad state of input crossing c, which holds while the
+inputs are stable in the window that the interface manual gives for p
+(Trigger inputs). With phase 2 an input that changes within about 2 ns
+after the bunch-clock edge is taken from the next crossing. A
+``TRIGGER_PHASE`` of 3 never samples. Both samples pass through a line of
+three registers that shifts at phase 0, so ``bcr_link`` and ``l1a_link``
+give the input crossing whose link words are presented in phase 0.
 
 The bunch counter runs two crossings ahead of the link words. It is zero
 in the crossing whose BCR was sampled and wraps after ``ORBIT_LENGTH`` - 1

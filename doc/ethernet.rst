@@ -396,6 +396,75 @@ bits 3:0 while ``eth_clk`` is high and bits 7:4 while it is low.
 ``rgmii_tx_clk`` is ``eth_clk90`` through its own ``ODDRX1F``, so its edges
 fall 2 ns into each nibble.
 
+Interface timing
+----------------
+
+The receive pads go straight into ``IDDRX1F`` cells clocked by
+``rgmii_rx_clk``, which enters at a PCLK pin and reaches them over the
+primary network. No input delay is used. The board therefore relies on the
+PHY to delay its receive clock into the middle of the nibble (RGMII with
+the receive delay on). The forwarded ``rgmii_tx_clk`` already lies 2 ns
+into each nibble, so the PHY must add no transmit delay. The PHY must be
+strapped or programmed for receive clock delay on and transmit clock delay
+off. A PHY left in plain RGMII, the default of several parts, puts its
+receive data edge-aligned with the clock.
+
+The figures marked assumed must be checked against the chosen PHY's data
+sheet, the board layout and the device timing model.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Source
+   * - nibble period, half of ``rgmii_rx_clk``
+     - 4.0 ns, 3.6 ns at 45% duty cycle
+     - RGMII 2.0, 125 MHz
+   * - PHY receive data valid around each clock edge, delay on
+     - 1.2 ns before, 1.2 ns after
+     - assumed, RGMII 2.0 transmitter figures with internal delay
+   * - PHY receive data to clock skew, delay off
+     - ±0.5 ns
+     - assumed, RGMII 2.0
+   * - PHY input setup and hold, transmit delay off
+     - 1.0 ns, 1.0 ns
+     - assumed, RGMII 2.0 receiver figures
+   * - board skew between a data line and its clock
+     - ±0.1 ns
+     - assumed, length-matched traces
+   * - ``rgmii_rx_clk`` pin to ``IDDRX1F`` clock, less the data pin to
+       ``IDDRX1F`` data, d
+     - 1.5 to 3.0 ns
+     - assumed, primary network insertion
+   * - ``IDDRX1F`` setup and hold
+     - 0.3 ns, 0.3 ns
+     - assumed
+   * - ``eth_clk`` to ``eth_clk90`` skew at the output cells, less the
+       difference of their output paths
+     - ±0.3 ns
+     - assumed
+
+Receive. The sample is taken d after the clock edge at the pins. With the
+PHY's receive delay on, the data stay valid for at least 1.2 ns less the
+board skew after the edge, so the hold margin is 1.1 − d − 0.3 ns, which is
+−0.7 to −2.2 ns. The setup margin is 1.1 + d − 0.3 ns, 2.3 to 3.8 ns. With
+the figures of simulation (d = 0) the hold margin is 0.8 ns. The receive
+budget therefore shows no margin on the device with the assumed insertion
+delay. A PHY with its receive delay off would be sampled d after the edge
+at which it changed its data, with a setup margin of d − 0.6 − 0.3 ns and
+a hold margin of 3.6 − 0.6 − d − 0.3 ns, positive only for d between
+0.9 and 2.7 ns, and it fails in simulation. Neither setting can be shown to
+work until d is known from the routed design.
+
+Transmit. Data change at the ``eth_clk`` edges and ``rgmii_tx_clk``
+changes 2.0 ns later, so at the PHY the data lead each clock edge by
+2.0 ns and follow it by 2.0 ns at the nominal half period, less the
+0.3 ns clock skew and the 0.1 ns board skew. Against the PHY's 1.0 ns
+setup and hold this leaves 0.6 ns on each side, with the PLL outputs
+assumed at a 50% duty cycle. A PHY that adds its own transmit delay of
+about 2 ns would sample at the data change.
+
 Clock loss
 ----------
 

@@ -148,7 +148,8 @@ whether it has a derandomizer slot.
        queued
    * - 16 events hold a slot
      - overflow: ``EVT_OVERFLOWS`` counts, and the token is sent as a
-       16-byte header with status bit 0 and an empty mask
+       16-byte header with status bit 0, status bits 1 to 4 zero and an
+       empty mask
    * - 32 tokens wait
      - lost: ``EVT_LOST`` counts, the trigger number is used and nothing
        is sent

@@ -298,11 +298,13 @@ States
    * - 0
      - ``START``
      - golden
-     - wait for the updater's start-up, stay on a failed identification
+     - wait for the updater's start-up, go to ``STAY`` on a failed
+       identification
    * - 1
      - ``READ``
      - golden
-     - read the record, stay when it holds ``MAX_ATTEMPTS`` (3) marks
+     - read the record, go to ``STAY`` when it holds ``MAX_ATTEMPTS`` (3)
+       marks
    * - 2
      - ``COUNT``
      - golden

@@ -30,12 +30,14 @@ inputs in bank 3 on the right side.
      - in
      - 1
      - LVDS
-     - level-1 accept, one crossing high per accept
+     - level-1 accept, one crossing high per accept, stable in the window of
+       ``TRIGGER_PHASE`` (Trigger inputs)
    * - ``bcr``
      - in
      - 1
      - LVDS
-     - bunch counter reset, one crossing high per orbit
+     - bunch counter reset, one crossing high per orbit, stable in the
+       window of ``TRIGGER_PHASE`` (Trigger inputs)
    * - ``fe_bit_clk[n]``
      - in
      - 3
@@ -115,7 +117,9 @@ inputs in bank 3 on the right side.
      - out
      - 4
      - LVCMOS33
-     - status: local PLL locked, bunch PLL locked, links aligned, clock lost
+     - status: local PLL locked, bunch PLL locked, links aligned, clock lost;
+       all off until the local PLL runs, because the lamps are registered in
+       ``core_clk``
 
 Front-end link
 --------------
@@ -158,6 +162,66 @@ whose last bit arrives at the pins in crossing j. The first bit of that
 window's tower word leaves the output pins in crossing j+16, on every
 power-up and relock. The output word boundary keeps one fixed offset from
 the bunch clock edge.
+
+Trigger inputs
+--------------
+
+``l1a`` and ``bcr`` are sampled once per crossing by a fabric register at
+the ``core_clk`` edge that ends the cycle of phase p = ``TRIGGER_PHASE``
+(core manual, Bank selection). In simulation that edge lies
+ts = 8.33·(p+1) + 2.08 ns after the bunch-clock edge of the crossing. On
+the device the input path and the clock path move the window in which the
+pins must be stable. The figures below are assumed and must be replaced by
+those of the routed design and the board.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Source
+   * - clock delay, the ``core_clk`` edge at the register after ts
+     - 0 to 1.5 ns
+     - assumed (input buffer of ``bunch_clk``, edge-clock and primary
+       network insertion, clocks manual, Crossing phase)
+   * - input delay, pin to sampling register
+     - 1.0 to 2.5 ns
+     - assumed (LVDS input buffer and route)
+   * - register setup and hold
+     - 0.2 ns, 0.2 ns
+     - assumed
+
+The pins must be stable from ts plus the shortest clock delay less the
+longest input delay and the setup, to ts plus the longest clock delay less
+the shortest input delay plus the hold, that is from ts − 2.7 ns to
+ts + 0.7 ns. Times are given from the bunch-clock edge of the crossing
+whose state is wanted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``TRIGGER_PHASE``
+     - ts
+     - Inputs stable (assumed figures)
+   * - 0
+     - 10.4 ns
+     - 7.7 to 11.1 ns
+   * - 1 (power-up)
+     - 18.8 ns
+     - 16.1 to 19.5 ns
+   * - 2
+     - 27.1 ns
+     - 24.4 to 27.8 ns, that is 0.6 ns before to 2.8 ns after the next
+       bunch-clock edge
+   * - 3
+     - none
+     - the inputs are never sampled
+
+Phase 2 suits only a source whose outputs change at least 2.8 ns after the
+bunch-clock edge at the board's pins and hold until 0.6 ns before the
+following one. With the figures of simulation (no delays) an input that
+changes within 2.08 ns after the bunch-clock edge is taken from the next
+crossing at phase 2.
 
 Output link
 -----------
@@ -266,8 +330,8 @@ power-up reset, so a ring frozen by a clock loss keeps its freeze record.
    * - 0x00006
      - ``TRIGGER_PHASE``
      - RW
-     - bits 1:0, the crossing phase at which ``bcr`` and ``l1a`` are
-       sampled, 1 at power-up
+     - bits 1:0, the crossing phase at whose end ``bcr`` and ``l1a`` are
+       sampled (Trigger inputs), 1 at power-up
    * - 0x00100 + 0x80·n
      - ``LINK_CTRL``
      - RW
@@ -565,7 +629,8 @@ power-up reset, so a ring frozen by a clock loss keeps its freeze record.
    * - 0x0600C
      - ``SDRAM_REFRESHES``
      - RO
-     - refresh commands since the last ``sdram_rst``
+     - REF commands of the refresh timer since the last ``sdram_rst``, not
+       counting the eight of the initialization
    * - 0x0600D
      - ``CAPTURE_WORDS``
      - RO

@@ -634,7 +634,8 @@ template fit:
 
 with e and j taken from A as in the fit. t is in units of 1/1024 crossing
 (24.4 ps) and counts positive for a late pulse. It is valid if A > 0 and
-the result was not saturated. Otherwise t is 0 and not valid.
+the result was not saturated. For A ≤ 0, t is 0 and not valid; a
+saturated result is sent saturated and not valid.
 
 The quality sum is the residual form of equation (7) of "Structure and
 operation algorithm of the data collection module of the Super c-tau
@@ -699,7 +700,7 @@ ascending channel order. Every field is big-endian.
      - Meaning
    * - 0
      - derandomizer overflow, the event is sent as a header with an empty
-       mask
+       mask and status bits 1 to 4 zero
    * - 1
      - bank half of the window
    * - 2

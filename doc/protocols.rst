@@ -82,8 +82,9 @@ the network loses, copies or reorders the messages.
 A request at the expected number is refused whole when its reply would not
 fit one UDP payload of 1,472 bytes, or when it holds an unknown operation
 code or a write without its data word. Nothing of it executes, but it is
-answered, cached and counted like an executed request, so it uses up its
-sequence number and a copy of it gets the same refusal.
+answered and cached like an executed request and counted in
+``SESSION_REFUSED``, so it uses up its sequence number and a copy of it
+gets the same refusal.
 
 A ``CLOSE`` with the current ID of its key frees the entry. A ``CLOSE``
 with the pending ID forgets the pending ID, and frees the entry if it holds
@@ -254,7 +255,7 @@ number of words that follow in bits 15:0.
      - ``STATUS``
      - board to host
      - session ID
-     - clock losses since ``eth_rst``
+     - clock losses since ``eth_rst``, see Status datagrams
      - word 3: time of the loss in µs since ``eth_rst``
 
 The token is chosen by the host and is new for every ``OPEN`` that it
@@ -308,6 +309,10 @@ repeated, and a host that misses one reads ``BOARD_STATUS`` and
 ``LOSS_COUNT``. The crossing timestamp is not sent, because it lives in
 ``core_clk`` and the datagram must not wait for a crossing. The time of the
 loss wraps after 71.6 minutes.
+
+The loss count of ``STATUS`` counts a ``clock_lost`` that is high when
+``eth_rst`` ends as one loss. After a power-up without the bunch clock the
+first real loss therefore reports 2, while ``LOSS_COUNT`` reads 1.
 
 Model of the register protocol
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -171,8 +171,9 @@ Refresh
 
 A timer requests a refresh every 1,248 cycles (7.8 µs). The refresh
 closes every open bank with PRECHARGE ALL, holding the grant, and then
-issues REF. ``SDRAM_REFRESHES`` counts the REF commands since the last
-``sdram_rst``.
+issues REF. ``SDRAM_REFRESHES`` counts the REF commands of this timer since
+the last ``sdram_rst``. The eight REF commands of the initialization are
+not counted.
 
 Read return
 ~~~~~~~~~~~
@@ -356,7 +357,7 @@ and its status must survive the loss reset that follows a clock loss.
    * - 0x0600C
      - ``SDRAM_REFRESHES``
      - RO
-     - REF commands since the last ``sdram_rst``
+     - REF commands of the refresh timer since the last ``sdram_rst``
    * - 0x0600D
      - ``CAPTURE_WORDS``
      - RO
