@@ -1872,6 +1872,15 @@ Each case is one run, selected with ``+case=``.
    * - ``status_bound``
      - ``clock_lost`` with the status SFD times checked against the bound
        derived below
+   * - ``status_arp``
+     - hosts 0 to 2 run a request each and host 3 only opens, then host 4's
+       ARP request for the board is answered and takes the ARP cache entry
+       of host 0. At the ``clock_lost`` edge, with the line idle, exactly
+       one ``STATUS`` must reach each of hosts 0 to 3 at its own MAC within
+       7.2 µs, with the contents checked as in ``clock_lost``, and every
+       ARP request of the board must be for one of them. After the fall,
+       an echo request of host 4 and a write and read of host 1 must be
+       answered within 200 µs
    * - ``eth_reset``
      - ``eth_rst`` for 40 cycles while a request is on the pins, in a
        stream of requests. No grant, ``tx_ready``, ``rx_valid``, register

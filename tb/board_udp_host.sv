@@ -154,6 +154,8 @@ module board_udp_host #(
   int          status_message_words [$];
   int          status_identity [$];
   real         status_sfd_time [$];
+  logic [31:0] arp_request_target [$];
+  real         arp_request_time [$];
 
   // ARP and echo results
   logic [47:0] board_mac_seen;
@@ -1194,8 +1196,12 @@ module board_udp_host #(
     target_ip = in32(46);
     if (operation == 16'h0001) begin
       arp_requests_seen++;
+      arp_request_target.push_back(target_ip);
+      arp_request_time.push_back(sfd_time);
       if (destination !== 48'hFFFF_FFFF_FFFF)
         frame_error("ARP request not broadcast");
+      if ({in_byte[40], in_byte[41], in_byte[42], in_byte[43], in_byte[44], in_byte[45]} !== 48'h0)
+        frame_error("ARP request with a target MAC other than zero");
       id = identity_of_ip(target_ip);
       if (id >= 0 && !arp_silent) begin
         $display("%t host %0d: ARP request of the board answered", $realtime, id);

@@ -9,7 +9,8 @@ import subprocess
 import sys
 
 CASES = ["ping", "arp", "regs", "block", "held_open", "no_session_id", "switch_at_open", "shared_session",
-         "two_hosts", "table_full", "pending_taken", "core_reset", "core_stopped", "clock_lost", "status_bound", "eth_reset", "rx_reset"]
+         "two_hosts", "table_full", "pending_taken", "core_reset", "core_stopped", "clock_lost", "status_bound", "status_arp",
+         "eth_reset", "rx_reset"]
 
 # name, file, [(text, replacement), ...], cases that must catch it; a text must occur exactly once
 MUTANTS = [

@@ -1018,6 +1018,107 @@ module hostlink_tb;
     write_request(1, "host 1 after the losses");
   endtask
 
+  // Hosts 0 to 2 run a request each and host 3 only opens, so the table
+  // holds four keys and the ARP cache their four addresses. The ARP request
+  // of host 4 then takes the oldest cache entry, that of host 0 (Ethernet
+  // manual, ARP cache), before the clock loss.
+  localparam real STATUS_TIMEOUT_US = 50.0;
+  localparam real RELOCK_ANSWER_US = 200.0;
+
+  task automatic case_status_arp();
+    logic        ok;
+    logic        echo_ok;
+    logic        request_ok;
+    logic [31:0] data;
+    real         edge_time;
+    real         started;
+    int          statuses;
+    int          frames;
+    int          arp_requests;
+    int          messages [0:3];
+
+    for (int id = 0; id < 3; id++)
+      write_request(id, $sformatf("host %0d opens", id));
+    host.open_session(3, host.next_sequence[3]);
+    if (host.open_refused[3])
+      fail("host 3 found the table full");
+
+    arp_requests = host.arp_request_target.size();
+    host.arp_request(4, 50.0, ok);
+    if (!ok)
+      fail("no ARP reply to host 4");
+    #2000000;
+
+    // clock loss with the line idle
+    statuses = host.status_message_words.size();
+    frames = host.frames_received;
+    edge_time = $realtime;
+    clock_lost = 1'b1;
+    while (host.status_message_words.size() - statuses < 4 && $realtime - edge_time < STATUS_TIMEOUT_US * 1.0e6)
+      #100000;
+    #5000000;
+    if (host.frames_received == frames)
+      fail($sformatf("no frame left the pins within %0.0f us of the clock_lost edge", STATUS_TIMEOUT_US + 5.0));
+    if (host.status_message_words.size() - statuses != 4)
+      fail($sformatf("%0d STATUS messages within %0.0f us of the clock_lost edge, one for each of four entries",
+                     host.status_message_words.size() - statuses, STATUS_TIMEOUT_US + 5.0));
+    for (int id = 0; id < 4; id++)
+      messages[id] = 0;
+    for (int k = statuses; k < host.status_sfd_time.size(); k++) begin
+      real delay_ns;
+      int  id;
+      id = host.status_identity[k];
+      delay_ns = (host.status_sfd_time[k] - edge_time) / 1000.0;
+      $display("%t status message %0d to host %0d, SFD %0.1f ns after the clock_lost edge", $realtime, k - statuses,
+               id, delay_ns);
+      if (id > 3)
+        fail($sformatf("STATUS to host %0d, which has no table entry", id));
+      else
+        messages[id]++;
+      if (delay_ns > 10000.0 - LOSS_DETECTION_NS)
+        fail($sformatf("STATUS to host %0d %0.1f ns after the edge, beyond the specification's 10 us", id, delay_ns));
+      check_status(k, id, 1, edge_time);
+    end
+    for (int id = 0; id < 4; id++)
+      if (messages[id] != 1)
+        fail($sformatf("%0d STATUS messages to host %0d, one expected", messages[id], id));
+
+    // relock, then an echo of host 4 and a request of host 1
+    clock_lost = 1'b0;
+    data = next_data();
+    started = $realtime;
+    fork
+      host.ping(4, 64, RELOCK_ANSWER_US, echo_ok);
+      begin
+        host.add({12'h0, SCRATCH}, data);
+        host.add(READ | SCRATCH, 32'h0);
+        host.use_identity(1);
+        host.send();
+        host.wait_identity(1, RELOCK_ANSWER_US - ($realtime - started) / 1.0e6, request_ok);
+      end
+    join
+    if (!echo_ok)
+      fail($sformatf("echo request of host 4 not answered correctly within %0.0f us after the relock",
+                     RELOCK_ANSWER_US));
+    if (!request_ok) begin
+      fail($sformatf("no reply to host 1 within %0.0f us after the relock", RELOCK_ANSWER_US));
+    end else begin
+      note_results(1);
+      expect_read(1, 1, data, "host 1 after the relock");
+    end
+
+    // The board may ask only for the address of a table entry. The host
+    // model answers for its own addresses and checks the format.
+    for (int k = arp_requests; k < host.arp_request_target.size(); k++) begin
+      int id;
+      id = host.identity_of_ip(host.arp_request_target[k]);
+      $display("%t ARP request %0d of the board for %h, SFD %0.1f ns after the clock_lost edge", $realtime,
+               k - arp_requests, host.arp_request_target[k], (host.arp_request_time[k] - edge_time) / 1000.0);
+      if (id < 0 || id > 3)
+        fail($sformatf("ARP request for %h, which is not a table entry", host.arp_request_target[k]));
+    end
+  endtask
+
   // resets in mid-traffic
 
   logic traffic_on = 1'b0;
@@ -1234,6 +1335,8 @@ module hostlink_tb;
       case_clock_lost(1'b0);
     else if (case_name == "status_bound")
       case_clock_lost(1'b1);
+    else if (case_name == "status_arp")
+      case_status_arp();
     else if (case_name == "eth_reset")
       case_eth_reset();
     else if (case_name == "rx_reset")
