@@ -359,14 +359,31 @@ Verification
 ------------
 
 ``tb/unit/link_rx_tb.sv`` (Icarus Verilog) drives one link's serial
-waveforms at 560 Mb/s on a generated crossing grid. The bit clock is
+waveforms at 560 Mb/s on a generated crossing grid, in which the core
+crossing starts D after the bunch-clock edge at the pins. The bit clock is
 centred in the frame lane's bits with a random offset of up to ±0.3 ns,
 each data lane has a random skew of up to ±0.85 ns, the arrival phase is
 random between 4 and 21 ns after the bunch-clock edge, and each lane
 carries a distinct word per crossing. Every ``core_clk`` cycle in which
 ``aligned`` is high checks all eight words, ``gain_error`` and
-``frame_error`` against the words of pin crossing c − 4. ``make link-unit``
-runs it in three configurations.
+``frame_error`` against the words of pin crossing c − 4.
+
+Near a bunch-clock edge the testbench places the last bit of every word by
+its centre, a signed distance from the edge. Every point lies at least half
+a bit period (0.893 ns) from the edge, so the last bit lies wholly inside
+one pin crossing c, and the words must be presented in core crossing c + 4
+at every alignment, without calibration. Each such alignment is judged over 20
+crossings as right, early or late. In the sweep runs all nine lanes are
+placed alike, without skew, and the bit clock parity is fixed. Each point
+starts with both resets and the hold released as at power-up, followed by
+at least three relocks through ``link_hold``, and by up to three more until
+``link_clk`` has started in both phases that the parity allows. The log
+gives for every alignment the arrival phase of ``LINK_STATUS`` and the bit
+period, modulo 4 from the first bit of a word, in which ``link_clk`` rises.
+
+``make link-unit`` runs the testbench in the runs below, which are
+independent and can run side by side. The ``ARRIVAL_OFFSET`` of the runs
+with D = 3 ns is set in one place in ``mk/link.mk``.
 
 .. list-table::
    :header-rows: 1
@@ -374,19 +391,48 @@ runs it in three configurations.
    * - Run
      - D
      - ``ARRIVAL_OFFSET``
+     - Cases, seed
      - Expected
    * - ``link_grid3``
      - 3 ns
      - 20
+     - all, 1
      - PASS
    * - ``link_grid12``
      - 12 ns
      - 15
+     - last bit near the pin boundary only, 2
      - PASS, unwrap across the phase wrap
+   * - ``link_sweep1_even``
+     - 3 ns
+     - 20
+     - sweep at −2.8, −2.0, −1.2, +0.9, +1.4 and −6.0 ns, parity 0, 3
+     - PASS
+   * - ``link_sweep1_odd``
+     - 3 ns
+     - 20
+     - the same points, parity 1, 7
+     - PASS
+   * - ``link_sweep2_even``
+     - 3 ns
+     - 20
+     - sweep at −2.4, −1.6, −0.9, +1.2, +2.0 and +12.5 ns, parity 0, 5
+     - PASS
+   * - ``link_sweep2_odd``
+     - 3 ns
+     - 20
+     - the same points, parity 1, 6
+     - PASS
    * - ``link_bad_offset``
      - 3 ns
      - 6
+     - all, 1
      - FAIL (latency one crossing off)
+   * - ``link_no_unwrap``
+     - 12 ns
+     - 15
+     - as ``link_grid12``, with the unwrap removed from ``link_rx``
+     - FAIL (calibrated relocks one crossing off)
 
 .. list-table::
    :header-rows: 1
@@ -408,15 +454,22 @@ runs it in three configurations.
      - ``aligned`` low within 1 µs, clock reported stopped, retraining
    * - relock through ``link_hold``
      - new ``CLKDIVF`` phase, same presentation crossing
-   * - arrival 1 ns before the pin boundary, six relocks without calibration
-     - both the right and the late crossing occur
-   * - the same after calibration, six relocks
+   * - last bit centred 1 ns before the pin boundary, an alignment and six
+       relocks without calibration
+     - the right crossing at every alignment
+   * - the same after calibration with the phase of a right alignment, six
+       relocks
      - the arrival phase moves, the presentation crossing does not
+   * - sweep, at each point a reset and three to six relocks without
+       calibration
+     - the right crossing at every alignment
 
 Two board cases of the testbench manual cover this unit at the pins. In
 ``link_hold`` each link in turn is held through ``LINK_CTRL`` bit 3 in
 traffic while the other two stay aligned, and a read of its
 ``LINK_STATUS`` reaches the unit in the first cycle after the hold. In
 ``dr17`` link 1 arrives where its measured phase wraps and link 2 1 ns
-before a bunch-clock edge, both are calibrated, and six relocks keep the
-latency at 16 crossings. The unit testbench does not exercise the hold.
+before a bunch-clock edge, and both are calibrated. Link 0 is left without
+calibration with its last bit centred 1.5 ns before a bunch-clock edge.
+Six relocks must keep the latency at 16 crossings on all three links. The
+unit testbench does not exercise the hold.

@@ -102,7 +102,8 @@ Case ``dr17`` moves link 1 to 14.2 ns, where its measured arrival phase
 changes between 13 and 1 from one relock to the next, and link 2 to
 24.0 ns, 1 ns before the next bunch-clock edge, where its measured phase
 changes between 5 and 7 and so crosses the boundary judged without
-calibration.
+calibration. It moves link 0 to 24.393 ns, which centres its last bit
+1.5 ns before the next edge, still wholly inside its crossing.
 
 ``bcr`` and ``l1a`` change 1 ns after the rising edge and hold for the
 whole crossing of their line.
@@ -296,9 +297,9 @@ Each case is one run, selected by ``+case=`` with its folder in
        ``RAW_STATUS`` and 35 rows of ``RAW_SAMPLE``, and a release
    * - ``dr17``
      - ``smoke``
-     - links 1 and 2 at the arrival times above, a full pass, calibration
-       of both links, then six relocks after 1.2 µs gaps, each followed by
-       a full pass
+     - the three links at the arrival times above, a full pass,
+       calibration of links 1 and 2, then six relocks after 1.2 µs gaps,
+       each followed by a full pass
    * - ``dr6``
      - ``dr6_bank1_loss``
      - bank 1 loaded and requested in the configuration, the bunch clock
@@ -384,10 +385,12 @@ frozen.
 
 In ``dr17`` the first pass must give latency 16 before the arrival phases
 of links 1 and 2 are written to ``LINK_CAL_PHASE`` and bit 1 of
-``LINK_CTRL`` is set. Every later pass must give latency 16 as well. The
-case fails unless link 1's measured phase lies more than 7 from the
-calibrated one after at least one relock, and link 2's lies on the other
-side of phase 6 (``ARRIVAL_OFFSET`` modulo 14) after at least one.
+``LINK_CTRL`` is set. Every later pass must give latency 16 as well. Link 0
+keeps bit 1 clear throughout, so its latency must hold at every relock
+without calibration. The case fails unless link 1's measured phase lies
+more than 7 from the calibrated one after at least one relock, and link
+2's lies on the other side of phase 6 (``ARRIVAL_OFFSET`` modulo 14) after
+at least one.
 
 In ``dr6`` the model starts in bank 0 and swaps at window 3, so only the
 windows that ``channels.txt`` gives as filtered with bank 1 are compared
@@ -881,7 +884,8 @@ Test plan
      - pass
    * - ``dr17``
      - DR-17, arrival at the phase wrap and at the judged boundary, six
-       relocks at latency 16 after calibration
+       relocks at latency 16 after calibration, and one link 1.5 ns before
+       a bunch-clock edge at latency 16 without calibration
      - pass
    * - ``relock``
      - a gap just above the loss limit and a restart at another phase

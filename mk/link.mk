@@ -8,7 +8,8 @@ TEST_TARGETS += link-unit
 .PHONY: link-unit ooc-link
 
 # $(1) run, $(2) sources, $(3) compile options, $(4) run options, $(5) pass
-# or fault. A fault run carries a planted error and must end in FAIL.
+# or fault, $(6) for a fault run the message that must appear. A fault run
+# carries a planted error and must end in FAIL with that message.
 define link_run
 LINK_OK += $(LINK_BUILD)/$(1).ok
 
@@ -19,7 +20,8 @@ $(LINK_BUILD)/$(1).ok: $(2) $(LINK_TB) mk/link.mk
 	-cd $(LINK_BUILD) && { timeout 300 vvp -n $(1).vvp $(4) > $(1).log 2>&1; echo $$$$? > $(1).rc; }
 	@rc=$$$$(cat $(LINK_BUILD)/$(1).rc 2>/dev/null || echo missing); log=$(LINK_BUILD)/$(1).log; \
 	if [ "$(5)" = fault ]; then \
-	  if [ "$$$$rc" != 0 ] && [ "$$$$rc" != missing ] && grep -q '^FAIL' $$$$log; then echo "$(1): planted fault caught"; \
+	  if [ "$$$$rc" != 0 ] && [ "$$$$rc" != missing ] && grep -q '^FAIL' $$$$log && grep -q '$(6)' $$$$log; then \
+	    echo "$(1): planted fault caught"; \
 	  else echo "$(1): planted fault not caught"; tail -5 $$$$log; exit 1; fi; \
 	else \
 	  if [ "$$$$rc" = 0 ] && grep -q '^PASS link_rx_tb' $$$$log && ! grep -q 'ERROR\|FAIL' $$$$log; then echo "$(1): PASS"; \
@@ -36,12 +38,32 @@ $(LINK_MUTANT): rtl/link/link_rx.sv mk/link.mk
 	sed "s/unwrap <= 3'd[17];/unwrap <= 3'd0;/" $< > $@
 	@test $$(diff $< $@ | grep -c '^>') -eq 2 || { echo "unwrap mutant not planted"; exit 1; }
 
-LINK_GRID12 := -Plink_rx_tb.CORE_OFFSET=12.0 -Plink_rx_tb.ARRIVAL_OFFSET=15
+# ARRIVAL_OFFSET by the rule of the link manual for the core crossing 3 ns and
+# 12 ns after the bunch-clock edge, and one crossing early at 3 ns
+LINK_OFFSET_3   := 20
+LINK_OFFSET_12  := 15
+LINK_BAD_OFFSET := 6
 
-$(eval $(call link_run,link_grid3,$(LINK_RTL) $(LINK_MODELS),,+seed=1 +clkdivf_seed=1,pass))
-$(eval $(call link_run,link_grid12,$(LINK_RTL) $(LINK_MODELS),$(LINK_GRID12),+seed=2 +clkdivf_seed=2 +mode=2,pass))
-$(eval $(call link_run,link_bad_offset,$(LINK_RTL) $(LINK_MODELS),-Plink_rx_tb.ARRIVAL_OFFSET=6,+seed=1 +clkdivf_seed=1,fault))
-$(eval $(call link_run,link_no_unwrap,$(filter-out rtl/link/link_rx.sv,$(LINK_RTL)) $(LINK_MUTANT) $(LINK_MODELS),$(LINK_GRID12),+seed=2 +clkdivf_seed=2 +mode=2,fault))
+LINK_GRID3  := -Plink_rx_tb.CORE_OFFSET=3.0 -Plink_rx_tb.ARRIVAL_OFFSET=$(LINK_OFFSET_3)
+LINK_GRID12 := -Plink_rx_tb.CORE_OFFSET=12.0 -Plink_rx_tb.ARRIVAL_OFFSET=$(LINK_OFFSET_12)
+LINK_SOURCES := $(LINK_RTL) $(LINK_MODELS)
+
+# Last bit centred near a bunch-clock edge, in ns from it, without
+# calibration. Each point is reset and relocked at least three times in a
+# run of either bit clock parity. The sweeps are the longest runs, so they
+# start first.
+LINK_POINTS1 := -2.8,-2.0,-1.2,0.9,1.4,-6.0
+LINK_POINTS2 := -2.4,-1.6,-0.9,1.2,2.0,12.5
+
+$(eval $(call link_run,link_sweep1_even,$(LINK_SOURCES),$(LINK_GRID3),+mode=3 +seed=3 +clkdivf_seed=3 +parity=0 +centres=$(LINK_POINTS1),pass))
+$(eval $(call link_run,link_sweep1_odd,$(LINK_SOURCES),$(LINK_GRID3),+mode=3 +seed=7 +clkdivf_seed=7 +parity=1 +centres=$(LINK_POINTS1),pass))
+$(eval $(call link_run,link_sweep2_even,$(LINK_SOURCES),$(LINK_GRID3),+mode=3 +seed=5 +clkdivf_seed=5 +parity=0 +centres=$(LINK_POINTS2),pass))
+$(eval $(call link_run,link_sweep2_odd,$(LINK_SOURCES),$(LINK_GRID3),+mode=3 +seed=6 +clkdivf_seed=6 +parity=1 +centres=$(LINK_POINTS2),pass))
+
+$(eval $(call link_run,link_grid3,$(LINK_SOURCES),$(LINK_GRID3),+seed=1 +clkdivf_seed=1,pass))
+$(eval $(call link_run,link_grid12,$(LINK_SOURCES),$(LINK_GRID12),+seed=2 +clkdivf_seed=2 +mode=2,pass))
+$(eval $(call link_run,link_bad_offset,$(LINK_SOURCES),-Plink_rx_tb.CORE_OFFSET=3.0 -Plink_rx_tb.ARRIVAL_OFFSET=$(LINK_BAD_OFFSET),+seed=1 +clkdivf_seed=1,fault,ERROR crossing))
+$(eval $(call link_run,link_no_unwrap,$(filter-out rtl/link/link_rx.sv,$(LINK_RTL)) $(LINK_MUTANT) $(LINK_MODELS),$(LINK_GRID12),+seed=2 +clkdivf_seed=2 +mode=2,fault,ERROR crossing))
 
 link-unit: $(LINK_OK)
 

@@ -446,7 +446,8 @@ module board_tb #(
   // Lane skews lie within +/-400 ps of the frame lane and include both ends
   // on link 0. The last bit of every link lands at least 3 ns inside its crossing.
   // In dr17 link 1 arrives where its measured phase wraps from 13 to 0,
-  // and link 2 1 ns before a bunch-clock edge at the pins.
+  // link 2 1 ns before a bunch-clock edge at the pins, and link 0, which is
+  // never calibrated, with its last bit centred 1.5 ns before one.
   initial begin
     string name;
     link_enable = 3'b111;
@@ -454,6 +455,7 @@ module board_tb #(
     link_phase_ps[1] = 13700;
     link_phase_ps[2] = 21300;
     if ($value$plusargs("case=%s", name) && name == "dr17") begin
+      link_phase_ps[0] = 24393;
       link_phase_ps[1] = 14200;
       link_phase_ps[2] = 24000;
     end
@@ -1544,17 +1546,17 @@ module board_tb #(
       fail($sformatf("RAW_STATUS after the release is %h", status));
   endtask
 
-  // DR-17: both links are calibrated once the latency has been seen right,
-  // and every relock must keep it.
+  // DR-17: links 1 and 2 are calibrated once the latency has been seen
+  // right, link 0 is not, and every relock must keep the latency.
   localparam int JUDGED_PHASE = 20 % 14;
 
   task automatic dr17_case(input int disturb_line);
     int          relocks;
     int          calibrated [1:2];
-    int          phase [1:2];
+    int          phase [0:2];
     int          across;
     int          beside;
-    string       phases [1:2];
+    string       phases [0:2];
 
     if (!$value$plusargs("dr17_relocks=%d", relocks))
       relocks = 6;
@@ -1563,10 +1565,10 @@ module board_tb #(
     finish_pass();
     wait_crossings(LATENCY + 8);
     read_link_status("at power-up");
-    for (int n = 1; n <= 2; n++) begin
+    for (int n = 0; n <= 2; n++)
+      phases[n] = $sformatf("%0d", link_status[n][20:16]);
+    for (int n = 1; n <= 2; n++)
       calibrated[n] = link_status[n][20:16];
-      phases[n] = $sformatf("%0d", calibrated[n]);
-    end
     if ($test$plusargs("dr17_no_calibration")) begin
       $display("%t links left without calibration", $realtime);
     end else begin
@@ -1592,7 +1594,7 @@ module board_tb #(
       check_loss_frame();
       recover_and_rerun($sformatf("relock %0d", r + 1));
       read_link_status($sformatf("after relock %0d", r + 1));
-      for (int n = 1; n <= 2; n++) begin
+      for (int n = 0; n <= 2; n++) begin
         phase[n] = link_status[n][20:16];
         phases[n] = {phases[n], $sformatf(" %0d", phase[n])};
       end
@@ -1601,8 +1603,8 @@ module board_tb #(
       if ((phase[2] < JUDGED_PHASE) != (calibrated[2] < JUDGED_PHASE))
         beside++;
     end
-    $display("%t arrival phase at power-up and after each relock: link 1 %s, link 2 %s", $realtime,
-             phases[1], phases[2]);
+    $display("%t arrival phase at power-up and after each relock: link 0 %s, link 1 %s, link 2 %s",
+             $realtime, phases[0], phases[1], phases[2]);
     $display("%t link 1 across the wrap in %0d relocks, link 2 across the judged boundary in %0d of %0d",
              $realtime, across, beside, relocks);
     if (across == 0)

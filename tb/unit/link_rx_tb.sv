@@ -229,6 +229,18 @@ module link_rx_tb;
 
   int check_mode;
 
+  // crossings presented at each shift from the right one, index shift + 2,
+  // and crossings that match no shift within two
+  int shift_count [5];
+  int shift_none;
+
+  function automatic bit words_of(input int j);
+    for (int m = 0; m < LANES; m++)
+      if (word[m] !== lane_word(j, m))
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
   always @(posedge core_clk) begin
     check_mode = checking;
     if (check_mode != 0 && aligned === 1'b1) begin : check
@@ -251,6 +263,17 @@ module link_rx_tb;
       end
       if (frame_error !== expect_frame)
         mismatch(quiet, $sformatf("crossing %0d frame_error %b, expected %b", core_crossing, frame_error, expect_frame));
+      if (quiet && xphase == 2'd0) begin : presented
+        int found;
+        found = -99;
+        for (int d = -2; d <= 2; d++)
+          if (words_of(j - d))
+            found = d;
+        if (found == -99)
+          shift_none++;
+        else
+          shift_count[found + 2]++;
+      end
       if (xphase == 2'd0) begin
         checked++;
         last_good = core_crossing;
@@ -312,16 +335,118 @@ module link_rx_tb;
     wait_aligned(200.0, what);
   endtask
 
+  // both resets and the hold as at power-up, with the front end moved meanwhile
+  task automatic power_cycle(input real new_arrival);
+    checking = 0;
+    front_end(0);
+    link_hold = 1'b1;
+    rst_cfg   = 1'b1;
+    rst_loss  = 1'b1;
+    #(1000.0);
+    set_timing(new_arrival);
+    front_end(1);
+    #(500.0);
+    rst_cfg = 1'b0;
+    @(posedge core_clk);
+    rst_loss  = 1'b0;
+    link_hold = 1'b0;
+  endtask
+
+  // arrival that centres the last bit of each word at a signed distance from
+  // the bunch-clock edge at the pins, within the crossing of its first bits
+  function automatic real arrival_of(input real centre);
+    real a;
+    a = centre - BIT / 2.0;
+    while (a < 0.0)
+      a += XING;
+    while (a >= XING)
+      a -= XING;
+    return a;
+  endfunction
+
+  function automatic string shift_text(input int shift);
+    case (shift)
+      0:       return "right crossing";
+      1:       return "one crossing late";
+      -1:      return "one crossing early";
+      2:       return "two crossings late";
+      -2:      return "two crossings early";
+      98:      return "right crossing with wrong error flags";
+      97:      return "alignment lost";
+      default: return "no steady crossing";
+    endcase
+  endfunction
+
+  // Rising link_clk edges in bit periods after bit 0, modulo 4. The bit clock
+  // parity sets bit 0, and bit 1 tells the two CLKDIVF start phases apart.
+  real link_edge;
+
+  always @(posedge dut.link_clk)
+    link_edge = $realtime;
+
+  function automatic int link_clock_phase();
+    int n;
+    n = $rtoi((link_edge - bit_start(0) - BIT / 2.0 - clock_skew) / BIT + 1000000.5) - 1000000;
+    return ((n % 4) + 4) % 4;
+  endfunction
+
+  // the shift of the presented crossing over the next 20 crossings
+  task automatic judge(output int shift);
+    int total;
+    for (int d = 0; d < 5; d++)
+      shift_count[d] = 0;
+    shift_none = 0;
+    mismatches = 0;
+    checking = 2;
+    run_crossings(20);
+    checking = 0;
+    total = shift_none;
+    for (int d = 0; d < 5; d++)
+      total += shift_count[d];
+    shift = 99;
+    for (int d = -2; d <= 2; d++)
+      if (total > 0 && shift_count[d + 2] == total)
+        shift = d;
+    if (total < 19)
+      shift = 97;
+    else if (shift == 0 && mismatches != 0)
+      shift = 98;
+  endtask
+
   int          seed;
   int          mode;
   logic [31:0] value;
   int          counted;
 
+  // sweep points, signed distance of the last bit's centre from the bunch edge
+  real   centres [$];
+  string centre_list;
+  int    sweep_relocks;
+
+  task automatic read_centres();
+    int  start;
+    real centre;
+    if (!$value$plusargs("centres=%s", centre_list))
+      centre_list = "-1.6";
+    start = 0;
+    for (int k = 0; k <= centre_list.len(); k++)
+      if (k == centre_list.len() || centre_list[k] == ",") begin
+        if ($sscanf(centre_list.substr(start, k - 1), "%f", centre) != 1) begin
+          $display("FAIL link_rx_tb: bad centre list %s", centre_list);
+          $fatal(1);
+        end
+        centres.push_back(centre);
+        start = k + 1;
+      end
+  endtask
+
   initial begin : main
-    int good_phase;
-    int wrong;
-    int moves;
-    int start_checked;
+    int  good_phase;
+    int  wrong;
+    int  moves;
+    int  start_checked;
+    int  shift;
+    real centre;
 
     errors    = 0;
     checked   = 0;
@@ -359,6 +484,17 @@ module link_rx_tb;
       clock_skew   = 0.0;
       clock_parity = 0;
     end
+
+    // the sweep places all nine lanes alike, so the frame lane decides for all
+    if (mode == 3) begin
+      read_centres();
+      if (!$value$plusargs("relocks=%d", sweep_relocks))
+        sweep_relocks = 3;
+      void'($value$plusargs("parity=%d", clock_parity));
+      arrival = arrival_of(centres[0]);
+      for (int m = 0; m < LANES; m++)
+        lane_skew[m] = 0.0;
+    end
     $display("seed %0d arrival %0.3f ns, clock skew %0.3f ns, parity %0d", seed, arrival, clock_skew, clock_parity);
 
     #(T0 - 500.0);
@@ -385,9 +521,50 @@ module link_rx_tb;
       reg_write(BASE + 20'h8 + m, 32'($rtoi(-lane_skew[m] / 0.025 + (lane_skew[m] > 0 ? -0.5 : 0.5))) & 32'h7f);
 
     wait_aligned(200.0, "power-up");
-    checking = 1;
+    checking = (mode == 3) ? 0 : 1;
 
-    if (mode == 1) begin
+    if (mode == 3) begin
+      // Every alignment at every point presents the right crossing. A point
+      // gets up to twice the relocks until the link clock has started in both
+      // phases that the bit clock parity allows, because the start phase also
+      // depends on where the hold ends against the bit clock.
+      wrong = 0;
+      counted = 0;
+      for (int p = 0; p < centres.size(); p++) begin
+        string phases;
+        int    point_wrong;
+        int    started;
+        int    k;
+        if (p > 0) begin
+          power_cycle(arrival_of(centres[p]));
+          wait_aligned(200.0, "power-up");
+        end
+        phases = "";
+        point_wrong = 0;
+        started = 0;
+        k = 0;
+        while (k <= sweep_relocks || (k <= 2 * sweep_relocks && $countones(started) < 2)) begin
+          if (k > 0)
+            relock("relock");
+          judge(shift);
+          started |= 1 << link_clock_phase();
+          phases = {phases, $sformatf(" %0d/%0d", status[20:16], link_clock_phase())};
+          if (shift != 0) begin
+            point_wrong++;
+            fail($sformatf("last bit centred %0.2f ns from the bunch edge, alignment %0d, phase %0d, link clock %0d: %s",
+                           centres[p], k, status[20:16], link_clock_phase(), shift_text(shift)));
+          end
+          k++;
+        end
+        wrong += point_wrong;
+        counted += k;
+        if ($countones(started) < 2)
+          phases = {phases, ", one link clock phase only"};
+        $display("%0t point %0.2f ns (arrival %0.3f ns): arrival phase/link clock%s, %0d of %0d alignments wrong",
+                 $time, centres[p], arrival, phases, point_wrong, k);
+      end
+      $display("sweep: %0d points, %0d alignments, %0d wrong", centres.size(), counted, wrong);
+    end else if (mode == 1) begin
       // arrival phase study
       run_crossings(40);
       for (int k = 0; k < 4; k++) begin
@@ -478,50 +655,51 @@ module link_rx_tb;
         run_crossings(100);
       end
 
-      // arrival near the judging boundary, where the link clock phase decides
-      if (!$value$plusargs("cal_arrival=%f", arrival))
-        arrival = 24.0;
+      // last bit near the pin boundary but wholly inside its crossing
+      if (!$value$plusargs("boundary_centre=%f", centre))
+        centre = -1.0;
       checking = 0;
       front_end(0);
       #(1000.0);
       clock_skew   = 0.0;
       clock_parity = 0;
-      set_timing(arrival);
+      set_timing(arrival_of(centre));
       front_end(1);
-      $display("%0t arrival moved to %0.3f ns", $time, arrival);
+      $display("%0t last bit centred %0.2f ns from the bunch edge, arrival %0.3f ns", $time, centre, arrival);
       wait_aligned(200.0, "near boundary");
 
-      // without calibration the presentation crossing follows the link clock phase
-      checking = 2;
+      // without calibration every relock presents the right crossing
       good_phase = -1;
-      wrong = 0;
-      for (int k = 0; k < 6; k++) begin
-        relock("uncalibrated relock");
-        mismatches = 0;
-        run_crossings(30);
-        if (mismatches == 0)
+      for (int k = 0; k <= 6; k++) begin
+        if (k > 0)
+          relock("uncalibrated relock");
+        judge(shift);
+        if (shift == 0 && good_phase < 0)
           good_phase = status[20:16];
-        else
-          wrong++;
-        $display("%0t phase %0d, presentation %s", $time, status[20:16], mismatches == 0 ? "right" : "wrong");
+        if (shift != 0)
+          fail($sformatf("uncalibrated alignment %0d, phase %0d, link clock %0d: %s", k, status[20:16],
+                         link_clock_phase(), shift_text(shift)));
+        $display("%0t phase %0d, link clock %0d, %s", $time, status[20:16], link_clock_phase(), shift_text(shift));
       end
-      if (wrong == 0 || good_phase < 0)
-        fail($sformatf("boundary case not exercised (%0d wrong of 6)", wrong));
 
       // with the calibrated phase every relock presents in the same crossing
-      checking = 0;
-      reg_write(BASE + 20'h2, good_phase);
-      reg_write(BASE + 20'h0, 32'h2);
-      moves = 0;
-      for (int k = 0; k < 6; k++) begin
-        relock("calibrated relock");
-        checking = 1;
-        if (status[20:16] != good_phase)
-          moves++;
-        run_crossings(30);
+      if (good_phase < 0) begin
+        fail("no uncalibrated alignment presented the right crossing, calibration not tried");
+      end else begin
+        checking = 0;
+        reg_write(BASE + 20'h2, good_phase);
+        reg_write(BASE + 20'h0, 32'h2);
+        moves = 0;
+        for (int k = 0; k < 6; k++) begin
+          relock("calibrated relock");
+          checking = 1;
+          if (status[20:16] != good_phase)
+            moves++;
+          run_crossings(30);
+        end
+        if (moves == 0)
+          fail("the arrival phase never moved in 6 calibrated relocks");
       end
-      if (moves == 0)
-        fail("the arrival phase never moved in 6 calibrated relocks");
     end
 
     checking = 0;
