@@ -110,14 +110,21 @@ the three samples of a crossing tell the two cases apart.
      - none, phase 0 is the edge at cycle 1
    * - 3, 7, 11
      - high, low, low
-     - pulse ``ALIGNWD``, which slips ``CLKDIVF`` by one ``eclk`` cycle
+     - hold ``xphase`` for one cycle, load it with 0 at the next mark, then
+       pulse ``ALIGNWD``, which slips ``CLKDIVF`` by one ``eclk`` cycle
 
-After the slip the aligner waits 16 cycles, samples again and loads
-``xphase`` at the first high sample that follows a low one. It then checks
-the grid for 24 cycles before it reports done. ``fit_clk`` rises on cycles
-1 and 7 and samples the 40 MHz output in the same way. The edge that sees it
-high is phase 0 of ``fit_phase``, which is loaded while ``fit_rst`` is
-asserted and toggles freely afterwards.
+The mark is the first high sample that follows a low one. On the wrong
+grid it falls one ``eclk`` cycle after the edge that carries phase 2, and
+the slip adds a second cycle, so counting from 0 at the mark is right
+after the slip. ``ALIGNWD`` rises five cycles after the load. The aligner
+then waits 16 cycles, samples again and loads 2 into ``xphase`` at the
+mark, which changes nothing after a slip. On the right grid this load is
+the only step. The aligner then checks the grid for 24 cycles before it
+reports done.
+
+``fit_clk`` rises on cycles 1 and 7 and samples the 40 MHz output in the
+same way. The edge that sees it high is phase 0 of ``fit_phase``, which is
+loaded while ``fit_rst`` is asserted and toggles freely afterwards.
 
 Core crossing c therefore starts at the ``core_clk`` edge one VCO cycle,
 2.08 ns, after the rising edge of crossing c of the bunch clock at the
@@ -132,6 +139,47 @@ Every 40 MHz edge lies one VCO cycle from the nearest possible ``core_clk``
 and ``fit_clk`` edge. The sample is therefore right as long as the routed
 skew between the 40 MHz net at the sampling register and the sampling
 clock, plus setup or hold, stays below 2.08 ns.
+
+Output serializers
+------------------
+
+The ODDRX2F serializers of the output link take ``core_clk`` as SCLK and
+``eclk`` as ECLK. Any event that changes the relation of the two clocks
+while ``eclk`` runs makes the lanes repeat or drop bits and moves the word
+boundary. A load or hold of ``xphase`` moves it by four or eight bits. Each
+of these events happens only while ``ol_clk`` is stopped.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - When
+     - ``ol_clk``
+   * - change of the bridge ``SEL``
+     - switch sequence
+     - ``eclk`` stopped by ``ECLKSYNCB``
+   * - runt pulse of the bridge
+     - only at a change of ``SEL``
+     - ``eclk`` stopped by ``ECLKSYNCB``
+   * - ``CLKDIVF`` reset
+     - switch sequence
+     - ``eclk`` stopped by ``ECLKSYNCB``
+   * - ``ALIGNWD`` slip
+     - crossing alignment, wrong grid
+     - held low by ``out_link``
+   * - hold or load of ``xphase``
+     - crossing alignment, ``rst_cfg``
+     - held low by ``out_link``
+
+The slip is not done while ``eclk`` is stopped, because a stop removes a
+number of ``eclk`` cycles that ``ref_clk`` sets, and ``ref_clk`` is
+unrelated to the bunch clock. The grid after such a stop would be as random
+as before it. ``out_link`` instead holds ``ol_clk`` and its lanes low
+whenever its copy of ``xphase`` breaks the sequence 0, 1, 2, and resumes
+with a whole word at least 24 cycles after the last break. The aligner holds
+``xphase`` for one cycle before the slip for this reason. The copy in
+``calo_core`` follows ``xphase`` while ``rst_loss`` is asserted, which
+covers the whole alignment.
 
 Resets
 ------

@@ -277,11 +277,21 @@ At a bunch-clock loss the frame word changes to the clock-lost frame about
 bunch PLL to the local PLL, ``ol_clk`` stops for up to 0.4 µs and the lanes
 stay at a fixed level. After the stop the word boundary can lie two bits
 (one ``ol_clk`` period) later than before, so a receiver finds it again
-from the header and parity of the frame word. From then on every word is
-the clock-lost frame until the bunch PLL has locked again, and the first
-whole word after the stop leaves within 1 µs of the last bunch-clock edge.
+from the header and parity of the frame word. The first whole word after
+the stop leaves within 1 µs of the last bunch-clock edge.
 The clock stops in the same way when the edge clock moves back at the
 relock.
+
+The crossing alignment that follows the relock can stop ``ol_clk`` once
+more, about 0.3 µs after the first stop ends, for 0.2 to 0.25 µs with
+``ol_clk`` and the lanes low. After this stop the word boundary lies at
+its final position, which can be any even number of bits from the one
+before, and the link resumes with a whole word. After power-up the link
+starts in the same way, 0.2 µs after the core reset ends.
+
+The word boundary moves only across these stops. A word that a stop cuts
+is lost, and every whole word between the first clock-lost frame and the
+end of the relock is the clock-lost frame.
 
 Registers
 ---------

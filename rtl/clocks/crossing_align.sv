@@ -1,6 +1,7 @@
 module crossing_align #(
   parameter int SETTLE = 16,
-  parameter int VERIFY = 24
+  parameter int VERIFY = 24,
+  parameter int QUIET  = 4
 ) (
   input  logic       core_clk,
   input  logic       rst,
@@ -17,6 +18,7 @@ module crossing_align #(
   localparam logic [2:0] SLIP     = 3'd3;
   localparam logic [2:0] LOAD     = 3'd4;
   localparam logic [2:0] LOCKED   = 3'd5;
+  localparam logic [2:0] MARK     = 3'd6;
 
   logic request_sync;
 
@@ -69,16 +71,26 @@ module crossing_align #(
       CHECK: begin
         count <= '0;
         if (grid_wrong)
-          state <= SLIP;
+          state <= MARK;
         else if (grid_right)
           state <= LOAD;
       end
 
+      // The slip stretches one core_clk cycle while the edge clock runs, and
+      // the serializers would send two bits twice. xphase is therefore held
+      // for one cycle first, which pauses the output link (out_link), and
+      // ALIGNWD rises QUIET + 1 cycles after the load at the mark.
+      MARK:
+        if (start_seen && count != '0) begin
+          count <= '0;
+          state <= SLIP;
+        end
+
       // ALIGNWD is held for two core_clk cycles so that CLKDIVF sees it on an
       // edge-clock rising edge
       SLIP: begin
-        alignwd <= (count < 6'd2);
-        if (count == 6'd3) begin
+        alignwd <= (count == 6'(QUIET)) || (count == 6'(QUIET + 1));
+        if (count == 6'(QUIET + 3)) begin
           count <= '0;
           state <= SETTLING;
         end
@@ -106,6 +118,13 @@ module crossing_align #(
       xphase <= 2'd0;
     else if (state == LOAD && start_seen)
       xphase <= 2'd2;
+    else if (state == MARK && count == '0)
+      xphase <= xphase;
+    // On the wrong grid the mark falls one edge-clock cycle after the edge
+    // that carries phase 2. The slip adds a second cycle, a whole core_clk
+    // cycle in all, so counting from 0 at the mark is right after the slip.
+    else if (state == MARK && start_seen)
+      xphase <= 2'd0;
     else
       xphase <= (xphase == 2'd2) ? 2'd0 : xphase + 2'd1;
   end

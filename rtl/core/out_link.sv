@@ -34,6 +34,34 @@ module out_link
                         !lost && frame_link_error, lost ? 4'b0 : tower_flag, 1'b0};
   assign frame = {flags_field[TOWER_W-1:1], ^flags_field};
 
+  // The word boundary follows xphase, so a break in its sequence (a load or
+  // hold during the crossing alignment, or its reset) would cut a word while
+  // ol_clk runs. The link pauses instead, with ol_clk and the lanes low, until
+  // PAUSE_CYCLES after the last break, and resumes with a whole word. The
+  // alignment slips CLKDIVF only inside such a pause.
+  localparam int PAUSE_CYCLES = 24;
+
+  logic [1:0] phase_before;
+  logic       phase_break;
+  logic       quiet;
+  logic [4:0] quiet_count;
+
+  always_ff @(posedge clk)
+    phase_before <= xphase;
+
+  assign phase_break = xphase != ((phase_before == 2'd2) ? 2'd0 : phase_before + 2'd1);
+
+  always_ff @(posedge clk) begin
+    if (phase_break)
+      quiet_count <= 5'(PAUSE_CYCLES - 1);
+    else if (quiet_count > 5'd1)
+      quiet_count <= quiet_count - 5'd1;
+    else
+      quiet_count <= '0;
+
+    quiet <= phase_break || quiet_count != '0 || (quiet && xphase != 2'(LOAD_PHASE));
+  end
+
   // four bits per core_clk cycle, most significant first
   logic [LANES_OUT-1:0][TOWER_W-1:0] word;
   logic [LANES_OUT-1:0][3:0]         quarter;
@@ -63,14 +91,18 @@ module out_link
   logic [LANES_OUT-1:0] pin;
 
   for (genvar k = 0; k < LANES_OUT; k++) begin : g_lane
+    logic [3:0] bits;
+
+    assign bits = quiet ? 4'b0 : quarter[k];
+
     ODDRX2F u_oddr (
-      .D0(quarter[k][3]), .D1(quarter[k][2]), .D2(quarter[k][1]), .D3(quarter[k][0]),
+      .D0(bits[3]), .D1(bits[2]), .D2(bits[1]), .D3(bits[0]),
       .RST(1'b0), .SCLK(clk), .ECLK(eclk), .Q(pin[k])
     );
   end
 
   ODDRX2F u_oddr_clk (
-    .D0(1'b1), .D1(1'b0), .D2(1'b1), .D3(1'b0),
+    .D0(!quiet), .D1(1'b0), .D2(!quiet), .D3(1'b0),
     .RST(1'b0), .SCLK(clk), .ECLK(eclk), .Q(ol_clk)
   );
 
