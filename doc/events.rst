@@ -576,35 +576,53 @@ five, and checks each of its 4,032 table writes (table, half, entry, data)
 and the checksum result.
 
 ``make events-mutants`` runs the testbenches on copies of the RTL with one
-planted fault each, and every fault must make its testbench fail.
+planted fault each. A fault is caught only when its testbench ends in FAIL
+and prints an error of the listed kind: an event word that differs from the
+model, an event committed in another crossing than the model's, a datagram
+header, or a table write of the loader. A fault whose line is not found
+exactly once in its file, or whose run does not build, times out or ends
+without a verdict, counts as missed and fails the target. The target is in
+CI and takes about 90 s on one core.
 
 .. list-table::
    :header-rows: 1
 
    * - Fault
      - Caught by
+     - Error
    * - g′ term of the residual doubled
      - q of the records
+     - event word
    * - α and β read from the other half
      - quality flag of an event in half 1
+     - event word
    * - sample rows written in their own crossing
-     - the last events of the burst at L = 493
+     - every event of the burst at L = 493 and most later ones
+     - event word
    * - derandomizer of 15
      - commit crossings and the overflow count
+     - commit crossing
    * - fit run one window short
      - A of the window five after the clipped sample
+     - event word
    * - status bit 5 not set by a loss reset
      - first event after the reset
+     - event word
    * - datagram sequence number advanced by 2
      - second datagram header
-   * - sequence number kept through ``eth_rst``
+     - datagram header
+   * - sequence number cleared at power-up only, kept through ``eth_rst``
      - first datagram after the Ethernet reset
+     - datagram header
    * - time scaled by two
      - t of the records
+     - event word
    * - α of the loader without bits 23:16
      - α writes of ``events_loader_tb``
+     - table write
    * - g and g′ of the loader swapped
      - g writes of ``events_loader_tb``
+     - table write
 
 Two faults were tried and not caught, and were replaced: a β term of the
 quality limit four times too large, because no record of the case has its

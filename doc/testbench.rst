@@ -140,10 +140,15 @@ The power-up wait is not shortened. The model asks for the data sheet's
 SDRAM is initialized about 123 µs into a run, long before the
 configuration ends. When LOCK rises, the local PLL model moves its outputs
 from a random phase to the locked one, and ``sd_clk`` then has one pulse
-of 1.1 ns (period 4.25 ns) 13 ns before ``sdram_rst`` ends. The data sheets
-ask for a stable clock only from the start of the power-up wait, so the
-violations counted before the first release of ``sdram_rst`` are reported
-apart, and every later one fails the case.
+of 1.1 ns (period 4.25 ns) 13 ns before ``sdram_rst`` ends. The data
+sheets ask for a stable clock only from the start of the power-up wait.
+The model therefore also counts its clock violations separately
+(``clock_errors``), and a clock violation before the first command starts
+its power-up wait again, so its 100 µs end about 2.4 µs before the
+controller's first command. The testbench excuses the clock violations
+counted between the rise of LOCK and the first release of ``sdram_rst``.
+Every other violation fails the case whenever it is counted, among them a
+command before the release or out of the initialization order.
 
 In ``dr11``, ``rst_sdram``, ``bin_auto`` and ``dr6_loaded`` the weight
 library that ``python3 -m model.calo.library --memh`` writes is loaded
@@ -797,6 +802,12 @@ Each run must fail with its message.
      - the refresh interval doubled to 2,496 cycles
      - ``dr11``
      - ``violations reported by the SDRAM model``
+   * - ``sdram_early_precharge``
+     - the power-up wait of the controller ends at a count of 1 or less, so
+       the count of 0 left by configuration issues PRECHARGE ALL in the
+       cycles before ``sdram_rst`` is first asserted
+     - ``smoke``
+     - ``violations reported by the SDRAM model``
    * - ``freeze_xing``
      - ``FREEZE_XING_LO`` reads one more than the count
      - ``dr11``
@@ -1291,6 +1302,14 @@ writer covers with its start states.
    * - ``loss_request``
      - ``BANK_ACTIVE`` 0 and ``SWAP_COUNT`` 2 after the relock, and 163
        mismatches in the pass after it
+
+With the SDRAM check excusing only the clock violations between LOCK and
+the release of ``sdram_rst``, ``smoke``, ``rst_sdram`` and ``dr11`` passed
+in Verilator on a tree based on commit bf5ce51. Each excused the two clock
+violations at 20.030 and 20.034 µs and counted no other. The fault
+``sdram_early_precharge`` failed ``smoke`` with one violation, a PRECHARGE
+ALL at 0.303 µs (``command inside the power-up wait``), issued in the
+first cycles of ``sdram_clk`` before ``sdram_rst`` was first asserted.
 
 
 Unit testbenches of the event path and the flash

@@ -4,11 +4,13 @@ EVENTS_RTL   := rtl/board_pkg.sv rtl/events/event_quality.sv rtl/events/event_ta
 EVENTS_SEED  ?= 1
 EVENTS_MODEL := $(wildcard model/calo/*.py)
 
-TEST_TARGETS += events-unit
+TEST_TARGETS += events-unit events-mutants
 
 .PHONY: events-unit events-mutants ooc-events
 
-$(EVENTS_BUILD)/vectors/unit_meta.txt: tb/unit/events_vectors.py $(EVENTS_MODEL)
+# The planted faults read their own copy of the vectors, because make test
+# runs them beside events-unit and both would write one folder at once.
+$(EVENTS_BUILD)/%/unit_meta.txt: tb/unit/events_vectors.py $(EVENTS_MODEL)
 	@mkdir -p $(@D)
 	rm -f $@
 	$(PYTHON) tb/unit/events_vectors.py --out $(@D)
@@ -31,9 +33,9 @@ events-unit: $(EVENTS_BUILD)/events.vvp $(EVENTS_BUILD)/loader.vvp $(EVENTS_BUIL
 	vvp -n $(EVENTS_BUILD)/loader.vvp +vectors=$(EVENTS_BUILD)/vectors | tee $(EVENTS_BUILD)/loader.log
 	@grep -q "^PASS events_loader_tb" $(EVENTS_BUILD)/loader.log
 
-# planted faults, each must make events_tb fail, outside CI
-events-mutants: $(EVENTS_BUILD)/vectors/unit_meta.txt
-	$(PYTHON) tb/unit/events_mutants.py . $(EVENTS_BUILD)/mutants $(EVENTS_BUILD)/vectors
+# planted faults, each must make its testbench fail with the expected error
+events-mutants: $(EVENTS_BUILD)/mutant_vectors/unit_meta.txt
+	$(PYTHON) tb/unit/events_mutants.py . $(EVENTS_BUILD)/mutants $(EVENTS_BUILD)/mutant_vectors
 
 # core_clk side at a third above 120 MHz, outside CI
 ooc-events:

@@ -116,16 +116,20 @@ module board_tb #(
 
   // The local PLL model moves its outputs to their locked phase at LOCK,
   // which gives sd_clk a short pulse before sdram_rst ends. The data sheets
-  // ask for a stable clock only from the start of the power-up wait, so
-  // violations before the first release of sdram_rst are reported apart.
-  int          sdram_early_errors;
+  // ask for a stable clock only from the start of the power-up wait, so the
+  // clock violations between LOCK and the first release of sdram_rst are
+  // excused. Every other violation fails the case.
+  int          sdram_excused;
+  int          sdram_clock_at_lock;
   real         sdram_start_time;
 
   initial begin
-    sdram_early_errors = -1;
+    sdram_excused = -1;
     wait (dut.u_clocks.sdram_rst === 1'b1);
+    wait (dut.u_clocks.local_locked === 1'b1);
+    sdram_clock_at_lock = sdram.clock_errors;
     wait (dut.u_clocks.sdram_rst === 1'b0);
-    sdram_early_errors = sdram.errors;
+    sdram_excused = sdram.clock_errors - sdram_clock_at_lock;
     sdram_start_time = $realtime;
   end
 
@@ -1074,10 +1078,10 @@ module board_tb #(
       fail($sformatf("%0d words differ in the frame word or an unflagged tower during the fit reset",
                      partial_bad));
 `ifdef BOARD_RTL
-    if (sdram_early_errors < 0)
+    if (sdram_excused < 0)
       fail("sdram_rst never released");
-    else if (sdram.errors > sdram_early_errors)
-      fail($sformatf("%0d violations reported by the SDRAM model", sdram.errors - sdram_early_errors));
+    else if (sdram.errors > sdram_excused)
+      fail($sformatf("%0d violations reported by the SDRAM model", sdram.errors - sdram_excused));
 `endif
     if (mismatches > 0)
       fail($sformatf("%0d mismatches", mismatches));
@@ -1108,8 +1112,8 @@ module board_tb #(
     $display("  register frames       %0d (%0d records), %0d replies, %0d reply errors",
              host.frames_sent, host.records_sent, host.replies, host.reply_errors);
 `ifdef BOARD_RTL
-    $display("  SDRAM model           %0d violations after sdram_rst ended at %0.3f us, %0d before",
-             sdram.errors - sdram_early_errors, sdram_start_time / 1.0e6, sdram_early_errors);
+    $display("  SDRAM model           %0d violations, %0d clock violations excused at LOCK, sdram_rst ended at %0.3f us",
+             sdram.errors - sdram_excused, sdram_excused, sdram_start_time / 1.0e6);
 `endif
     $display("  simulated time        %0.1f us", $realtime / 1.0e6);
     if (failures == 0) begin

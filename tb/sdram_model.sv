@@ -56,6 +56,7 @@ module sdram_model #(
   logic [15:0] memory [0:DEPTH-1];
 
   int errors = 0;
+  int clock_errors = 0;
 
   task automatic violation(input string text);
     errors++;
@@ -305,11 +306,21 @@ module sdram_model #(
   // clock period and pulse widths
   realtime rise_time = -1.0;
   realtime fall_time = -1.0;
+  bit      commanded = 1'b0;
+
+  // The power-up wait starts again at a clock violation before the first
+  // command, because the clock must be stable for the whole wait.
+  task automatic clock_violation(input string text);
+    clock_errors++;
+    violation(text);
+    if (!commanded)
+      first_edge = -1.0;
+  endtask
 
   always @(negedge clk) begin
     fall_time = $realtime;
     if (rise_time >= 0.0 && fall_time - rise_time < T_CH - SLACK)
-      violation($sformatf("clock high for %0.3f ns", fall_time - rise_time));
+      clock_violation($sformatf("clock high for %0.3f ns", fall_time - rise_time));
   end
 
   // command decode
@@ -400,14 +411,16 @@ module sdram_model #(
     bit       auto;
     int       slot;
     logic [15:0] data_in;
+    real      period_min;
 
     now = $realtime;
     edges++;
 
     if (fall_time >= 0.0 && now - fall_time < T_CL - SLACK)
-      violation($sformatf("clock low for %0.3f ns", now - fall_time));
-    if (rise_time >= 0.0)
-      check_since(now, rise_time, cas_latency == 2 ? T_CK_CL2 : T_CK_CL3, "clock period");
+      clock_violation($sformatf("clock low for %0.3f ns", now - fall_time));
+    period_min = cas_latency == 2 ? T_CK_CL2 : T_CK_CL3;
+    if (rise_time >= 0.0 && now - rise_time < period_min - SLACK)
+      clock_violation($sformatf("clock period, %0.3f ns against %0.3f", now - rise_time, period_min));
     rise_time = now;
     if (first_edge < 0.0)
       first_edge = now;
@@ -473,6 +486,7 @@ module sdram_model #(
         violation($sformatf("command inside tMRD, %0d clocks after the mode register", edges - mrs_edge));
       if (now - first_edge < T_INIT - SLACK)
         violation("command inside the power-up wait");
+      commanded = 1'b1;
     end
 
     bank   = int'(ba);

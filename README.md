@@ -228,14 +228,17 @@ commit's CI run unless a line names another.
 23. `make model-variants`: the register-protocol variants no_session_id
     and shared_session sometimes report a different assertion first, so
     the target can fail on them although the broken model is caught.
-24. In the board testbench the SDRAM model counts two violations from a
-    1.1 ns `sd_clk` pulse 13 ns before `sdram_rst` ends, when the local PLL
-    model moves to its locked phase. They are reported but do not fail a
-    case, because data sheets require a stable clock only from the start
-    of the power-up wait. Whether the ECP5 PLL output glitches at lock is
-    not known. dr11 compares no towers after its weight load, because the
-    library's weights differ from the configured ones, and rst_fit does
-    not judge the fit counters or the flagged towers during the reset.
+24. In the board testbench the SDRAM model counts two clock violations
+    from a 1.1 ns `sd_clk` pulse 13 ns before `sdram_rst` ends, when the
+    local PLL model moves to its locked phase. Clock violations between
+    LOCK and the first release of `sdram_rst` are reported but do not fail
+    a case, because data sheets require a stable clock only from the start
+    of the power-up wait, and the model starts that wait again after them.
+    Every other violation fails the case. Whether the ECP5 PLL output
+    glitches at lock is not known. dr11 compares no towers after its
+    weight load, because the library's weights differ from the configured
+    ones, and rst_fit does not judge the fit counters or the flagged towers
+    during the reset.
 25. A register decode stage in `board_top` that removed the decode from
     the worst `core_clk` paths of run K made the board cases raw, dr17 and
     dr11 fail (RAW_SAMPLE answers fell outside the master's window) and
