@@ -241,7 +241,7 @@ def main():
         return 1
     if errors:
         for error in errors:
-            print(f"pinplan: {error}", file=sys.stderr)
+            print(f"FAIL pinplan: {error}", file=sys.stderr)
         return 1
 
     outputs = []

@@ -16,6 +16,10 @@ $(ACCEPT_VECTORS)/%/meta.memh: $(ACCEPT_MODEL)
 
 accept-vectors: $(ACCEPT_CASES:%=$(ACCEPT_VECTORS)/%/meta.memh)
 
+# written with the other vectors, before accept-unit and accept-mutants run
+# side by side
+vectors: accept-vectors
+
 $(ACCEPT_BUILD)/accept_tb.vvp: $(ACCEPT_SRC) mk/accept.mk
 	@mkdir -p $(@D)
 	@rm -f $@

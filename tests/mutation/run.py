@@ -5,6 +5,7 @@ and fail unless the named check catches each of them."""
 import concurrent.futures
 import os
 import pathlib
+import re
 import shutil
 import subprocess
 import sys
@@ -45,8 +46,18 @@ def plant(row, workdir):
                    if key not in ("MAKEFLAGS", "MFLAGS", "MAKELEVEL", "MAKEOVERRIDES")}
     result = subprocess.run(["make", "--no-print-directory", f"BUILD={copy}/build", target],
                             cwd=copy, capture_output=True, text=True, timeout=900, env=environment)
-    (copy / "check.log").write_text(result.stdout + result.stderr)
-    verdict = "caught" if result.returncode != 0 else "MISSED"
+    log = result.stdout + result.stderr
+    (copy / "check.log").write_text(log)
+
+    # A copy that does not build, or a tool that is missing, proves nothing,
+    # so a fault counts as caught only when the check itself reports FAIL.
+    broken = re.search(r"syntax error|error: |command not found|No rule to make target|Traceback", log)
+    if result.returncode == 0:
+        verdict = "MISSED"
+    elif broken or not re.search(r"\bFAIL\b", log):
+        verdict = "error"
+    else:
+        verdict = "caught"
     return fault_id, verdict, f"{name} {operator} -> make {target}"
 
 
