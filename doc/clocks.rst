@@ -559,3 +559,8 @@ The relock runs use ``RELOCK_WAIT`` of 1,000 and a lock time of 20 µs. The
 1 ms wait and 15 ms lock were not simulated, nor were ``LOCK_TIMEOUT``,
 ``ALIGN_TIMEOUT`` and a loss in the middle of a relock. Six further seeds of
 ``align`` (54 locks) were run by hand, all at 2.083 ns.
+
+The board case ``second_stop`` (testbench manual, Relocks with a second
+stop) repeats relocks in which the bunch clock stops again inside the
+in-range wait, and holds the output link to its pauses at the moves of the
+edge clock.

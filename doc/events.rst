@@ -643,6 +643,13 @@ number, format and restart flag of each datagram, its destination, and
 that no event is missing or extra. With ``+corrupt_event=n`` the last word
 of expected event n is changed, and the case must fail.
 
+``accept_tb`` writes 0x0800 and 0xFFFFFFFF to ``EVT_TABLE_ADDR`` and
+must read 0 and 0xF7FF back, since bit 11 and bits 31:16 are unused. The
+board case ``crossing_labels`` takes the timestamps of four events, a
+label of ``FIT_LAST_TIME`` and the capture crossing count of the same
+input crossings, and requires one number (testbench manual, Crossing
+numbers).
+
 The model is tested by ``tests/model/test_events_stream.py`` (accept rule,
 the timing of one event, a burst that overflows, a loss reset, the fit
 rule, datagram packing and the table writes).

@@ -588,6 +588,23 @@ program and erase times are shortened to 10 µs and 40 µs, the watchdog to
      - three hung updates, reboot times within the watchdog window,
        fallback with three marks
 
+``flashboot_tb`` (testbench manual, Flash updater and boot control) adds
+two checks to the golden and update images on one flash.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Rule
+   * - calibration without a valid word
+     - at every start-up, ``cal_phase`` 0 for each link whose word is
+       erased or fails a field, with a blank sector, a bad complement, a
+       wrong marker and a wrong link number
+   * - identification of zeros in the update
+     - MISO held low while the update runs: start-up done, identification
+       failed, ``BOOT_STATUS`` bit 7 set and bits 5 and 15 clear, reboot by
+       the watchdog
+
 The model (``tb/flash_model.sv``) checks the clock period, high and low
 times, select setup, hold and deselect times, MOSI setup and hold, unknown
 values on the pins, command lengths, the write enable latch, any command

@@ -118,9 +118,9 @@ of line 0 with ``bcr`` and ``l1a`` low. A pass drives the lines of
 testbench records the line, the pass and whether the crossing is compared.
 
 A case starts the bunch clock, waits for ``led[1:0]`` (local and bunch PLL
-locked) and then 5 µs, writes ``regs.txt``, and waits until ``led[2]`` is
-high and ``led[3]`` low for 100 crossings in a row. A pass starts 2 µs
-later. Alignment that does not come within 500 µs is a failure
+locked) and then 5 µs, writes ``regs.txt`` (every case but
+``second_stop``), and waits until ``led[2]`` is high and ``led[3]`` low
+for 100 crossings in a row. A pass starts 2 µs later. Alignment that does not come within 500 µs is a failure
 (``+align_timeout_us=``).
 
 SDRAM
@@ -339,6 +339,17 @@ Each case is one run, selected by ``+case=`` with its folder in
      - passes without end while capture runs, host reads, a weight load
        of bin 2 through ``BIN_FORCE``, a host freeze and its ring, then a
        release, a 1.2 µs stop of the bunch clock and the ring frozen by it
+   * - ``second_stop``
+     - ``smoke``
+     - no configuration, then eight relocks, in each of which the bunch
+       clock stops a second time inside the in-range wait, with the word
+       boundary of the output link watched throughout
+   * - ``crossing_labels``
+     - ``dr2_clip_tower``
+     - capture of channels 3 and 20, L1As added on lines 120, 150, 190
+       and 230 at ``EVT_LATENCY`` 100, one pass, the fit registers, a
+       freeze and its ring, then the event timestamps, a fit label and the
+       capture crossing count compared by input crossing
 
 In ``dr8`` and ``relock`` the first clock-lost frame (0xC81 with zero
 towers) must leave the pins within 10 µs of the last bunch clock edge,
@@ -554,6 +565,59 @@ must read their configured values. The counters are shown but not judged.
 The windows of the rest of the pass are compared in part, as described
 under comparison, and the second pass in full.
 
+Relocks with a second stop
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``second_stop`` leaves out the configuration, because it judges only the
+frame lane, and compares no tower. Each relock stops the bunch clock for
+1.2 to 2.0 µs, restarts it, and stops it again 4.0 to 10.3 µs after the
+return. The window refills 2.6 µs after the return and the in-range wait
+lasts the shortened 10 µs, so the second stop falls inside that wait. The
+board then relocks and the links align. Stop lengths, restart phases and
+the time of the second stop change from one relock to the next.
+
+Every pause of ``ol_clk`` longer than 20 ns is counted, and every word
+that the monitor delivers is judged against the interface manual, section
+Output link:
+
+* A change of the monitor's word boundary must lie two bits later, and an
+  ``ol_clk`` pause must lie between the last good word at the old boundary
+  and the new one.
+* A word that passes header and parity with the clock-lost bit set must be
+  the clock-lost frame with zero towers.
+* There must be at least two pauses per relock, one for each move of the
+  edge clock.
+
+A word during which ``ol_clk`` paused counts as neither good nor wrong.
+
+Crossing numbers
+~~~~~~~~~~~~~~~~
+
+``crossing_labels`` holds the three counts of the events, fit and SDRAM
+manuals to one number per input crossing. Each is taken less the pin
+crossing of the words it belongs to:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Count
+     - Taken from
+     - Pin crossing
+   * - event timestamp
+     - each of the four events over UDP
+     - that of its L1A line, less ``EVT_LATENCY`` and 3
+   * - fit label
+     - bits 27:16 of ``FIT_LAST_TIME`` of the first channel with a fit in
+       time in ``fit.txt``, modulo 4,096
+     - that of the line of its first clipped sample in ``fit.txt``
+   * - capture crossing count
+     - the block records of the frozen ring, placed as in ``dr11``
+     - that of the ring's first pair
+
+The event timestamps and the fit label must equal the capture count. The
+capture channels are written one record ahead of the run bit, so that the
+first pair does not depend on the crossing phase of the run write.
+
 Forced signals
 ~~~~~~~~~~~~~~
 
@@ -672,6 +736,9 @@ relock fits in a short run.
    * - ``+dr17_no_calibration``
      -
      - leaves links 1 and 2 without calibration in ``dr17``
+   * - ``+second_stop_relocks=``
+     - 8
+     - relocks in ``second_stop``
    * - ``+rst_core_late_release``, ``+rst_sdram_late_release``,
        ``+rst_fit_late_release``
      -
@@ -940,6 +1007,15 @@ Test plan
      - a register read of a link whose clock has stopped is answered and
        shows the link not aligned
      - pass
+   * - ``second_stop``
+     - output link at relocks with a second stop in the in-range wait:
+       clock-lost frame only, word boundary moved only across an
+       ``ol_clk`` pause
+     - fails, see below
+   * - ``crossing_labels``
+     - one crossing number for the event timestamp, the fit label and the
+       capture crossing count
+     - fails, see below
    * - register access to a stopped link through the UDP protocol
      - a register access to a link whose clock has stopped returns an
        error and does not hang
@@ -1311,6 +1387,39 @@ violations at 20.030 and 20.034 µs and counted no other. The fault
 ALL at 0.303 µs (``command inside the power-up wait``), issued in the
 first cycles of ``sdram_clk`` before ``sdram_rst`` was first asserted.
 
+The cases ``second_stop`` and ``crossing_labels`` were run in Verilator
+(``make board-vsim-second_stop`` and ``make board-vsim-crossing_labels``)
+on a tree based on commit bf5ce51, and both fail there.
+
+In ``second_stop`` (742 µs simulated, 29 to 32 s on one core) ``ol_clk`` paused
+16 times, twice per relock, for 358 to 366 ns each. The monitor's word
+boundary moved 13 times. The five moves across a pause were two bits
+later, as the manual allows. The eight others came in relocks 3, 4, 5, 6
+and 8, less than 0.7 µs after the pause of the move back to the bunch
+PLL, with no pause of their own, by 2, 4 or 8 bits:
+
+.. code-block:: text
+
+   293646885 ol_clk paused for 361.172 ns
+   294054063 word boundary moved from bit 1 to bit 3, 0 pauses of ol_clk since the last good word
+   294270660 word boundary moved from bit 3 to bit 11, 0 pauses of ol_clk since the last good word
+   742106612 8 relocks: 16 pauses of ol_clk, 13 word boundary moves, 8 of them wrong, 0 words with the clock-lost bit that are not the clock-lost frame
+
+A run of 16 relocks, made by hand with ``+second_stop_relocks=16``, found
+wrong moves in 13 of them and one spliced word, 0xCA0 with zero towers,
+which passes header and parity. The same 16 relocks without the second
+stop, a variant tried once and not kept, found wrong moves in 13 as well,
+so the move back at every relock can show the fault.
+
+In ``crossing_labels`` (3,691 µs simulated, 151 to 168 s on one core with
+the machine loaded) the towers and the 70 fit registers matched the
+model, and the frozen ring of 3,094 words and 7 records was placed. Taken
+less the pin crossing, the three counts differ:
+
+.. code-block:: text
+
+   crossing numbers less the pin crossing: event timestamps -834 -834 -834 -834, fit label -835, capture count -836
+
 
 Unit testbenches of the event path and the flash
 ------------------------------------------------
@@ -1416,7 +1525,9 @@ at all.
        end dropped as one block, the later ones sent
    * - registers
      - no answer in ``rst_cfg``, power-up values, a write to a read-only
-       register ignored, ``EVT_TABLE_DATA`` refused while the loader runs,
+       register ignored, ``EVT_TABLE_ADDR`` reading 0 after a write of
+       0x0800 and 0xF7FF after one of 0xFFFFFFFF (bit 11 and bits 31:16
+       unused), ``EVT_TABLE_DATA`` refused while the loader runs,
        ``EVT_TRIGGER`` and ``EVT_FILL`` read in the first cycle after
        ``rst_loss``, every counter and ``events_sent`` and
        ``datagrams_sent`` at the end
@@ -1482,6 +1593,17 @@ watchdog is shortened to 5,000 cycles (200 µs), ``REBOOT_WAIT`` to 1,500,
        access at all: one mark, the update healthy, the record erased
    * - ``eth_rst`` alone in the update
      - a read in the first cycle after it, still ``HEALTHY``, start-up again
+   * - identification of zeros
+     - the update loaded with MISO held low from its configuration to its
+       reboot: start-up done with the identification failed,
+       ``BOOT_STATUS`` bit 7 set and bits 5 and 15 clear, a reboot by the
+       watchdog, then a good update with bit 7 clear
+
+At every start-up, a link without a valid calibration word must give
+``cal_phase`` 0. The flash manual makes ``cal_phase`` the power-up value
+of ``LINK_CAL_PHASE``, and the link manual has that register cleared at
+power-up. A wrong phase is reported once per link and counted at every
+start-up.
 
 The flash manual gives no tolerance for the watchdog. The testbench allows
 16 ``ref_clk`` cycles after the count ends, and the RTL takes 7.8, so an
@@ -1497,6 +1619,22 @@ about 12 pairs wait in the capture FIFO, freezes the ring, and asserts
 to ``FREEZE_ADDR``, bit 5 set until the release and clear after it. A
 freeze left to drain for 80 crossings before the reset must leave the ring
 complete and bit 5 clear.
+
+First pair of a capture
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Three runs of ``sdram_unit_tb`` with ``+scenario=first_pair`` and
+``+phase=`` 0, 1 and 2 start a capture with one ``CAPTURE_CTRL`` write
+that sets the run bit and new channels. The write reaches the unit's port
+at the ``core_clk`` edge that sees ``xphase`` at the given phase. It is
+made three times in each run: after power-up (channels 0 and 0 before, 4
+and 19 written), after a release that keeps 4 and 19 (11 and 2 written),
+and together with the release bit (23 and 8 written). Each capture runs for
+300 crossings and is frozen. Pair 1 fixes the input crossing, and ring
+words 0 and 1 must hold the words of the crossing before it from the new
+channels A and B, and word 3 of record 0 must be 0xA000 + 32·B + A. When
+these hold, the whole ring and its records are checked as in the main
+run.
 
 Planted faults
 ~~~~~~~~~~~~~~
@@ -1590,10 +1728,13 @@ Running
      - 12 s
    * - ``make accept-mutants``
      - the planted faults above
-     - 47 s with three jobs
+     - 47 s with three jobs, and about 160 s while a check fails on the
+       unmodified design, because the faulty copies then run to their end
    * - ``make sdram-check``
-     - the SDRAM unit testbench with the frozen ring case
-     - about 8 minutes with two jobs
+     - the SDRAM unit testbench with the frozen ring case and the three
+       first-pair runs
+     - about 8 minutes with two jobs, of which the first-pair runs take 7
+       to 10 s each
 
 Results
 ~~~~~~~
@@ -1640,6 +1781,28 @@ erase ended, and the start-up after ``eth_rst`` in an erase poll ended
 5.5 µs after the flash was ready. A write of the page buffer in the cycle
 before ``eth_rst`` got no hit and was still carried out, an outcome that the
 flash manual does not state.
+
+The checks of ``EVT_TABLE_ADDR``, of the calibration phase without a valid
+word, of the identification of zeros and of the first pair fail on a tree
+based on commit bf5ce51 (``make accept-unit``, ``make flashboot-unit`` and
+the runs ``first_pair_0`` to ``first_pair_2`` of ``make sdram-check``).
+There both ``accept_tb`` cases fail only the two
+``EVT_TABLE_ADDR`` reads, which return 0x800 and 0xFFFF. ``flashboot_tb``
+gives phase 7 for link 2 (bad complement) from the first start-up, 31 for
+every link after the blank sector, 4 and 9 for links 0 and 1 (wrong
+marker and link number), and ``BOOT_STATUS`` 0x00007004 with the
+identification of zeros, bit 7 clear. The first-pair runs pass with the
+write in phases 0 and 1 and fail all three captures with the write in
+phase 2:
+
+.. code-block:: text
+
+   after power-up, write in phase 2: ring words 0 and 1 are 012c 412c, expected 092c 672c (channels 4 and 19)
+   after power-up, write in phase 2: record 0 word 3 is a000, expected a264
+   after a release, write in phase 2: ring words 0 and 1 are 0924 6724, expected 1724 4524 (channels 11 and 2)
+
+``make accept-mutants`` still caught every fault there, with these checks
+listed as known failures of the unmutated design.
 
 Host link testbench
 -------------------

@@ -129,6 +129,10 @@ $(eval $(call sdram_mutant,no_abort,sdram_unit.sv,$(SDRAM_NO_ABORT),1,transfer.c
 $(eval $(call sdram_mutant,release_during_ring_write,sdram_unit.sv,$(SDRAM_NO_HOLD_RING),1,release.behind.a.ring.write:.status))
 $(eval $(call sdram_mutant,run_during_ring_write,sdram_unit.sv,$(SDRAM_RUN_AT_ONCE),1,run.bit.behind.a.ring.write:.status))
 
+# a capture started by one write that also sets new channels, the write
+# landing in each crossing phase
+$(foreach phase,0 1 2,$(eval $(call sdram_run,first_pair_$(phase),unit,+scenario=first_pair +phase=$(phase),pass)))
+
 SDRAM_UNIT_OK := $(SDRAMCHECK_OK)
 
 sdram-unit: $(SDRAM_UNIT_OK)

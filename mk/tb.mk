@@ -14,13 +14,13 @@ TB_LIBRARY     := $(TB_BUILD)/library.memh
 TB_PLUSARGS    := +pll_lock_us=20 +library=$(abspath $(TB_LIBRARY))
 
 BOARD_CASES     := smoke dr1 dr7 dr10 dr8 relock link_stop rst_core rst_link rst_eth rst_fit rst_sdram \
-                   link_hold raw dr17 dr6 dr2 dr18 dr11 bin_auto dr6_loaded events
+                   link_hold raw dr17 dr6 dr2 dr18 dr11 bin_auto dr6_loaded events second_stop crossing_labels
 # Icarus takes 12 to 16 minutes for one board case since the multipliers are
 # DSP primitives with bit-wide ports, so CI runs the board cases in
 # Verilator only and Icarus runs them in board-sim-all.
 BOARD_CI_ICARUS :=
 BOARD_CI_VSIM   := smoke dr1 dr7 dr10 dr8 relock link_stop rst_core rst_link rst_eth rst_fit rst_sdram \
-                   link_hold raw dr17 dr6 dr2 dr18 dr11 bin_auto dr6_loaded events
+                   link_hold raw dr17 dr6 dr2 dr18 dr11 bin_auto dr6_loaded events second_stop crossing_labels
 
 TB_VECTORS_smoke := smoke
 TB_VECTORS_dr1   := dr1_gain_sweep
@@ -36,6 +36,7 @@ TB_VECTORS_rst_sdram := dr7_full_rate
 TB_VECTORS_bin_auto   := bin_auto
 TB_VECTORS_dr6_loaded := dr6_loaded
 TB_VECTORS_events     := smoke
+TB_VECTORS_crossing_labels := dr2_clip_tower
 tb_vectors = $(abspath $(BUILD)/vectors/$(or $(TB_VECTORS_$(1)),smoke))
 
 TEST_TARGETS += board-sim-selftest board-sim

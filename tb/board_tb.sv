@@ -179,6 +179,7 @@ module board_tb #(
   int          partial_words;
   int          partial_bad;
   int          partial_changed;
+  logic        towers_expected;
   real         offset_min;
   real         offset_max;
 
@@ -1070,7 +1071,7 @@ module board_tb #(
                    case_name, pass_at_pin[j], line_at_pin[j], j);
       end
 
-    if (words_compared == 0)
+    if (words_compared == 0 && towers_expected)
       fail("no word compared");
     if (host.reply_errors > 0)
       fail($sformatf("%0d errors in register replies", host.reply_errors));
@@ -1089,9 +1090,9 @@ module board_tb #(
       fail($sformatf("%0d words missing", missing));
     if (duplicates > 0)
       fail($sformatf("%0d words seen twice", duplicates));
-    if (latency_words == 0)
+    if (latency_words == 0 && towers_expected)
       fail("latency not measurable, no word matched a single window");
-    else if (latency_min != LATENCY || latency_max != LATENCY)
+    else if (latency_words > 0 && (latency_min != LATENCY || latency_max != LATENCY))
       fail($sformatf("latency %0d to %0d crossings", latency_min, latency_max));
 
     $display("");
@@ -2474,6 +2475,261 @@ module board_tb #(
     recover_and_rerun("second pass after the fit reset");
   endtask
 
+  // Relocks in which the bunch clock stops a second time inside the
+  // in-range wait. The monitor's word boundary may move only two bits later
+  // and only across a pause of ol_clk, and a word that passes header and
+  // parity with the clock-lost bit set must be the clock-lost frame. A word
+  // during which ol_clk paused counts as neither good nor wrong.
+  int          ol_pauses;
+  real         ol_edge_time;
+  int          word_phase;
+  int          pauses_at_word;
+  int          pauses_at_good;
+  int          boundary_moves;
+  int          boundary_moves_bad;
+  int          lost_words_bad;
+  logic        boundary_watch;
+
+  initial begin
+    ol_pauses = 0;
+    ol_edge_time = 0.0;
+    word_phase = -1;
+    pauses_at_word = 0;
+    pauses_at_good = 0;
+    boundary_moves = 0;
+    boundary_moves_bad = 0;
+    lost_words_bad = 0;
+    boundary_watch = 1'b0;
+  end
+
+  always @(ol_clk) begin
+    if ($realtime - ol_edge_time > 20000.0) begin
+      ol_pauses++;
+      if (boundary_watch)
+        $display("%t ol_clk paused for %0.3f ns", $realtime, ($realtime - ol_edge_time) / 1000.0);
+    end
+    ol_edge_time = $realtime;
+  end
+
+  always @(monitor.word_done)
+    if (boundary_watch) begin
+      logic [59:0] got;
+      logic        good;
+      logic        straddle;
+      got = got_word();
+      good = got[59:57] == 3'b110 && ^got[59:48] == 1'b0;
+      straddle = ol_pauses != pauses_at_word;
+      if (word_phase >= 0 && monitor.phase != word_phase) begin
+        boundary_moves++;
+        if (ol_pauses == pauses_at_good || monitor.phase != (word_phase + 2) % 12) begin
+          boundary_moves_bad++;
+          if (boundary_moves_bad <= 10)
+            $display("%t word boundary moved from bit %0d to bit %0d, %0d pauses of ol_clk since the last good word",
+                     $realtime, word_phase, monitor.phase, ol_pauses - pauses_at_good);
+        end
+      end
+      if (!straddle && good && got[55] && got !== {LOSS_FRAME, 48'h0}) begin
+        lost_words_bad++;
+        if (lost_words_bad <= 10)
+          $display("%t word %s has the clock-lost bit and is not the clock-lost frame", $realtime, show(got));
+      end
+      if (!straddle && good)
+        pauses_at_good = ol_pauses;
+      pauses_at_word = ol_pauses;
+      word_phase = monitor.phase;
+    end
+
+  task automatic bunch_gap(input real gap_ps, input int restart_delay_ps);
+    real lost_at;
+    bunch_run = 1'b0;
+    wait (bunch_parked);
+    lost_at = last_bunch_edge;
+    #(gap_ps - ($realtime - lost_at));
+    bunch_restart_delay_ps = restart_delay_ps;
+    bunch_run = 1'b1;
+    @(posedge bunch_clk);
+  endtask
+
+  // Each stop lasts 1.2 to 2.0 us. The in-range wait starts when the
+  // window has refilled, 2.6 us after the return, and lasts RELOCK_WAIT
+  // ref_osc cycles, so a second stop 4.0 to 10.3 us after the return falls
+  // inside it.
+  task automatic second_stop_case();
+    int relocks;
+    int pauses_before;
+    int moves_before;
+    int bad_before;
+    real second_ps;
+
+    if (!$value$plusargs("second_stop_relocks=%d", relocks))
+      relocks = 8;
+    pauses_before = ol_pauses;
+    pauses_at_word = ol_pauses;
+    pauses_at_good = ol_pauses;
+    boundary_watch = 1'b1;
+    for (int r = 0; r < relocks; r++) begin
+      moves_before = boundary_moves;
+      bad_before = boundary_moves_bad + lost_words_bad;
+      bunch_gap(1.2e6 + 0.11e6 * (r % 8), 1000 + (r * 3109) % 24000);
+      second_ps = 4.0e6 + 0.9e6 * ((r * 5) % 8);
+      #(second_ps);
+      if (led[1] === 1'b1)
+        fail($sformatf("relock %0d: bunch PLL locked before the second stop", r + 1));
+      bunch_gap(1.2e6 + 0.1e6 * ((r * 3) % 9), 500 + (r * 7919) % 24000);
+      wait_aligned($sformatf("relock %0d", r + 1), align_timeout_us);
+      $display("%t relock %0d, second stop %0.1f us after the return: %0d boundary moves, %0d faults", $realtime,
+               r + 1, second_ps / 1.0e6, boundary_moves - moves_before,
+               boundary_moves_bad + lost_words_bad - bad_before);
+    end
+    wait_crossings(100);
+    boundary_watch = 1'b0;
+    $display("%t %0d relocks: %0d pauses of ol_clk, %0d word boundary moves, %0d of them wrong, %0d words with the clock-lost bit that are not the clock-lost frame",
+             $realtime, relocks, ol_pauses - pauses_before, boundary_moves, boundary_moves_bad, lost_words_bad);
+    if (ol_pauses - pauses_before < 2 * relocks)
+      fail($sformatf("%0d pauses of ol_clk in %0d relocks, the edge clock moves twice in each",
+                     ol_pauses - pauses_before, relocks));
+    if (boundary_moves_bad > 0)
+      fail($sformatf("%0d word boundary moves without a pause of ol_clk or by other than two bits",
+                     boundary_moves_bad));
+    if (lost_words_bad > 0)
+      fail($sformatf("%0d words with the clock-lost bit other than the clock-lost frame", lost_words_bad));
+  endtask
+
+`ifdef BOARD_RTL
+  // The event timestamp, the fit label and the capture crossing count of
+  // one input crossing, each less the pin crossing of its words, must be
+  // one number. L1As are added on four lines, which leaves the towers as
+  // they are.
+  localparam logic [19:0] EVT_LATENCY = 20'h04000;
+  localparam int LABEL_LATENCY = 100;
+  localparam int LABEL_L1AS = 4;
+
+  task automatic crossing_labels_case();
+    int          fd;
+    int          pass;
+    int          start_pin;
+    int          first_pin;
+    int          send_pin;
+    int          reply_pin;
+    int          l1a_line [0:LABEL_L1AS-1];
+    logic        stamp_seen [0:LABEL_L1AS-1];
+    longint      stamp_offset [0:LABEL_L1AS-1];
+    int          fit_channel;
+    logic [31:0] fit_want;
+    logic [31:0] value;
+    longint      fit_offset;
+    int          position;
+    real         deadline;
+    string       text;
+    string       stamps;
+
+    l1a_line = '{120, 150, 190, 230};
+    for (int i = 0; i < LABEL_L1AS; i++) begin
+      in_l1a[l1a_line[i]] = 1'b1;
+      stamp_seen[i] = 1'b0;
+    end
+
+    fit_channel = -1;
+    fd = open_vector("fit.txt");
+    while ($fgets(text, fd)) begin
+      if (blank(text))
+        continue;
+      if ($sscanf(text, "%h %h", field[0], field[1]) != 2)
+        $fatal(1, "fit.txt: cannot parse '%s'", text);
+      if (fit_channel < 0 && field[0] >= 32'h05220 && field[0] < 32'h05238 && field[1] != 0) begin
+        fit_channel = int'(field[0] - 32'h05220);
+        fit_want = field[1];
+      end
+    end
+    $fclose(fd);
+    if (fit_channel < 0)
+      $fatal(1, "fit.txt holds no fit in time");
+
+    // The channels are written ahead of the run bit, so that the ring's
+    // first pair does not depend on the crossing phase of the run write.
+    wait_port_open("before the capture");
+    wait (!host.busy);
+    host.add(32'(EVT_LATENCY), 32'(LABEL_LATENCY));
+    host.add(32'h00007005, host.host_ip[host.identity]);
+    host.add(32'h00007006, 32'(EVENT_HOST_PORT));
+    host.add(32'(CAPTURE_CTRL), CAPTURE_CHANNELS);
+    host.add(32'(CAPTURE_CTRL), CAPTURE_CHANNELS | 32'h1);
+    request("the event destination and the start of capture");
+
+    // the pin crossing of the first line, from the sequencer's own record
+    pass = pass_number;
+    start_pin = pin_crossing;
+    start_pass();
+    finish_pass();
+    wait_crossings(LATENCY + 8);
+    first_pin = -1;
+    for (int p = start_pin; p <= start_pin + 4; p++)
+      if (line_at_pin[p] == 0 && pass_at_pin[p] == pass)
+        first_pin = p;
+    if (first_pin < 0)
+      $fatal(1, "first line of the pass not found at the pins");
+    check_fit_registers();
+
+    send_pin = pin_crossing;
+    write_reg(CAPTURE_CTRL, CAPTURE_CHANNELS | 32'h3, "the freeze");
+    reply_pin = pin_crossing;
+    wait_crossings(200);
+    check_frozen("capture", 1'b0, send_pin - 16, reply_pin, 1'b0);
+
+    // the label of the fit's first clipped sample, taken to lie within 2,048 of the capture count
+    read_reg(20'h05220 + 20'(fit_channel), value, "FIT_LAST_TIME");
+    fit_offset = longint'(value[27:16]) - longint'(first_pin + int'(fit_want[27:16])) - ring_count_offset;
+    fit_offset = ring_count_offset + ((fit_offset % 4096 + 4096 + 2048) % 4096 - 2048);
+
+    deadline = $realtime + 40.0e6;
+    while (events_received() < LABEL_L1AS && $realtime < deadline)
+      #100000;
+    position = 0;
+    for (int d = 0; d < host.event_datagram_bytes.size(); d++) begin
+      int count;
+      int last;
+      logic [31:0] header;
+      last = position + host.event_datagram_bytes[d] / 4;
+      header = host.event_word[position + 1];
+      count = header[31:16];
+      position += 2;
+      for (int e = 0; e < count && position + 4 <= last; e++) begin
+        logic [31:0] trigger;
+        logic [31:0] mask_word;
+        trigger = host.event_word[position];
+        mask_word = host.event_word[position + 3];
+        if (trigger < LABEL_L1AS) begin
+          stamp_seen[trigger] = 1'b1;
+          stamp_offset[trigger] = longint'({host.event_word[position + 1], host.event_word[position + 2]}) -
+                                  longint'(first_pin + l1a_line[trigger] - LABEL_LATENCY - 3);
+        end
+        position += 4 + 2 * $countones(mask_word[31:8]);
+      end
+      position = last;
+    end
+
+    stamps = "";
+    for (int i = 0; i < LABEL_L1AS; i++)
+      if (stamp_seen[i])
+        stamps = {stamps, $sformatf(" %0d", stamp_offset[i])};
+      else
+        stamps = {stamps, " none"};
+    $display("%t crossing numbers less the pin crossing: event timestamps%s, fit label %0d, capture count %0d",
+             $realtime, stamps, fit_offset, ring_count_offset);
+    if (ring_first_pin < 0)
+      fail("no capture count, the ring was not placed");
+    for (int i = 0; i < LABEL_L1AS; i++)
+      if (!stamp_seen[i])
+        fail($sformatf("no event for the L1A of line %0d", l1a_line[i]));
+      else if (stamp_offset[i] != ring_count_offset)
+        fail($sformatf("event %0d: timestamp %0d from its pin crossing, capture count %0d", i, stamp_offset[i],
+                       ring_count_offset));
+    if (fit_offset != ring_count_offset)
+      fail($sformatf("fit label of channel %0d %0d from its pin crossing, capture count %0d", fit_channel,
+                     fit_offset, ring_count_offset));
+  endtask
+`endif
+
   initial begin
     int disturb_line;
 
@@ -2489,6 +2745,7 @@ module board_tb #(
     partial_words = 0;
     partial_bad = 0;
     partial_changed = 0;
+    towers_expected = 1'b1;
     offset_min = 1.0e9;
     offset_max = -1.0e9;
     report_limit = 20;
@@ -2510,7 +2767,8 @@ module board_tb #(
         case_name != "rst_fit" && case_name != "rst_sdram" && case_name != "link_hold" &&
         case_name != "raw" && case_name != "dr17" && case_name != "dr6" && case_name != "dr2" &&
         case_name != "dr18" && case_name != "dr11" && case_name != "bin_auto" &&
-        case_name != "dr6_loaded" && case_name != "events")
+        case_name != "dr6_loaded" && case_name != "events" && case_name != "second_stop" &&
+        case_name != "crossing_labels")
       $fatal(1, "unknown case %s", case_name);
     if (!$value$plusargs("align_timeout_us=%f", align_timeout_us))
       align_timeout_us = 500.0;
@@ -2548,7 +2806,10 @@ module board_tb #(
     wait (led[1:0] === 2'b11);
     $display("%t local and bunch PLLs locked", $realtime);
     #5000000;
-    write_regs();
+    // second_stop watches the output link only, so it runs unconfigured
+    towers_expected = case_name != "second_stop";
+    if (towers_expected)
+      write_regs();
 `ifdef BOARD_RTL
     if (case_name == "events")
       write_event_regs();
@@ -2745,6 +3006,16 @@ module board_tb #(
       events_case();
 `else
       $fatal(1, "case events needs the UDP host and the RTL");
+`endif
+
+    end else if (case_name == "second_stop") begin
+      second_stop_case();
+
+    end else if (case_name == "crossing_labels") begin
+`ifdef BOARD_RTL
+      crossing_labels_case();
+`else
+      $fatal(1, "case crossing_labels needs the SDRAM model and the RTL");
 `endif
 
     end else begin

@@ -153,6 +153,8 @@ module flashboot_tb;
   // calibration that every start-up must deliver, bit 5 valid and bits 4:0 phase
   logic [5:0] expected_cal [NUM_LINKS];
   int         cal_loads = 0;
+  bit         phase_reported [NUM_LINKS];
+  int         phase_repeats = 0;
 
   // configuration: an image that pulls reboot_n low is unloaded, and the
   // device reads the image at its boot address, or the golden one again when
@@ -238,6 +240,17 @@ module flashboot_tb;
           check(cal_phase[loaded][link] === expected_cal[link][4:0],
                 $sformatf("start-up %0d: calibration phase of link %0d is %0d, expected %0d", cal_loads, link,
                           cal_phase[loaded][link], expected_cal[link][4:0]));
+        else begin
+          // reported once per link, counted at every start-up
+          checks++;
+          if (cal_phase[loaded][link] !== 5'd0 && phase_reported[link])
+            phase_repeats++;
+          else if (cal_phase[loaded][link] !== 5'd0) begin
+            phase_reported[link] = 1'b1;
+            fail($sformatf("start-up %0d: calibration phase of link %0d is %0d without a valid word, expected 0",
+                           cal_loads, link, cal_phase[loaded][link]));
+          end
+        end
       end
     end
   end
@@ -778,8 +791,43 @@ module flashboot_tb;
     boot_state(STATE_HEALTHY, "update after eth_rst", status);
     wait_startup("update after eth_rst");
 
+    // The update loaded on a flash whose identification reads zeros, MISO held
+    // low from its configuration to its reboot. It must flag the failed
+    // identification and reboot by its watchdog.
+    count = boots;
+    reg_write(BOOT_REBOOT, REBOOT_KEY);
+    start = $realtime;
+    while (!(loaded == UPDATE && boots >= count + 2) && $realtime - start < 500_000.0)
+      #100.0;
+    check(loaded == UPDATE && eth_rst[UPDATE] === 1'b1,
+          $sformatf("identification of zeros: the update is not loaded in time (%0d boots)", boots - count));
+    force flash_miso = 1'b0;
+    start = $realtime;
+    while (eth_rst[UPDATE] === 1'b1 && $realtime - start < 10_000.0)
+      #100.0;
+    eth_cycles(2);
+    do
+      reg_read(FLASH_STATUS, status);
+    while (!status[4] && $realtime - start < 100_000.0);
+    check(status[4] === 1'b1 && status[5] === 1'b0,
+          $sformatf("identification of zeros: FLASH_STATUS %h, expected start-up done and identification failed",
+                    status));
+    wait_us(2.0);
+    reg_read(BOOT_STATUS, status);
+    check(status[7] === 1'b1,
+          $sformatf("identification of zeros in the update: BOOT_STATUS %h, bit 7 clear", status));
+    check(status[5] === 1'b0 && status[15] === 1'b0,
+          $sformatf("identification of zeros in the update: BOOT_STATUS %h, healthy or identification set", status));
+    hung_boot(WATCHDOG, "update with an identification of zeros");
+    release flash_miso;
+    wait_loaded(UPDATE, count + 4, 500.0, "update after the identification of zeros");
+    boot_state(STATE_HEALTHY, "update after the identification of zeros", status);
+    check(status[7] === 1'b0 && marks() == 0,
+          $sformatf("update after the identification of zeros: BOOT_STATUS %h, %0d marks", status, marks()));
+
     flash.final_check();
     check(flash.errors == 0, $sformatf("%0d violations reported by the flash model", flash.errors));
+    failures += phase_repeats;
     if (failures != 0)
       $fatal(1, "FAIL flashboot_tb %s: %0d failures in %0d checks", plant, failures, checks);
     $display("PASS flashboot_tb: %0d checks, %0d boots, %0d reboots, %0d flash commands", checks, boots, reboots,

@@ -517,6 +517,8 @@ module sdram_unit_tb;
 
     if (scenario == "rate")
       rate_run();
+    else if (scenario == "first_pair")
+      first_pair_run();
     else
       unit_run();
 
@@ -807,6 +809,63 @@ module sdram_unit_tb;
 
     reg_write(CAPTURE_CTRL, 32'h3 | (channel_a << 8) | (channel_b << 16));
     check_freeze("rate run", 1'b0);
+  endtask
+
+  // first pair and record of a capture started by one write
+  int write_phase = 0;
+
+  function automatic int crossing_at(input int address);
+    for (int crossing = capture_guess - 16; crossing < capture_guess + 480; crossing++)
+      if (crossing >= 0 && peek(address) == sample_word(crossing, 1'b0))
+        return crossing;
+    return -1;
+  endfunction
+
+  // The write reaches the port at the core_clk edge that sees xphase at
+  // write_phase. Pair 1 is taken to be right and fixes the crossing of pair 0.
+  task automatic start_in_phase(input logic [31:0] control, input int a, input int b, input string what);
+    logic [31:0] status, address;
+    int first, earlier;
+    string label;
+    earlier = failures;
+    label = $sformatf("%s, write in phase %0d", what, write_phase);
+    fill_stale(4096);
+    channel_a = a;
+    channel_b = b;
+    capture_guess = xing - 4;
+    while (xphase != 2'(write_phase))
+      cycles(1);
+    reg_write(CAPTURE_CTRL, control | 32'h1 | (a << 8) | (b << 16));
+    crossings(300);
+    reg_write(CAPTURE_CTRL, 32'h3 | (a << 8) | (b << 16));
+    crossings(200);
+    reg_read(CAPTURE_STATUS, status);
+    reg_read(FREEZE_ADDR, address);
+    check(status[2:1] === 2'b10 && status[4] === 1'b0, $sformatf("%s: status %h, not frozen", label, status));
+
+    first = crossing_at(2) - 1;
+    check(first >= 0, $sformatf("%s: ring word 2 holds %h, not a word of channel %0d", label, peek(2), a));
+    if (first < 0)
+      return;
+    check(peek(0) === sample_word(first, 1'b0) && peek(1) === sample_word(first, 1'b1),
+          $sformatf("%s: ring words 0 and 1 are %h %h, expected %h %h (channels %0d and %0d)", label, peek(0),
+                    peek(1), sample_word(first, 1'b0), sample_word(first, 1'b1), a, b));
+    check(peek(STAMPS + 3) === (16'hA000 | 16'(b << 5) | 16'(a)),
+          $sformatf("%s: record 0 word 3 is %h, expected %h", label, peek(STAMPS + 3),
+                    16'hA000 | 16'(b << 5) | 16'(a)));
+    if (failures == earlier)
+      check_ring(int'(address), first, label);
+    $display("%s: ring words 0 and 1 %h %h, record 0 word 3 %h", label, peek(0), peek(1), peek(STAMPS + 3));
+  endtask
+
+  // after power-up with channels 0 and 0, after a release that keeps the old
+  // channels, and a release in the same write
+  task automatic first_pair_run();
+    void'($value$plusargs("phase=%d", write_phase));
+    start_in_phase(32'h0, 4, 19, "after power-up");
+    reg_write(CAPTURE_CTRL, 32'h4 | (4 << 8) | (19 << 16));
+    start_in_phase(32'h0, 11, 2, "after a release");
+    start_in_phase(32'h4, 23, 8, "release in the same write");
   endtask
 
 endmodule
