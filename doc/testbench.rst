@@ -1010,8 +1010,9 @@ Test plan
    * - ``second_stop``
      - output link at relocks with a second stop in the in-range wait:
        clock-lost frame only, word boundary moved only across an
-       ``ol_clk`` pause
-     - fails, see below
+       ``ol_clk`` pause, two bits later across a switch pause and by an
+       even number of bits across an alignment pause
+     - pass
    * - ``crossing_labels``
      - one crossing number for the event timestamp, the fit label and the
        capture crossing count

@@ -2476,11 +2476,17 @@ module board_tb #(
   endtask
 
   // Relocks in which the bunch clock stops a second time inside the
-  // in-range wait. The monitor's word boundary may move only two bits later
-  // and only across a pause of ol_clk, and a word that passes header and
+  // in-range wait. The monitor's word boundary may move only across a pause
+  // of ol_clk: two bits later across the pause of an edge-clock switch, and
+  // by an even number of bits across the shorter pause of the crossing
+  // alignment (interface manual, Output link). A word that passes header and
   // parity with the clock-lost bit set must be the clock-lost frame. A word
   // during which ol_clk paused counts as neither good nor wrong.
+  localparam real SWITCH_PAUSE_PS = 300000.0;
+
   int          ol_pauses;
+  int          align_pauses;
+  int          align_pauses_at_good;
   real         ol_edge_time;
   int          word_phase;
   int          pauses_at_word;
@@ -2492,6 +2498,8 @@ module board_tb #(
 
   initial begin
     ol_pauses = 0;
+    align_pauses = 0;
+    align_pauses_at_good = 0;
     ol_edge_time = 0.0;
     word_phase = -1;
     pauses_at_word = 0;
@@ -2505,6 +2513,8 @@ module board_tb #(
   always @(ol_clk) begin
     if ($realtime - ol_edge_time > 20000.0) begin
       ol_pauses++;
+      if ($realtime - ol_edge_time < SWITCH_PAUSE_PS)
+        align_pauses++;
       if (boundary_watch)
         $display("%t ol_clk paused for %0.3f ns", $realtime, ($realtime - ol_edge_time) / 1000.0);
     end
@@ -2521,7 +2531,9 @@ module board_tb #(
       straddle = ol_pauses != pauses_at_word;
       if (word_phase >= 0 && monitor.phase != word_phase) begin
         boundary_moves++;
-        if (ol_pauses == pauses_at_good || monitor.phase != (word_phase + 2) % 12) begin
+        if (ol_pauses == pauses_at_good ||
+            (align_pauses == align_pauses_at_good && monitor.phase != (word_phase + 2) % 12) ||
+            (monitor.phase - word_phase) % 2 != 0) begin
           boundary_moves_bad++;
           if (boundary_moves_bad <= 10)
             $display("%t word boundary moved from bit %0d to bit %0d, %0d pauses of ol_clk since the last good word",
@@ -2533,8 +2545,10 @@ module board_tb #(
         if (lost_words_bad <= 10)
           $display("%t word %s has the clock-lost bit and is not the clock-lost frame", $realtime, show(got));
       end
-      if (!straddle && good)
+      if (!straddle && good) begin
         pauses_at_good = ol_pauses;
+        align_pauses_at_good = align_pauses;
+      end
       pauses_at_word = ol_pauses;
       word_phase = monitor.phase;
     end
@@ -2589,7 +2603,7 @@ module board_tb #(
       fail($sformatf("%0d pauses of ol_clk in %0d relocks, the edge clock moves twice in each",
                      ol_pauses - pauses_before, relocks));
     if (boundary_moves_bad > 0)
-      fail($sformatf("%0d word boundary moves without a pause of ol_clk or by other than two bits",
+      fail($sformatf("%0d word boundary moves without a pause of ol_clk or by a distance the manual does not allow",
                      boundary_moves_bad));
     if (lost_words_bad > 0)
       fail($sformatf("%0d words with the clock-lost bit other than the clock-lost frame", lost_words_bad));
