@@ -97,9 +97,10 @@ Ports
      - 36
      - ``eth_clk``
      - datagrams of the register port
-   * - ``rx_src_ip[31:0]``, ``rx_src_port[15:0]``, ``rx_bytes[15:0]``
+   * - ``rx_src_mac[47:0]``, ``rx_src_ip[31:0]``, ``rx_src_port[15:0]``,
+       ``rx_bytes[15:0]``
      - out
-     - 64
+     - 112
      - ``eth_clk``
      - source and payload length of the datagram delivered
    * - ``tx_request[c]``, ``tx_dst_ip[c]``, ``tx_dst_port[c]``,
@@ -113,6 +114,11 @@ Ports
      - 3 × 35
      - ``eth_clk``
      - grant and payload words of client c
+   * - ``status_dst_mac[47:0]``, ``reply_dst_mac[47:0]``
+     - in
+     - 96
+     - ``eth_clk``
+     - destination MAC of client 0 and of client 1, with their requests
    * - ``reg_valid``, ``reg_write``, ``reg_addr[19:0]``, ``reg_wdata[31:0]``
      - in
      - 54
@@ -272,12 +278,13 @@ not accepted (the IHL must be 5), and VLAN tags are other EtherTypes.
 The register port gets one datagram at a time. The stack reads each word
 again from the buffer and offers it with ``rx_valid``, and a word moves in
 a cycle with ``rx_valid`` and ``rx_ready`` both high. The first word has
-``rx_first``, the last ``rx_last``. ``rx_src_ip``, ``rx_src_port`` and
-``rx_bytes`` hold from the first word to the last. There are ceil(rx_bytes /
-4) words, and the bytes after the payload in the last word are zero. A word
-takes at least five cycles, so the port moves up to 0.8 Gb/s. While the
-client is not ready the frame stays in the buffer, and frames behind it wait
-there or are dropped as overflows.
+``rx_first``, the last ``rx_last``. ``rx_src_mac`` (the Ethernet source
+address of the frame), ``rx_src_ip``, ``rx_src_port`` and ``rx_bytes`` hold
+from the first word to the last. There are ceil(rx_bytes / 4) words, and
+the bytes after the payload in the last word are zero. A word takes at
+least five cycles, so the port moves up to 0.8 Gb/s. While the client is
+not ready the frame stays in the buffer, and frames behind it wait there or
+are dropped as overflows.
 
 An echo request stays in the buffer until the transmit side has copied its
 data into a transmit slot. An ARP request waits until the previous ARP
@@ -320,12 +327,21 @@ not used.
    * - destination not in the cache
      - held, ARP requests sent, then sent or dropped as below
 
-The stack resolves one address at a time, that of the first unresolved
-request in client order. It sends an ARP request, and another after every
-``ARP_RETRY`` cycles (125,000, 1 ms) without an answer, three in all. One
-``ARP_RETRY`` after the third it counts ``ARP_TIMEOUTS`` and grants and drops
-every request waiting for that address (``TX_DROPPED`` each). While a
-request waits, the other clients go ahead.
+Clients 0 and 1 also give a destination MAC (``status_dst_mac`` and
+``reply_dst_mac``), stable with the request. Their datagrams are sent to
+that MAC without an ARP lookup, so the rows of the table on the cache and
+the broadcast address concern client 2 only. Neither may wait for ARP. A
+status request holds the general slots after a clock loss (section Clock
+loss), and the ARP request would be held with them. A register reply
+keeps the session unit from taking the next datagram, and the ARP answer
+could wait in the frame buffer behind that datagram.
+
+For a client 2 destination outside the cache the stack sends an ARP
+request, and another after every ``ARP_RETRY`` cycles (125,000, 1 ms)
+without an answer, three in all. One ``ARP_RETRY`` after the third it
+counts ``ARP_TIMEOUTS`` and grants and drops every request waiting for
+that address (``TX_DROPPED`` each). While the event waits, the other
+clients go ahead.
 
 Slots and order
 ~~~~~~~~~~~~~~~
@@ -479,7 +495,9 @@ cycle in which no status request is raised, the status slot is empty, and
 either a status frame has been sent since the edge or ``STATUS_WAIT`` (500
 cycles, 4 µs) has passed. A status client with several packets must
 therefore raise its next request before its previous frame has left, and
-it must raise its first request within ``STATUS_WAIT``.
+it must raise its first request within ``STATUS_WAIT``. Status requests
+need no address resolution, so the bound below holds for every
+destination, in the ARP cache or not.
 
 The status frame's SFD reaches the pins at a fixed number of ``eth_clk``
 cycles from the edge. Let E0 be the first rising edge of ``eth_clk`` after
@@ -545,9 +563,6 @@ stop and 2.8 µs after a 5% frequency step (budgets manual, Clock loss and
 relock), so a 16-byte status packet starts within 3.1 µs and even the
 longest within 6.0 µs, against the specification's 10 µs.
 
-The bound needs the status destination in the ARP cache. A session host
-is learned from its own frames, but four entries can be overwritten by
-other hosts, and a status packet that must wait for ARP misses the bound.
 The status slot is loaded again only after its frame has left, so further
 status packets of 64-byte frames follow each other every 0.74 µs (92
 cycles), not every 0.67 µs. With the four sessions of the session table the
@@ -786,9 +801,9 @@ Resources
 ---------
 
 The out-of-context synthesis of ``eth_unit`` (Yosys ``synth_ecp5``) gives
-5,345 LUT4, 719 CCU2C, 6,017 flip-flops and 5 DP16KD (two for the frame
+4,554 LUT4, 719 CCU2C, 5,907 flip-flops and 5 DP16KD (two for the frame
 buffer, one for each general slot and one for the status slot). With two
-LUTs per carry cell this is about 6,800 LUTs, more than the 5,500 that the
+LUTs per carry cell this is about 6,000 LUTs, more than the 5,500 that the
 size estimate gives to the MAC, the UDP registers, the flash updater and
 the clock monitor together. Most of the flip-flops hold the 238-bit job
 descriptors of the loaders, the slots and the next-frame stages, the
@@ -808,7 +823,8 @@ testbench. The identification field is copied from the reply and the
 expected header checksum is computed around it. Client 1 echoes each
 register-port datagram with random stalls, client 2 sends events and
 client 0 sends a 36-byte status packet at each ``clock_lost`` edge, except
-in the status wait case.
+in the status wait case. The status packet goes to a host that never sends
+a frame, so its address is never in the ARP cache.
 
 .. list-table::
    :header-rows: 1
@@ -830,7 +846,8 @@ in the status wait case.
        byte
    * - register port
      - datagrams of 1, 4, 5, 18, 131 and 1,472 bytes with and without UDP
-       checksum, zero padding of the last word, echoed byte for byte
+       checksum, zero padding of the last word, ``rx_src_mac``, echoed byte
+       for byte
    * - drops
      - bad FCS, receive error, other IP, other MAC, other port, wrong UDP
        checksum, wrong IPv4 checksum, more-fragments flag, fragment offset,

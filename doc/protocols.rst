@@ -14,7 +14,9 @@ Register protocol
 The session unit serves the register protocol in ``eth_clk``. It takes the
 datagrams sent to UDP port 0x4C41 from the UDP stack, handles one message
 at a time, and sends its replies as client 1 of the stack and the status
-datagrams of a clock loss as client 0. The operations inside a request,
+datagrams of a clock loss as client 0. A reply goes to the Ethernet source
+address of the message it answers, so neither kind of datagram waits for
+ARP (Ethernet manual, section Clients). The operations inside a request,
 their encoding and the outcome of each access are given in the interface
 manual, section Register protocol.
 
@@ -44,6 +46,9 @@ Each key has at most one session table entry, with these fields:
    * - idle time
      - seconds since the last ``OPEN`` of the key or the last request with
        the current ID
+   * - host MAC
+     - Ethernet source address of the newest frame of the key that was an
+       ``OPEN`` or carried the current or pending ID
 
 An ``OPEN`` only writes the pending ID and its first number. The current
 session, its expected number and its reply cache stay in force until a
@@ -301,7 +306,9 @@ Status datagrams
 At each rising edge of ``clock_lost``, taken into ``eth_clk`` through a
 synchronizer, the board sends one ``STATUS`` message to the key of every
 table entry, with the entry's current ID or else its pending ID. Its
-payload of 16 bytes fits a minimum-size frame. The stack sends client 0
+payload of 16 bytes fits a minimum-size frame. The frame goes to the
+entry's host MAC, so a host that other hosts have pushed out of the ARP
+cache gets its datagram as soon as the others. The stack sends client 0
 ahead of every other client and cuts a frame in flight, so the datagrams
 leave within the time derived under Session table. A loss during the
 datagrams of the last one starts the round again. The datagrams are not

@@ -72,6 +72,7 @@ module eth_ooc
   output logic [31:0]              rx_data,
   output logic                     rx_first,
   output logic                     rx_last,
+  output logic [47:0]              rx_src_mac,
   output logic [31:0]              rx_src_ip,
   output logic [15:0]              rx_src_port,
   output logic [15:0]              rx_bytes,
@@ -84,6 +85,8 @@ module eth_ooc
   input  logic [CLIENTS-1:0]       tx_valid,
   output logic [CLIENTS-1:0]       tx_ready,
   input  logic [CLIENTS-1:0][31:0] tx_data,
+  input  logic [47:0]              status_dst_mac,
+  input  logic [47:0]              reply_dst_mac,
   input  logic                     reg_valid,
   input  logic                     reg_write,
   input  logic [19:0]              reg_addr,
@@ -100,9 +103,9 @@ module eth_ooc
     .eth_clk, .eth_clk90, .eth_rst, .clock_lost,
     .rgmii_rx_clk, .rgmii_rx_ctl, .rgmii_rxd, .rgmii_tx_clk, .rgmii_tx_ctl, .rgmii_txd,
     .phy_mdc, .phy_mdio, .phy_reset_n,
-    .rx_valid, .rx_ready, .rx_data, .rx_first, .rx_last, .rx_src_ip, .rx_src_port, .rx_bytes,
+    .rx_valid, .rx_ready, .rx_data, .rx_first, .rx_last, .rx_src_mac, .rx_src_ip, .rx_src_port, .rx_bytes,
     .tx_request, .tx_dst_ip, .tx_dst_port, .tx_src_port, .tx_bytes, .tx_grant,
-    .tx_valid, .tx_ready, .tx_data,
+    .tx_valid, .tx_ready, .tx_data, .status_dst_mac, .reply_dst_mac,
     .reg_valid, .reg_write, .reg_addr, .reg_wdata, .reg_hit, .reg_rdata,
     .event_ip, .event_port
   );

@@ -125,6 +125,7 @@ module board_top
 
   logic                     udp_rx_valid, udp_rx_ready, udp_rx_first, udp_rx_last;
   logic [31:0]              udp_rx_data, udp_rx_src_ip;
+  logic [47:0]              udp_rx_src_mac, udp_status_mac, udp_reply_mac;
   logic [15:0]              udp_rx_src_port, udp_rx_bytes;
   logic [CLIENTS-1:0]       udp_tx_request, udp_tx_grant, udp_tx_valid, udp_tx_ready;
   logic [CLIENTS-1:0][31:0] udp_tx_dst_ip, udp_tx_data;
@@ -170,6 +171,7 @@ module board_top
     .rx_data      (udp_rx_data),
     .rx_first     (udp_rx_first),
     .rx_last      (udp_rx_last),
+    .rx_src_mac   (udp_rx_src_mac),
     .rx_src_ip    (udp_rx_src_ip),
     .rx_src_port  (udp_rx_src_port),
     .rx_bytes     (udp_rx_bytes),
@@ -182,6 +184,8 @@ module board_top
     .tx_valid     (udp_tx_valid),
     .tx_ready     (udp_tx_ready),
     .tx_data      (udp_tx_data),
+    .status_dst_mac (udp_status_mac),
+    .reply_dst_mac  (udp_reply_mac),
     .reg_valid    (eth_reg_valid),
     .reg_write    (eth_reg_write),
     .reg_addr     (eth_reg_addr),
@@ -202,11 +206,13 @@ module board_top
     .rx_data         (udp_rx_data),
     .rx_first        (udp_rx_first),
     .rx_last         (udp_rx_last),
+    .rx_src_mac      (udp_rx_src_mac),
     .rx_src_ip       (udp_rx_src_ip),
     .rx_src_port     (udp_rx_src_port),
     .rx_bytes        (udp_rx_bytes),
     .reply_request   (udp_tx_request[1]),
     .reply_grant     (udp_tx_grant[1]),
+    .reply_dst_mac   (udp_reply_mac),
     .reply_dst_ip    (udp_tx_dst_ip[1]),
     .reply_dst_port  (udp_tx_dst_port[1]),
     .reply_src_port  (udp_tx_src_port[1]),
@@ -217,6 +223,7 @@ module board_top
     .reply_last      (reply_last),
     .status_request  (udp_tx_request[0]),
     .status_grant    (udp_tx_grant[0]),
+    .status_dst_mac  (udp_status_mac),
     .status_dst_ip   (udp_tx_dst_ip[0]),
     .status_dst_port (udp_tx_dst_port[0]),
     .status_src_port (udp_tx_src_port[0]),

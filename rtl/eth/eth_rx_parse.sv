@@ -20,6 +20,7 @@ module eth_rx_parse
   output logic [31:0]           rx_data,
   output logic                  rx_first,
   output logic                  rx_last,
+  output logic [47:0]           rx_src_mac,
   output logic [31:0]           rx_src_ip,
   output logic [15:0]           rx_src_port,
   output logic [15:0]           rx_bytes,
@@ -490,6 +491,7 @@ module eth_rx_parse
   // the read address is a register, for the block RAM's address setup
   assign ram_addr = read_ptr[RX_ADDR_W-1:0];
 
+  assign rx_src_mac  = src_mac;
   assign rx_src_ip   = src_ip;
   assign rx_src_port = header[9][31:16];
   assign rx_bytes    = 16'(payload_bytes);

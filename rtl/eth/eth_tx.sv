@@ -20,6 +20,8 @@ module eth_tx
   input  logic [CLIENTS-1:0]            tx_valid,
   output logic [CLIENTS-1:0]            tx_ready,
   input  logic [CLIENTS-1:0][31:0]      tx_data,
+  input  logic [47:0]                   status_dst_mac,
+  input  logic [47:0]                   reply_dst_mac,
 
   // ARP cache updates from the receive side
   input  logic                          learn,
@@ -74,18 +76,18 @@ module eth_tx
 
   assign cut_event = lost_sync && !lost_prev && !rst;
 
-  // destination lookups, the fourth for the address being resolved
+  // destination lookups of client 2 and of the address being resolved
   logic [31:0]            resolve_ip;
-  logic [3:0][31:0]       lookup_ip;
-  logic [3:0]             lookup_hit;
-  // the fourth lookup needs only its hit
+  logic [1:0][31:0]       lookup_ip;
+  logic [1:0]             lookup_hit;
+  // the resolver's lookup needs only its hit
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [3:0][47:0]       lookup_mac;
+  logic [1:0][47:0]       lookup_mac;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign lookup_ip = {resolve_ip, tx_dst_ip[2], tx_dst_ip[1], tx_dst_ip[0]};
+  assign lookup_ip = {tx_dst_ip[2], resolve_ip};
 
-  eth_arp_cache #(.ENTRIES(4), .LOOKUPS(4)) u_cache (
+  eth_arp_cache #(.ENTRIES(4), .LOOKUPS(2)) u_cache (
     .clk, .rst, .learn, .learn_ip, .learn_mac,
     .lookup_ip, .lookup_hit, .lookup_mac
   );
@@ -119,25 +121,31 @@ module eth_tx
     for (int c = 0; c < CLIENTS; c++) begin
       stable[c]     = tx_request[c] && request_held[c];
       drop_basic[c] = (tx_dst_ip[c] == '0) || (tx_bytes[c] > 16'(MAX_PAYLOAD));
-      resolved[c]   = (tx_dst_ip[c] == BROADCAST_IP) || lookup_hit[c];
-      drop[c]       = drop_basic[c]
-                   || (resolve_state == R_FAIL && tx_dst_ip[c] == resolve_ip);
     end
 
-  logic [CLIENTS-1:0] unresolved;
+  // Status and reply clients give the destination MAC and never wait for
+  // ARP. A waiting status request would hold the general slots that carry
+  // the ARP request, and a waiting reply would keep the ARP answer in the
+  // frame buffer behind the next register datagram.
+  always_comb begin
+    resolved    = {(tx_dst_ip[2] == BROADCAST_IP) || lookup_hit[1], 2'b11};
+    drop[1:0]   = drop_basic[1:0];
+    drop[2]     = drop_basic[2] || (resolve_state == R_FAIL && tx_dst_ip[2] == resolve_ip);
+  end
+
+  logic unresolved;
 
   always_ff @(posedge clk)
-    unresolved <= rst ? '0 : stable & ~drop & ~resolved & ~tx_grant;
+    unresolved <= !rst && stable[2] && !drop[2] && !resolved[2] && !tx_grant[2];
 
   // Eligibility is registered to keep the comparators off the grant path.
   // It lags a cycle, which the start flag and the busy loader cover.
   logic [CLIENTS-1:0] ready_to_drop, ready_to_send;
 
-  logic [CLIENTS-1:0] broadcast;
+  logic broadcast;
 
   always_ff @(posedge clk) begin
-    for (int c = 0; c < CLIENTS; c++)
-      broadcast[c] <= (tx_dst_ip[c] == BROADCAST_IP);
+    broadcast     <= (tx_dst_ip[2] == BROADCAST_IP);
     ready_to_drop <= rst ? '0 : stable & drop & ~tx_grant;
     ready_to_send <= rst ? '0 : stable & ~drop & resolved & ~tx_grant;
   end
@@ -148,11 +156,10 @@ module eth_tx
     case (resolve_state)
       R_IDLE: begin
         resolve_tries <= '0;
-        for (int c = CLIENTS - 1; c >= 0; c--)
-          if (unresolved[c]) begin
-            resolve_ip    <= tx_dst_ip[c];
-            resolve_state <= R_SEND;
-          end
+        if (unresolved) begin
+          resolve_ip    <= tx_dst_ip[2];
+          resolve_state <= R_SEND;
+        end
       end
 
       R_SEND:
@@ -163,7 +170,7 @@ module eth_tx
         end
 
       R_WAIT:
-        if (lookup_hit[3])
+        if (lookup_hit[0])
           resolve_state <= R_IDLE;
         else if (resolve_expired) begin
           if (resolve_tries == 2'(ARP_TRIES)) begin
@@ -182,9 +189,7 @@ module eth_tx
 
     // compares registered, so the state decisions start from flops
     resolve_expired <= (resolve_timer == '0) && !resolve_sent;
-    resolve_waiting <= (tx_request[0] && tx_dst_ip[0] == resolve_ip)
-                    || (tx_request[1] && tx_dst_ip[1] == resolve_ip)
-                    || (tx_request[2] && tx_dst_ip[2] == resolve_ip);
+    resolve_waiting <= tx_request[2] && tx_dst_ip[2] == resolve_ip;
     resolve_hold <= (resolve_state != R_FAIL);
 
     if (rst) begin
@@ -447,10 +452,10 @@ module eth_tx
                | ({$bits(job_t){pick[1]}} & icmp_job(icmp_mac, icmp_ip, icmp_bytes, icmp_checksum,
                                                      icmp_id_seq, board_ip))
                | ({$bits(job_t){pick[2]}} & arp_job(1'b1, BROADCAST_MAC, resolve_ip, board_ip))
-               | ({$bits(job_t){pick[3]}} & client_job(broadcast[1], tx_dst_ip[1], lookup_mac[1],
+               | ({$bits(job_t){pick[3]}} & client_job(1'b0, tx_dst_ip[1], reply_dst_mac,
                                                        tx_src_port[1], tx_dst_port[1],
                                                        tx_bytes[1][10:0], board_ip))
-               | ({$bits(job_t){pick[4]}} & client_job(broadcast[2], tx_dst_ip[2], lookup_mac[2],
+               | ({$bits(job_t){pick[4]}} & client_job(broadcast, tx_dst_ip[2], lookup_mac[1],
                                                        tx_src_port[2], tx_dst_port[2],
                                                        tx_bytes[2][10:0], board_ip));
   logic       pick_drop;
@@ -518,7 +523,7 @@ module eth_tx
 
     // the status client has a slot and a loader of its own
     // the job is taken by the loader only at its start
-    status_request <= client_job(broadcast[0], tx_dst_ip[0], lookup_mac[0], tx_src_port[0],
+    status_request <= client_job(1'b0, tx_dst_ip[0], status_dst_mac, tx_src_port[0],
                                  tx_dst_port[0], tx_bytes[0][10:0], board_ip);
     status_drop    <= ready_to_drop[0];
 

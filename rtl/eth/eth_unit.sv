@@ -28,6 +28,7 @@ module eth_unit
   output logic [31:0]              rx_data,
   output logic                     rx_first,
   output logic                     rx_last,
+  output logic [47:0]              rx_src_mac,
   output logic [31:0]              rx_src_ip,
   output logic [15:0]              rx_src_port,
   output logic [15:0]              rx_bytes,
@@ -42,6 +43,8 @@ module eth_unit
   input  logic [CLIENTS-1:0]       tx_valid,
   output logic [CLIENTS-1:0]       tx_ready,
   input  logic [CLIENTS-1:0][31:0] tx_data,
+  input  logic [47:0]              status_dst_mac,
+  input  logic [47:0]              reply_dst_mac,
 
   // eth_clk register port
   input  logic                     reg_valid,
@@ -132,9 +135,10 @@ module eth_unit
     .buffer_addr (ram_read_addr), .buffer_data (ram_read_data),
     .fcs_toggle, .length_toggle, .overflow_toggle,
     .mac_data, .mac_enable,
-    .rx_valid, .rx_ready, .rx_data, .rx_first, .rx_last, .rx_src_ip, .rx_src_port, .rx_bytes,
+    .rx_valid, .rx_ready, .rx_data, .rx_first, .rx_last, .rx_src_mac, .rx_src_ip, .rx_src_port,
+    .rx_bytes,
     .tx_request, .tx_dst_ip, .tx_dst_port, .tx_src_port, .tx_bytes, .tx_grant,
-    .tx_valid, .tx_ready, .tx_data,
+    .tx_valid, .tx_ready, .tx_data, .status_dst_mac, .reply_dst_mac,
     .reg_valid, .reg_write, .reg_addr, .reg_wdata, .reg_hit, .reg_rdata,
     .event_ip, .event_port, .phy_reset,
     .mdc, .mdio_out, .mdio_enable, .mdio_in (phy_mdio)

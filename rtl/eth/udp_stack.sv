@@ -31,6 +31,7 @@ module udp_stack
   output logic [31:0]                   rx_data,
   output logic                          rx_first,
   output logic                          rx_last,
+  output logic [47:0]                   rx_src_mac,
   output logic [31:0]                   rx_src_ip,
   output logic [15:0]                   rx_src_port,
   output logic [15:0]                   rx_bytes,
@@ -45,6 +46,8 @@ module udp_stack
   input  logic [CLIENTS-1:0]            tx_valid,
   output logic [CLIENTS-1:0]            tx_ready,
   input  logic [CLIENTS-1:0][31:0]      tx_data,
+  input  logic [47:0]                   status_dst_mac,
+  input  logic [47:0]                   reply_dst_mac,
 
   // eth_clk register port
   input  logic                          reg_valid,
@@ -97,8 +100,8 @@ module udp_stack
   eth_rx_parse u_parse (
     .clk, .rst, .read_reset, .idle(parse_idle), .board_ip,
     .commit_gray, .release_gray, .ram_addr(parse_addr), .ram_data(buffer_data),
-    .rx_valid, .rx_ready, .rx_data, .rx_first, .rx_last, .rx_src_ip, .rx_src_port, .rx_bytes,
-    .learn, .learn_ip, .learn_mac,
+    .rx_valid, .rx_ready, .rx_data, .rx_first, .rx_last, .rx_src_mac, .rx_src_ip, .rx_src_port,
+    .rx_bytes, .learn, .learn_ip, .learn_mac,
     .arp_reply, .arp_reply_ip, .arp_reply_mac, .arp_reply_taken,
     .icmp_echo, .icmp_ip, .icmp_mac, .icmp_id_seq, .icmp_checksum, .icmp_bytes, .icmp_addr,
     .icmp_copied,
@@ -120,7 +123,7 @@ module udp_stack
   ) u_tx (
     .clk, .rst, .board_ip, .clock_lost,
     .tx_request, .tx_dst_ip, .tx_dst_port, .tx_src_port, .tx_bytes, .tx_grant,
-    .tx_valid, .tx_ready, .tx_data,
+    .tx_valid, .tx_ready, .tx_data, .status_dst_mac, .reply_dst_mac,
     .learn, .learn_ip, .learn_mac,
     .arp_reply, .arp_reply_ip, .arp_reply_mac, .arp_reply_taken,
     .icmp_echo, .icmp_ip, .icmp_mac, .icmp_id_seq, .icmp_checksum, .icmp_bytes, .icmp_addr,

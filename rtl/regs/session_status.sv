@@ -14,6 +14,8 @@ module session_status #(
   input  logic [ENTRIES-1:0] current,
   input  logic [31:0]        key_ip     [ENTRIES],
   input  logic [15:0]        key_port   [ENTRIES],
+  output logic [1:0]         mac_entry,
+  input  logic [47:0]        mac_data,
   input  logic [31:0]        current_id [ENTRIES],
   input  logic [31:0]        pending_id [ENTRIES],
   output logic [31:0]        status_sent,
@@ -21,6 +23,7 @@ module session_status #(
   // client 0 of the stack
   output logic               status_request,
   input  logic               status_grant,
+  output logic [47:0]        status_dst_mac,
   output logic [31:0]        status_dst_ip,
   output logic [15:0]        status_dst_port,
   output logic [15:0]        status_src_port,
@@ -76,6 +79,7 @@ module session_status #(
         pick = 2'(i);
   end
 
+  assign mac_entry       = pick;
   assign status_src_port = REGISTER_PORT;
   assign status_bytes    = 16'd16;
   assign status_valid    = sending;
@@ -95,6 +99,7 @@ module session_status #(
     if (!status_request && !sending && owed != '0) begin
       owed[pick] <= 1'b0;
       if (used[pick]) begin
+        status_dst_mac  <= mac_data;
         status_dst_ip   <= key_ip[pick];
         status_dst_port <= key_port[pick];
         session_id      <= current[pick] ? current_id[pick] : pending_id[pick];

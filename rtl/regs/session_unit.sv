@@ -17,6 +17,7 @@ module session_unit
   input  logic [31:0]           rx_data,
   input  logic                  rx_first,
   input  logic                  rx_last,
+  input  logic [47:0]           rx_src_mac,
   input  logic [31:0]           rx_src_ip,
   input  logic [15:0]           rx_src_port,
   input  logic [15:0]           rx_bytes,
@@ -24,6 +25,7 @@ module session_unit
   // replies, client 1 of the stack
   output logic                  reply_request,
   input  logic                  reply_grant,
+  output logic [47:0]           reply_dst_mac,
   output logic [31:0]           reply_dst_ip,
   output logic [15:0]           reply_dst_port,
   output logic [15:0]           reply_src_port,
@@ -36,6 +38,7 @@ module session_unit
   // status datagrams, client 0 of the stack
   output logic                  status_request,
   input  logic                  status_grant,
+  output logic [47:0]           status_dst_mac,
   output logic [31:0]           status_dst_ip,
   output logic [15:0]           status_dst_port,
   output logic [15:0]           status_src_port,
@@ -173,6 +176,7 @@ module session_unit
   logic [16:0] message_words;
   logic [31:0] word1;
   logic [31:0] word2;
+  logic [47:0] source_mac;
   logic [31:0] source_ip;
   logic [15:0] source_port;
   logic [15:0] source_bytes;
@@ -357,6 +361,7 @@ module session_unit
             type_open     <= rx_data[31:24] == T_OPEN;
             type_close    <= rx_data[31:24] == T_CLOSE;
             message_words <= 17'(rx_data[15:0]) + 17'd1;
+            source_mac    <= rx_src_mac;
             source_ip     <= rx_src_ip;
             source_port   <= rx_src_port;
             source_bytes  <= rx_bytes;
@@ -740,6 +745,14 @@ module session_unit
       idle_limit <= idle_value;
   end
 
+  // host MAC of each entry, in LUT RAM, read only for the status datagrams
+  logic [47:0] host_mac [ENTRIES];
+  logic [1:0]  mac_entry;
+
+  always_ff @(posedge eth_clk)
+    if (state == M_DISPATCH && (outcome[O_OPEN] || key_current || key_pending))
+      host_mac[outcome[O_OPEN] ? room_entry : hit_entry] <= source_mac;
+
   // The floor rises to an evicted ID + 1 unless it is already above it,
   // and stays at most 2^31 IDs behind the counter. Both compares take a
   // registered difference, so the floor settles two cycles after an OPEN.
@@ -804,6 +817,7 @@ module session_unit
     cache_word <= cache_stage[send_entry];
   end
 
+  assign reply_dst_mac  = source_mac;
   assign reply_dst_ip   = source_ip;
   assign reply_dst_port = source_port;
   assign reply_src_port = REGISTER_PORT;
@@ -972,11 +986,14 @@ module session_unit
     .current         (current),
     .key_ip          (key_ip),
     .key_port        (key_port),
+    .mac_entry       (mac_entry),
+    .mac_data        (host_mac[mac_entry]),
     .current_id      (current_id),
     .pending_id      (pending_id),
     .status_sent     (status_sent),
     .status_request  (status_request),
     .status_grant    (status_grant),
+    .status_dst_mac  (status_dst_mac),
     .status_dst_ip   (status_dst_ip),
     .status_dst_port (status_dst_port),
     .status_src_port (status_src_port),

@@ -9,6 +9,8 @@ module eth_stack_tb;
   localparam logic [47:0] PEER_MAC  = 48'h00_1B_21_77_10_09;
   localparam logic [31:0] PEER_IP   = 32'hC0A8010B;
   localparam logic [31:0] GHOST_IP  = 32'hC0A801C8;
+  localparam logic [47:0] STATUS_MAC = 48'h00_1B_21_64_20_0C;
+  localparam logic [31:0] STATUS_IP  = 32'hC0A8010C;
   localparam logic [47:0] CARRY_MAC = 48'h00_1B_21_05_06_07;
   localparam logic [31:0] CARRY_IP  = 32'hC0A8B7B8;
   localparam int          ARP_RETRY = 3000;
@@ -44,6 +46,7 @@ module eth_stack_tb;
 
   logic        rx_valid, rx_ready, rx_first, rx_last;
   logic [31:0] rx_data, rx_src_ip;
+  logic [47:0] rx_src_mac;
   logic [15:0] rx_src_port, rx_bytes;
 
   logic [2:0]        tx_request = '0;
@@ -55,6 +58,8 @@ module eth_stack_tb;
   logic [2:0]        tx_valid   = '0;
   logic [2:0]        tx_ready;
   logic [2:0][31:0]  tx_data    = '0;
+  logic [47:0]       status_dst_mac = '0;
+  logic [47:0]       reply_dst_mac  = '0;
 
   logic        reg_valid = 1'b0;
   logic        reg_write = 1'b0;
@@ -75,9 +80,10 @@ module eth_stack_tb;
     .rgmii_rx_clk (rx_clk), .rgmii_rx_ctl (rx_ctl), .rgmii_rxd (rxd),
     .rgmii_tx_clk (tx_clk), .rgmii_tx_ctl (tx_ctl), .rgmii_txd (txd),
     .phy_mdc (mdc), .phy_mdio (mdio), .phy_reset_n,
-    .rx_valid, .rx_ready, .rx_data, .rx_first, .rx_last, .rx_src_ip, .rx_src_port, .rx_bytes,
+    .rx_valid, .rx_ready, .rx_data, .rx_first, .rx_last, .rx_src_mac, .rx_src_ip, .rx_src_port,
+    .rx_bytes,
     .tx_request, .tx_dst_ip, .tx_dst_port, .tx_src_port, .tx_bytes, .tx_grant,
-    .tx_valid, .tx_ready, .tx_data,
+    .tx_valid, .tx_ready, .tx_data, .status_dst_mac, .reply_dst_mac,
     .reg_valid, .reg_write, .reg_addr, .reg_wdata, .reg_hit, .reg_rdata,
     .event_ip, .event_port
   );
@@ -401,6 +407,7 @@ module eth_stack_tb;
   int          loop_bytes;
   logic [31:0] loop_ip;
   logic [15:0] loop_port;
+  logic [47:0] loop_mac;
   int          loop_datagrams = 0;
   logic        loop_pending = 1'b0;
   logic [15:0] lfsr = 16'hACE1;
@@ -421,6 +428,9 @@ module eth_stack_tb;
         loop_bytes = rx_bytes;
         loop_ip    = rx_src_ip;
         loop_port  = rx_src_port;
+        loop_mac   = rx_src_mac;
+        if (rx_src_mac !== HOST_MAC)
+          fail("register port: source MAC");
       end
       loop_count = loop_count + 1;
       if (rx_last) begin
@@ -432,6 +442,7 @@ module eth_stack_tb;
         loop_pending   <= 1'b1;
         tx_request[1]  <= 1'b1;
         tx_dst_ip[1]   <= loop_ip;
+        reply_dst_mac  <= loop_mac;
         tx_dst_port[1] <= loop_port;
         tx_src_port[1] <= 16'h4C41;
         tx_bytes[1]    <= 16'(loop_bytes);
@@ -495,7 +506,8 @@ module eth_stack_tb;
     end
   end
 
-  // status client, one datagram at the clock-lost edge seen in eth_clk
+  // status client, one datagram at the clock-lost edge seen in eth_clk, to a
+  // host that never sends and so is never in the ARP cache
   logic        status_client_on = 1'b1;
   logic [1:0]  lost_sync = '0;
   logic        status_busy = 1'b0;
@@ -507,7 +519,8 @@ module eth_stack_tb;
     lost_sync <= {lost_sync[0], clock_lost};
     if (lost_sync == 2'b01 && !eth_rst && status_client_on) begin
       tx_request[0]  <= 1'b1;
-      tx_dst_ip[0]   <= HOST_IP;
+      tx_dst_ip[0]   <= STATUS_IP;
+      status_dst_mac <= STATUS_MAC;
       tx_dst_port[0] <= 16'h5200;
       tx_src_port[0] <= 16'h4C41;
       tx_bytes[0]    <= 16'(STATUS_BYTES);
@@ -660,11 +673,11 @@ module eth_stack_tb;
   endtask
 
   task automatic expect_status(input string what);
-    build_eth(HOST_MAC, BOARD_MAC, 16'h0800);
+    build_eth(STATUS_MAC, BOARD_MAC, 16'h0800);
     for (int i = 0; i < STATUS_BYTES; i++)
       frame[42 + i] = (i % 4 == 0) ? 8'h5A : (i % 4 == 3) ? 8'(i / 4) : 8'h00;
     put16(34, 16'h4C41); put16(36, 16'h5200); put16(38, 16'(8 + STATUS_BYTES)); put16(40, 16'h0000);
-    expect_ip(HOST_IP, 8'd17, 8 + STATUS_BYTES);
+    expect_ip(STATUS_IP, 8'd17, 8 + STATUS_BYTES);
     keep_expected;
     compare_frame(what);
   endtask

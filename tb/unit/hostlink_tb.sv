@@ -167,6 +167,9 @@ module hostlink_tb;
   logic [31:0]               rx_data;
   logic                      rx_first;
   logic                      rx_last;
+  logic [47:0]               rx_src_mac;
+  logic [47:0]               status_dst_mac;
+  logic [47:0]               reply_dst_mac;
   logic [31:0]               rx_src_ip;
   logic [15:0]               rx_src_port;
   logic [15:0]               rx_bytes;
@@ -209,6 +212,7 @@ module hostlink_tb;
     .rx_data      (rx_data),
     .rx_first     (rx_first),
     .rx_last      (rx_last),
+    .rx_src_mac   (rx_src_mac),
     .rx_src_ip    (rx_src_ip),
     .rx_src_port  (rx_src_port),
     .rx_bytes     (rx_bytes),
@@ -221,6 +225,8 @@ module hostlink_tb;
     .tx_valid     (tx_valid),
     .tx_ready     (tx_ready),
     .tx_data      (tx_data),
+    .status_dst_mac (status_dst_mac),
+    .reply_dst_mac  (reply_dst_mac),
     .reg_valid    (stack_valid),
     .reg_write    (stack_write),
     .reg_addr     (stack_addr),
@@ -244,11 +250,13 @@ module hostlink_tb;
     .rx_data         (rx_data),
     .rx_first        (rx_first),
     .rx_last         (rx_last),
+    .rx_src_mac      (rx_src_mac),
     .rx_src_ip       (rx_src_ip),
     .rx_src_port     (rx_src_port),
     .rx_bytes        (rx_bytes),
     .reply_request   (tx_request[1]),
     .reply_grant     (tx_grant[1]),
+    .reply_dst_mac   (reply_dst_mac),
     .reply_dst_ip    (tx_dst_ip[1]),
     .reply_dst_port  (tx_dst_port[1]),
     .reply_src_port  (tx_src_port[1]),
@@ -259,6 +267,7 @@ module hostlink_tb;
     .reply_last      (reply_last),
     .status_request  (tx_request[0]),
     .status_grant    (tx_grant[0]),
+    .status_dst_mac  (status_dst_mac),
     .status_dst_ip   (tx_dst_ip[0]),
     .status_dst_port (tx_dst_port[0]),
     .status_src_port (tx_src_port[0]),

@@ -51,11 +51,13 @@ module session_tb;
   logic [31:0]           rx_data;
   logic                  rx_first = 1'b0;
   logic                  rx_last  = 1'b0;
+  logic [47:0]           rx_src_mac;
   logic [31:0]           rx_src_ip;
   logic [15:0]           rx_src_port;
   logic [15:0]           rx_bytes;
   logic                  reply_request, status_request;
   logic                  reply_grant = 1'b0, status_grant = 1'b0;
+  logic [47:0]           reply_dst_mac, status_dst_mac;
   logic [31:0]           reply_dst_ip, status_dst_ip;
   logic [15:0]           reply_dst_port, status_dst_port;
   logic [15:0]           reply_src_port, status_src_port;
@@ -88,11 +90,13 @@ module session_tb;
     .rx_data         (rx_data),
     .rx_first        (rx_first),
     .rx_last         (rx_last),
+    .rx_src_mac      (rx_src_mac),
     .rx_src_ip       (rx_src_ip),
     .rx_src_port     (rx_src_port),
     .rx_bytes        (rx_bytes),
     .reply_request   (reply_request),
     .reply_grant     (reply_grant),
+    .reply_dst_mac   (reply_dst_mac),
     .reply_dst_ip    (reply_dst_ip),
     .reply_dst_port  (reply_dst_port),
     .reply_src_port  (reply_src_port),
@@ -103,6 +107,7 @@ module session_tb;
     .reply_last      (reply_last),
     .status_request  (status_request),
     .status_grant    (status_grant),
+    .status_dst_mac  (status_dst_mac),
     .status_dst_ip   (status_dst_ip),
     .status_dst_port (status_dst_port),
     .status_src_port (status_src_port),
@@ -228,13 +233,23 @@ module session_tb;
   int          message_words [$];
   logic [31:0] message_ip    [$];
   logic [15:0] message_port  [$];
+  logic [47:0] message_mac   [$];
   logic [31:0] build [$];
+
+  // a host's frames carry a MAC of its key and of the epoch of their sending
+  logic [7:0] mac_epoch = 8'd0;
+
+  function automatic logic [47:0] host_mac(input logic [31:0] ip, input logic [15:0] port,
+                                           input logic [7:0] epoch);
+    return {8'h02, epoch, port[7:0], ip[23:0]};
+  endfunction
 
   function automatic int commit(input logic [31:0] ip, input logic [15:0] port);
     message_start.push_back(store.size());
     message_words.push_back(build.size());
     message_ip.push_back(ip);
     message_port.push_back(port);
+    message_mac.push_back(host_mac(ip, port, mac_epoch));
     for (int i = 0; i < build.size(); i++)
       store.push_back(build[i]);
     build.delete();
@@ -325,6 +340,7 @@ module session_tb;
         rx_data     = word_of(message, i);
         rx_first    = (i == 0);
         rx_last     = (i == message_words[message] - 1);
+        rx_src_mac  = message_mac[message];
         rx_src_ip   = message_ip[message];
         rx_src_port = message_port[message];
         rx_bytes    = 16'(4 * message_words[message]);
@@ -355,6 +371,7 @@ module session_tb;
   int          sent_client [$];
   logic [31:0] sent_ip     [$];
   logic [15:0] sent_port   [$];
+  logic [47:0] sent_mac    [$];
   realtime     sent_time   [$];
   int          tx_stall = 30;
 
@@ -365,6 +382,7 @@ module session_tb;
       int          count;
       logic [31:0] ip;
       logic [15:0] port;
+      logic [47:0] mac;
       @(posedge eth_clk);
       #1;
       if (status_request)
@@ -376,6 +394,7 @@ module session_tb;
 
       ip    = client == 0 ? status_dst_ip   : reply_dst_ip;
       port  = client == 0 ? status_dst_port : reply_dst_port;
+      mac   = client == 0 ? status_dst_mac  : reply_dst_mac;
       words = ((client == 0 ? status_bytes : reply_bytes) + 3) / 4;
       if ((client == 0 ? status_src_port : reply_src_port) != PORT)
         fail("source port of a datagram is not the register port");
@@ -411,6 +430,7 @@ module session_tb;
       sent_client.push_back(client);
       sent_ip.push_back(ip);
       sent_port.push_back(port);
+      sent_mac.push_back(mac);
       sent_time.push_back($realtime);
     end
   end
@@ -443,7 +463,8 @@ module session_tb;
     wait_reply(datagram, 400);
     if (datagram < 0)
       fail("no reply");
-    else if (sent_ip[datagram] != message_ip[message] || sent_port[datagram] != message_port[message])
+    else if (sent_ip[datagram] != message_ip[message] || sent_port[datagram] != message_port[message]
+             || sent_mac[datagram] !== message_mac[message])
       fail("reply sent to another host");
   endtask
 
@@ -1029,6 +1050,9 @@ module session_tb;
 
     // the counters
     case_name = "counters";
+
+    // a new MAC from the first host, which its status datagram must follow
+    mac_epoch = 8'd1;
     request_begin(id_d, 32'd3);
     read_op(SESSIONS + 8'h00, 32'd5, 4'd0);
     read_op(SESSIONS + 8'h01, 32'd6, 4'd0);
@@ -1061,6 +1085,8 @@ module session_tb;
              || (sent_ip[i] == HOST_IP + 32'h43 && sent_word(i, 1) == id_d + 3)
              || (sent_ip[i] == HOST_IP + 32'h50 && sent_word(i, 1) == id_d + 4)))
             fail($sformatf("STATUS to %08h with ID %0d", sent_ip[i], sent_word(i, 1)));
+          if (sent_mac[i] !== host_mac(sent_ip[i], 16'd7000, 8'(sent_ip[i] == HOST_IP + 32'h40)))
+            fail($sformatf("STATUS to %08h sent to MAC %012h", sent_ip[i], sent_mac[i]));
         end
       if (seen_keys != 4)
         fail($sformatf("%0d STATUS datagrams, expected 4", seen_keys));

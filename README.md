@@ -87,7 +87,7 @@ commit's CI run unless a line names another.
 | model: clipped pulses with three clean samples to 2% rms | met on the judged range, worst 0.208% (commit fb532ab) |
 | Murphi models of the register protocol and the SDRAM pipeline | pass, with the session-table rules in a reduced model and thirteen broken variants caught (`runs/murphi.md`) |
 | every clock met in place and route, hold too | not met: run N placed the design of commit 486ba49 on four seeds with `core_clk` estimated at 63.8 to 70.9 MHz and `fit_clk` at 53.0 to 55.7 MHz, and neither router1 nor router2 finished routing (known issue 1) |
-| units timed alone, a third above their clocks | engine, link receiver, tracker, template fit in `fit_clk` (107.7 to 112.2 MHz against 107), Ethernet unit (175.2 to 183.3 MHz against 166.7) and session unit (170.4 to 181.4 MHz) met; SDRAM controller 188.6 to 206.7 MHz against 213, fit request side 133.6 to 135.0 MHz against 160 and event unit 124.0 to 131.3 MHz against 160 missed |
+| units timed alone, a third above their clocks | engine, link receiver, tracker, template fit in `fit_clk` (107.7 to 112.2 MHz against 107), Ethernet unit (168.9 to 188.7 MHz against 166.7) and session unit (170.0 to 181.7 MHz) met; SDRAM controller 188.6 to 206.7 MHz against 213, fit request side 133.6 to 135.0 MHz against 160 and event unit 124.0 to 131.3 MHz against 160 missed |
 
 ## Known issues
 
@@ -106,7 +106,7 @@ commit's CI run unless a line names another.
    best routed result remains run K, before the new units, which met every
    clock on four seeds with `core_clk` at 126.9 to 145.3 MHz. The Ethernet,
    session, flash and event units entered `board_top` after run N, which
-   takes the design to 67,553 LUT (81 %), and were not placed.
+   takes the design to 66,710 LUT (80 %), and were not placed.
 2. The template fit synthesizes to 17,693 LUT (run N), 14 DP16KD and 34
    MULT18X18D against the budget's 5,000, 9 and 32. The four operand
    records of 77 bits, taken at one fit phase 1 edge from 24 channels, are
@@ -137,8 +137,8 @@ commit's CI run unless a line names another.
    no register, and its power-up reset needs `eth_clk` running during
    `rst_cfg`. core_top_tb now drains the event FIFO and sends an L1A every
    97 crossings instead of 17. The unit synthesizes to 10,872 LUT and 6
-   MULT18X18D against 5,000 and 4, which takes the design to 67,553 LUT
-   (81 % of the device). It keeps its own 10-DP16KD sample buffer,
+   MULT18X18D against 5,000 and 4, which takes the design to 66,710 LUT
+   (80 % of the device). It keeps its own 10-DP16KD sample buffer,
    because `raw_buffer` stops while the host has frozen it, takes a fixed 75 crossings per event, gives 494 and not 493
    as the longest L1A latency by its own arithmetic, and misses its
    out-of-context target (124.0 to 131.3 MHz against 160). The board cases
@@ -147,8 +147,8 @@ commit's CI run unless a line names another.
    and flash over UDP exist only as unit cases (`make hostlink-unit`,
    `make accept-unit`, `make flashboot-unit`), not as board cases, and the
    full-length 200 kHz Ethernet run is not done.
-6. The Ethernet unit (about 6,800 LUT with its carry cells), the session
-   unit (4,938) and the flash unit (about 1,000) together are more than
+6. The Ethernet unit (about 6,000 LUT with its carry cells), the session
+   unit (5,032) and the flash unit (about 1,000) together are more than
    twice the 5,500 LUT that the size estimate gives to the MAC, the UDP
    registers, the flash updater and the clock monitor. Most of the
    Ethernet unit's flip-flops hold 238-bit job descriptors and 336-bit
@@ -269,13 +269,16 @@ commit's CI run unless a line names another.
    model-checked only at one request per session and one copy, with no
    table smaller than the number of hosts, no wrap and no status
    datagrams.
-30. The ARP cache of four entries never ages, a status host pushed out of
-   it waits for ARP and misses the status bound, and general traffic waits
-   while a status request is unresolved. IPv4 options are refused, there
-   is no gateway, and VLAN-tagged frames are dropped. The block RAMs of the
+30. The ARP cache of four entries never ages, so an event destination
+   pushed out of it waits for ARP again. An event whose cache entry is
+   replaced in the few cycles before its grant is sent to a zero MAC or to
+   the MAC of the new entry, because the lookup's hit and its MAC are
+   taken in different cycles. IPv4 options are refused, there is no
+   gateway, and VLAN-tagged frames are dropped. The block RAMs of the
    Ethernet unit set the output register on both ports for 36-bit reads,
-   which our DP16KD model does not distinguish. ARP cache replacement, a
-   cut in the preamble or FCS and sequence-number wrap are not tested.
+   which our DP16KD model does not distinguish. ARP cache replacement is
+   tested only in the host-link case status_arp. A cut in the preamble or
+   FCS and sequence-number wrap are not tested.
 31. The flash figures (identification 0xEF4018 of a 16 MiB part, 64 KiB
    erase within 2 s, page program within 3 ms) are assumed, the start-up
    check accepts only a 16 MiB part, the PROGRAMN pulse may be shorter than
