@@ -919,6 +919,7 @@ Each run must fail with its message.
    * - ``loss_request``
      - the loss reset clears the loader's request and the state of both
        halves
+     - ``dr6_loaded``
      - ``the bank was not kept``, with mismatches in the pass after the
        relock
 
