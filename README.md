@@ -301,3 +301,12 @@ commit's CI run unless a line names another.
    against the behavioural `board_ideal`, which has no UDP stack, with the
    raw-frame host `board_rgmii_host` in place of `board_udp_host`. The UDP
    host's own checks are seen to fail only in `make hostlink-mutants`.
+35. The RGMII receive budget (Ethernet manual, Interface timing) shows no
+   hold margin on the device. The receive pads go straight into
+   `IDDRX1F` with no input delay, so the sample lies the clock's
+   primary-network insertion after the `rgmii_rx_clk` edge, assumed 1.5 to
+   3.0 ns more than the data path, while a PHY with its receive clock delay
+   on holds the data only 1.2 ns after the edge. The hold margin is then
+   −0.7 to −2.2 ns. A PHY with its delay off would fit only an insertion of
+   0.9 to 2.7 ns and fails in simulation, where the delay is zero. The
+   figures are assumed, and no routed figure of the clock path exists.
