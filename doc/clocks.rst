@@ -140,6 +140,27 @@ and ``fit_clk`` edge. The sample is therefore right as long as the routed
 skew between the 40 MHz net at the sampling register and the sampling
 clock, plus setup or hold, stays below 2.08 ns.
 
+Crossing count
+~~~~~~~~~~~~~~
+
+``calo_core`` keeps the crossing count (``crossing_count``, 64 bits) that
+labels crossings in every unit (interface manual, Crossing labels). It
+advances at the ``core_clk`` edge that ends phase 2 of ``xphase``. Input
+crossing x is the crossing whose link words are presented in phase 0 while
+the count holds x, and x is its label. The event unit, the fit request
+side and the SDRAM unit take the count in ``core_clk`` with no register
+stage of their own, and each gives the data of an input crossing the value
+that the count holds while those words are presented.
+
+When the aligner loads ``xphase`` after a lock, one crossing can be a
+cycle shorter or longer, and the count steps with ``xphase`` through it.
+Every unit is held in ``rst_loss`` then. The local copies of the phase
+(``bank_phase`` and ``out_phase`` in ``calo_core``, ``phase`` in
+``fit_request``) are loaded with the successor of ``xphase`` while
+``rst_loss`` is asserted, so they trail ``xphase`` for one cycle after the
+load and agree with it again long before the aligner reports done. The
+release of ``rst_loss`` therefore finds every phase and the count in step.
+
 Output serializers
 ------------------
 
@@ -271,6 +292,22 @@ Crossings
      - ``core_clk``, ``fit_clk``
      - crossing mark
      - same PLL, sampled 2.08 ns from its edges, then one more register
+   * - ``core_clk``
+     - ``fit_clk``
+     - fit launches, operand records, table writes, ``crossing_count``
+       bits 2:0
+     - same PLL, launched at the crossing boundary and captured at the
+       next fit phase 1 edge, 12.5 ns later (fit manual, Boundary
+       transfers)
+   * - ``fit_clk``
+     - ``core_clk``
+     - window totals and finished fits
+     - same PLL, launched at a fit phase 1 edge and captured at the next
+       crossing boundary, 12.5 ns later
+   * - ``fit_clk``
+     - ``core_clk``
+     - ``fit_rst``
+     - three registers (``fit_rst_sync``), level
    * - ``ref_clk``
      - link receivers
      - ``link_hold``

@@ -90,10 +90,10 @@ Latency buffers
 ---------------
 
 Crossing x below is the crossing whose phase 0 presents the link words of
-input crossing x, the label used by the fit registers. The unit keeps its
-own 64-bit count of these crossings (``crossing``), cleared by ``rst_cfg``
-only, and the timestamp of an event is this count at the window's
-reference crossing.
+input crossing x, and x is its label (clocks manual, Crossing count). The
+unit takes the board's crossing count from ``calo_core`` (``crossing``) and
+keeps none of its own. The timestamp of an event is the label of the
+window's reference crossing.
 
 .. list-table::
    :header-rows: 1
@@ -327,6 +327,9 @@ Ports
    * - ``event_core`` port
      - Direction
      - Meaning
+   * - ``crossing``
+     - in
+     - the board's crossing count, x in crossing x
    * - ``row_valid``, ``row_sample``, ``row_gain``, ``l1a``
      - in
      - in phase 1 of crossing x, the samples of crossing x−3 and the L1A
@@ -442,16 +445,16 @@ Resets
    * - Reset
      - Effect
    * - ``rst_cfg`` (power-up)
-     - registers, counters, crossing count, trigger number and FIFO write
-       pointer cleared. No register answers while it is asserted.
+     - registers, counters, trigger number and FIFO write pointer cleared.
+       No register answers while it is asserted.
    * - ``rst_loss`` alone
      - tokens, slots, copies, kept fit results and the event being built
        are dropped, its words stay above the committed pointer and are
        overwritten. No accept, sample row, results row or fit result is
-       taken. Registers answer. The crossing count, the trigger number, the
-       counters, the tables and the committed events in the FIFO are kept,
-       and the shipper goes on sending them. The next event committed has
-       status bit 5.
+       taken. Registers answer. The trigger number, the counters, the
+       tables and the committed events in the FIFO are kept, and the
+       shipper goes on sending them. The next event committed has status
+       bit 5.
    * - ``eth_rst`` alone
      - the shipper drops the datagram in progress, lowers ``tx_request``
        and ``tx_valid``, and drops every committed event one word per

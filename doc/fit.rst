@@ -264,10 +264,9 @@ entries at once. The tower copies have 16 entries, of which the upper eight
 are never written and hold zero. An entry whose flag is clear is read from
 its zero twin, so the sum needs no masking gates.
 
-Window w is rounded in the core crossing whose crossing count is w+10. The
-count (``u_fit_request.crossing``) advances at every boundary, is cleared
-by ``rst_cfg`` only, and its value in the crossing whose phase 0 presents
-the words of input crossing c is the label c used by the registers.
+Window w is rounded in the core crossing whose label is w+10. Labels are
+values of the board's crossing count (clocks manual, Crossing count), which
+``fit_request`` takes from ``calo_core`` as ``crossing``.
 
 Requests that are not fitted (N below 3 or fit disabled), deferred or
 dropped mark window c+3 of their tower in a 16-entry ring in
@@ -307,7 +306,7 @@ slot, 37.5 ns after its boundary, and it cannot change in between.
    * - ``core_clk`` at the boundary
      - ``u_fit_regs.kappa_we``, ``kappa_channel``, ``kappa_gain``,
        ``kappa_data``, ``table_we``, ``table_select``, ``table_addr``,
-       ``table_data``, ``u_fit_request.crossing``
+       ``table_data``, and bits 2:0 of ``crossing_count``
      - the κ LUT RAMs, the weights and reciprocal tables and the lane clear,
        at the fit phase 1 edge
    * - ``fit_clk`` at the fit phase 1 edge (``fit_phase`` = 0 before the edge)

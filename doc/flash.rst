@@ -144,7 +144,8 @@ in the cycle before one.
    * - 0x07208 + n
      - ``FLASH_CAL``
      - RO
-     - link n as read at start-up, bit 5 valid, bits 4:0 phase
+     - link n as read at start-up, bit 5 valid, bits 4:0 the phase byte,
+       also of a word that is not valid
    * - 0x07400 to 0x0743F
      - ``FLASH_BUFFER``
      - RW
@@ -224,7 +225,9 @@ flash is ready, because a reset may have cut a poll while an erase runs.
 It then reads the identification and the calibration sector. The
 identification passes when it is neither all zeros nor all ones and its
 capacity byte is 0x18 (16 MiB). Calibration words are taken only after a
-passed identification. ``cal_done`` rises when start-up ends and holds
+passed identification. ``cal_phase`` of a link is the phase of its word
+when the word is valid and 0 otherwise, also when the sector is erased or
+the identification failed. ``cal_done`` rises when start-up ends and holds
 ``cal_phase`` and ``cal_valid`` until the next ``eth_rst``, so a
 consumer in ``core_clk`` needs only a synchronizer on ``cal_done`` and
 takes the values at its first rise after its own ``rst_cfg``. They are
@@ -341,7 +344,9 @@ States
 The update is healthy when the local PLL and the Ethernet PLL are locked,
 ``checks_ok`` is high, the updater's identification has passed and the
 record erase has ended without time-out. Neither the bunch clock nor a host
-takes part. The watchdog counts ``ref_clk`` cycles from configuration in
+takes part. In ``WAIT_HEALTHY`` bit 7 of ``BOOT_STATUS`` shows a failed
+identification once the updater's start-up has ended, and the watchdog then
+ends the wait. The watchdog counts ``ref_clk`` cycles from configuration in
 every state but ``HEALTHY``, ``QUIESCE`` and ``REBOOT``, and at
 ``WATCHDOG`` (125,000,000, 5 s) it goes to ``QUIESCE``. ``QUIESCE`` waits
 until the updater is idle or ``REBOOT_WAIT`` (75,000,000, 3 s) has passed.

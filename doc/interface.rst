@@ -223,6 +223,36 @@ following one. With the figures of simulation (no delays) an input that
 changes within 2.08 ns after the bunch-clock edge is taken from the next
 crossing at phase 2.
 
+Crossing labels
+---------------
+
+The board keeps one 64-bit crossing count, and every crossing number that
+the host reads is a value of it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Bits of the count
+     - Crossing
+   * - event timestamp
+     - 63:0
+     - the window's reference crossing
+   * - ``FIT_LAST_TIME`` and ``FIT_LATE`` word 1, bits 27:16
+     - 11:0
+     - the crossing c of the clipped sample
+   * - capture record words 0 to 2, ``FREEZE_XING``
+     - 47:0
+     - the crossing of the pair
+
+The label of a crossing is the count's value in the core crossing that
+handles the crossing's link words, so a crossing carries the same label in
+all three fields, and a host can match an event, a late fit and the
+captured samples by label. The count advances once per crossing and is
+cleared only by ``rst_cfg``. It goes on through a clock loss at the rate of
+the local PLL, so the label of pin crossing j is j plus an offset that is
+fixed from a lock until the next clock loss.
+
 Output link
 -----------
 
@@ -625,7 +655,7 @@ power-up reset, so a ring frozen by a clock loss keeps its freeze record.
    * - 0x06003, 0x06004
      - ``FREEZE_XING_LO``, ``FREEZE_XING_HI``
      - RO
-     - crossing count of that sample, 48 bits
+     - label of that sample's crossing, 48 bits (Crossing labels)
    * - 0x06008
      - ``HOST_ADDR``
      - RW
@@ -708,10 +738,11 @@ The pair of crossing k of a capture sits at words 2k (channel A) and 2k+1
 word in bits 13:0, 0 for channel A or 1 for channel B in bit 14, and zero
 in bit 15. Block i is the 512 sample words from 512·i, 256 crossings. Its
 timestamp record is written with the block's first pair and holds the
-crossing count of that pair (48 bits in words 0 to 2, least significant
+label of that pair's crossing (48 bits in words 0 to 2, least significant
 first) and 0xA000 + 32·B + A in word 3, where A and B are the two captured
-channels. The crossing count advances once per crossing and is cleared
-only at power-up.
+channels. A ``CAPTURE_CTRL`` write that sets bit 0 and new channels
+together starts the ring with a pair of the new channels, and the record
+of block 0 names them.
 
 A library block of one bin and train position holds 1,296 entries of
 10 words. Entry n = ((3·c + g)·3 + o)·6 + i, for channel c, peak gain g,
@@ -963,6 +994,14 @@ memory, the outcome is as follows.
    * - ``HOST_BUF``
      - host register access and the transfer engine on one word
      - the order is free
+   * - ``CAPTURE_CTRL``
+     - host write and the start of a crossing
+     - the run bit and the channels of the write take effect together, from
+       the same crossing on
+   * - ``EVT_LATENCY``
+     - host write and an L1A in the same crossing
+     - the order is free, and the accept uses the old or the new latency
+       for both its window and its row test
    * - SDRAM ring
      - host write and running capture
      - the transfer is refused (``HOST_CTRL`` bit 1) and nothing is written

@@ -17,8 +17,8 @@ acknowledge handshake.
      - Contents
    * - ``sdram_unit``
      - ``core_clk``
-     - registers, capture front end and crossing count, host transfer
-       engine and its buffer, loader port, the clock crossings
+     - registers, capture front end, host transfer engine and its buffer,
+       loader port, the clock crossings
    * - ``sdram_fifo``
      - both
      - dual-clock FIFO with Gray pointers, used for capture, timestamps and
@@ -60,8 +60,8 @@ loader meet on a bank only at the block starts of the ring.
 
 A sample word holds the 14-bit link word in bits 13:0, 0 for channel A or
 1 for channel B in bit 14, and 0 in bit 15. Block i is the 512 sample
-words from 512i, that is 256 crossings. Its record holds the crossing count
-of the block's first pair in words 0 to 2, least significant word first,
+words from 512i, that is 256 crossings. Its record holds the label of the
+block's first pair in words 0 to 2, least significant word first,
 and 0xA000 + 32·(channel B) + (channel A) in word 3. A block's record is
 written right after its first pair.
 
@@ -187,18 +187,19 @@ earlier and needs 7, the default of ``sdram_unit``.
 Capture
 -------
 
-In every crossing in which capture runs, the words of channel A and
-channel B are taken from ``link_word`` through one multiplexer, channel A
-in phases 0 and 1 and channel B one cycle later, because the link words
-stay in place for the whole crossing. The lane and the link are selected in
-two register stages, as the link words come from both sides of the die.
-The channel numbers are those set when the crossing starts, and the
-decision to capture is taken in its phase 0. The pair is pushed in phase 0
+In every crossing in which capture runs, the words of channel A and channel
+B are taken from ``link_word`` through one multiplexer, channel A in phases
+0 and 1 and channel B one cycle later, because the link words stay in place
+for the whole crossing. The lane and the link are selected in two register
+stages, as the link words come from both sides of the die. The channel
+numbers and the run state are both taken at the ``core_clk`` edge that
+starts the crossing, so a ``CAPTURE_CTRL`` write that takes effect at that
+edge changes both from the next crossing on. The pair is pushed in phase 0
 of the next crossing as one entry into the capture FIFO (512 entries, one
-DP16KD in its 512 × 36 shape). Entry bits 13:0 hold channel A, 27:14 channel B, 28
-marks the first entry after a release and 29 the first pair of a block. The
-first pair of a block also pushes its crossing count and the two channel
-numbers into an eight-entry timestamp FIFO in LUT RAM.
+DP16KD in its 512 × 36 shape). Entry bits 13:0 hold channel A, 27:14
+channel B, 28 marks the first entry after a release and 29 the first pair
+of a block. The first pair of a block also pushes its label and the two
+channel numbers into an eight-entry timestamp FIFO in LUT RAM.
 
 The capture FIFO holds 511 crossings, because its full flag is registered
 and comes one entry early. Capture waits longest when the level has just
@@ -239,10 +240,10 @@ run (``make sdram-rate``) sees at most 43 entries.
 
 Capture runs while ``CAPTURE_CTRL`` bit 0 is set, the ring is not frozen,
 the SDRAM port is open and ``rst_loss`` is low. A pair that finds the FIFO
-full is dropped and sets the overflow bit. The crossing count is a 48-bit
-counter in ``core_clk`` that advances at every phase 0 and is cleared only
-by ``rst_cfg``. A pair carries the count of the phase 0 at which it was
-taken.
+full is dropped and sets the overflow bit. The pair of input crossing x
+carries its label x, bits 47:0 of the board's crossing count (clocks
+manual, Crossing count), which the unit takes from ``calo_core`` in the
+phase 0 that presents the pair's words.
 
 In ``sdram_clk`` each entry becomes two one-word writes, followed by the
 four record words when it starts a block. The pair index restarts at 0 with
@@ -252,8 +253,8 @@ the first entry after a release, so the ring restarts at word 0.
 A write of ``CAPTURE_CTRL`` bit 1 freezes the ring, and so does
 ``clock_lost`` while capture runs, which also sets the loss bit. Words
 already in the FIFO are still written. ``FREEZE_ADDR`` and the
-``FREEZE_XING`` registers give the ring address and the crossing count of
-the newest pair pushed, so they stay fixed while the ring is frozen. A
+``FREEZE_XING`` registers give the ring address and the label of the
+newest pair pushed, so they stay fixed while the ring is frozen. A
 write of bit 2 releases the ring and clears the frozen, loss and overflow
 bits and the worst fill. A release while ``clock_lost`` is still high
 freezes a running capture again at once. A release, or a write that sets
@@ -339,11 +340,11 @@ and its status must survive the loss reset that follows a clock loss.
    * - 0x06003
      - ``FREEZE_XING_LO``
      - RO
-     - crossing count of that word, bits 31:0
+     - label of that word, bits 31:0
    * - 0x06004
      - ``FREEZE_XING_HI``
      - RO
-     - crossing count bits 47:32 in bits 15:0
+     - label bits 47:32 in bits 15:0
    * - 0x06008
      - ``HOST_ADDR``
      - RW

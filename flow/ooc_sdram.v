@@ -31,6 +31,7 @@ module sdram_ooc
   input  logic                                       rst_cfg,
   input  logic                                       rst_loss,
   input  logic [1:0]                                 xphase,
+  input  logic [47:0]                                crossing,
   input  logic                                       clock_lost,
   input  logic [NUM_LINKS-1:0][LANES-1:0][WORD_W-1:0] link_word,
   input  logic                                       load_req,
@@ -56,7 +57,7 @@ module sdram_ooc
   logic [15:0] sd_dq_out;
 
   sdram_unit #(.READ_DELAY(8)) u_sdram (
-    .core_clk, .rst_cfg, .rst_loss, .xphase, .clock_lost, .link_word,
+    .core_clk, .rst_cfg, .rst_loss, .xphase, .crossing, .clock_lost, .link_word,
     .load_req, .load_addr, .load_count, .load_ack, .load_word, .load_word_valid, .load_word_ready,
     .bus_valid, .bus_write, .bus_addr, .bus_wdata, .bus_hit, .bus_rdata,
     .sdram_clk, .sdram_rst,

@@ -436,7 +436,11 @@ module board_top
   logic [15:0] load_word;
   logic        load_word_valid;
 
-  // filter, towers and output link
+  // filter, towers and output link, and the crossing count of every label
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [63:0] crossing_count;
+  /* verilator lint_on UNUSEDSIGNAL */
+
   calo_core #(
     .OUT_TRIM_CYCLES (OUT_TRIM_CYCLES)
   ) u_core (
@@ -475,7 +479,8 @@ module board_top
     .bus_addr         (unit_addr[CORE]),
     .bus_wdata        (unit_wdata[CORE]),
     .bus_hit          (core_hit),
-    .bus_rdata        (core_rdata)
+    .bus_rdata        (core_rdata),
+    .crossing_count   (crossing_count)
   );
 
   event_fifo u_event_fifo (
@@ -533,6 +538,7 @@ module board_top
     .rst_cfg         (unit_rst_cfg[SDRAM]),
     .rst_loss        (unit_rst_loss[SDRAM]),
     .xphase          (xphase),
+    .crossing        (crossing_count[47:0]),
     .clock_lost      (clock_lost),
     .link_word       (link_word),
     .load_req        (load_req),

@@ -154,9 +154,13 @@ module boot_control #(
         if (reboot_request)
           state <= READ;
 
-      WAIT_HEALTHY:
+      // a failed identification shows in the status, and the watchdog ends the wait
+      WAIT_HEALTHY: begin
+        if (ready_s)
+          error <= !ok_s;
         if (healthy_inputs)
           state <= CLEAR;
+      end
 
       CLEAR: begin
         boot_op  <= OP_CLEAR;

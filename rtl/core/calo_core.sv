@@ -52,7 +52,10 @@ module calo_core
   input  logic [REG_ADDR_W-1:0]     bus_addr,
   input  logic [31:0]               bus_wdata,
   output logic                      bus_hit,
-  output logic [31:0]               bus_rdata
+  output logic [31:0]               bus_rdata,
+
+  // crossing count, also for the SDRAM unit
+  output logic [63:0]               crossing_count
 );
 
   // Cycles from phase 0 of the crossing in which a window's newest words
@@ -119,6 +122,14 @@ module calo_core
       out_phase  <= (out_phase == 2'd2) ? 2'd0 : out_phase + 2'd1;
     end
   end
+
+  // The crossing count is the one label of the board. It steps at the edge
+  // that ends phase 2, so the crossing that presents input crossing x holds x.
+  always_ff @(posedge core_clk)
+    if (rst_cfg)
+      crossing_count <= '0;
+    else if (xphase == 2'd2)
+      crossing_count <= crossing_count + 64'd1;
 
   // bank selection
   logic                   bcr_link, l1a_link;
@@ -318,9 +329,6 @@ module calo_core
   logic [fit_pkg::PIPELINES-1:0][7:0]  first_row, mid_row;
   logic [fit_pkg::PIPELINES-1:0][NUM_CHANNELS-1:0] first_select, mid_select;
   fit_pkg::record_t [NUM_CHANNELS-1:0]                          fit_record;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [11:0]                                                  fit_crossing;
-  /* verilator lint_on UNUSEDSIGNAL */
   logic [1:0]                                                   fit_xphase;
   logic [NUM_TOWERS-1:0]                                        core_forced;
   logic                                                         count_step;
@@ -335,12 +343,12 @@ module calo_core
   logic [191:0]               table_data;
 
   fit_request u_fit_request (
-    .clk(core_clk), .rst_cfg, .rst_loss, .fit_held, .xphase, .enable(fit_enable),
+    .clk(core_clk), .rst_loss, .fit_held, .xphase, .enable(fit_enable),
     .link_word, .win_sample, .win_gain, .win_clip, .win_error,
     .start_we, .start_waddr, .start_wdata,
     .first_valid, .first_channel, .first_crossing, .first_late, .first_second, .first_row,
     .mid_valid, .mid_channel, .mid_crossing, .mid_late, .mid_row, .first_select, .mid_select,
-    .request(fit_record), .crossing(fit_crossing), .phase(fit_xphase), .forced(core_forced),
+    .request(fit_record), .crossing(crossing_count[11:0]), .phase(fit_xphase), .forced(core_forced),
     .count_step, .launched_step, .deferred_step, .dropped_step, .unfitted_step, .idle(fit_idle)
   );
 
@@ -356,7 +364,7 @@ module calo_core
     .fit_clk, .fit_rst, .fit_phase,
     .first_valid, .first_channel, .first_crossing, .first_late, .first_second, .first_row,
     .mid_valid, .mid_channel, .mid_crossing, .mid_late, .mid_row, .first_select, .mid_select,
-    .request(fit_record), .core_window(fit_crossing[2:0]),
+    .request(fit_record), .core_window(crossing_count[2:0]),
     .kappa_we, .kappa_channel, .kappa_gain, .kappa_data,
     .table_we, .table_select, .table_addr, .table_data,
     .window_total, .window_forced,
@@ -490,7 +498,7 @@ module calo_core
       event_l1a <= l1a_link;
 
   event_core u_events (
-    .clk(core_clk), .rst_cfg, .rst_loss, .xphase,
+    .clk(core_clk), .rst_cfg, .rst_loss, .xphase, .crossing(crossing_count),
     .row_valid(1'b1), .row_sample(event_row_sample), .row_gain(event_row_gain), .l1a(event_l1a),
     .result_valid(stream_valid), .result_slot(stream_slot), .result_bank(stream_bank),
     .result_amp(event_amp), .result_peak_gain(event_peak_gain), .result_flags(event_flags),

@@ -6,6 +6,9 @@ module event_core
   input  logic                                      rst_loss,
   input  logic [1:0]                                xphase,
 
+  // crossing count of the board, x in the crossing that presents input crossing x
+  input  logic [63:0]                               crossing,
+
   // normalized sample of every channel from crossing x-3 and the L1A sample of crossing x, in phase 1
   input  logic                                      row_valid,
   input  logic [NUM_CHANNELS-1:0][SAMPLE_W-1:0]     row_sample,
@@ -122,7 +125,7 @@ module event_core
         if (bus_addr == ADDR_THRESHOLD + 20'(c))
           threshold[c] <= bus_wdata[AMP_W-1:0];
       if (bus_addr == ADDR_TABLE_ADDR)
-        table_addr <= bus_wdata[15:0];
+        table_addr <= {bus_wdata[15:12], 1'b0, bus_wdata[10:0]};
       else if (bus_addr == ADDR_TABLE_DATA && !load_busy)
         table_addr[10:0] <= table_addr[10:0] + 11'd1;
     end
@@ -221,15 +224,6 @@ module event_core
       default: table_host_data <= {6'd0, beta_data};
     endcase
 
-  // crossing count, kept through a loss reset
-  logic [63:0] crossing;
-
-  always_ff @(posedge clk)
-    if (rst_cfg)
-      crossing <= '0;
-    else if (xphase == 2'd2)
-      crossing <= crossing + 64'd1;
-
   // sample rows
   logic [ROW_W-1:0] row_ram [ROWS];
   logic [ROW_W-1:0] row_data, row_q;
@@ -321,11 +315,18 @@ module event_core
   logic        accept_now, accept_token, accept_full, commit_full, commit_now;
   logic [63:0] accept_window;
 
+  logic [8:0]  accept_latency;
+
+  // The window's crossing is formed a cycle ahead, the count changes only
+  // after phase 2. The latency of the row test is copied at the same edge, so
+  // that a latency write never splits one accept between two values.
+  always_ff @(posedge clk) begin
+    accept_window  <= crossing - 64'(latency);
+    accept_latency <= latency;
+  end
+
   assign accept_now    = row_valid && l1a && xphase == 2'd1 && !rst_loss &&
-                         rows_since >= 10'(latency) + 10'd6;
-  // the window's crossing is formed a cycle ahead, the count changes only after phase 2
-  always_ff @(posedge clk)
-    accept_window <= crossing - 64'(latency);
+                         rows_since >= 10'(accept_latency) + 10'd6;
   assign accept_token  = accept_now && token_tail - token_head != 6'(TOKENS);
   assign accept_full   = accept_token && in_use != 5'(SLOTS_D);
 

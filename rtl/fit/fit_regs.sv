@@ -292,7 +292,7 @@ module fit_regs
       pending      <= 1'b0;
     end
     if (bus_valid && bus_write && hit_commit && commit_ok) begin
-      commit_value <= bus_wdata[13:0];
+      commit_value <= {bus_wdata[13:12], 1'b0, bus_wdata[10:0]};
       pending      <= 1'b1;
       start_we     <= (bus_wdata[13:12] == 2'd1);
     end

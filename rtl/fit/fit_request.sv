@@ -3,11 +3,13 @@ module fit_request
   import fit_pkg::*;
 (
   input  logic                                              clk,
-  input  logic                                              rst_cfg,
   input  logic                                              rst_loss,
   input  logic                                              fit_held,
   input  logic [1:0]                                        xphase,
   input  logic                                              enable,
+
+  // crossing count of the board, c in the crossing that presents input crossing c
+  input  logic [XING_W-1:0]                                 crossing,
 
   input  logic [NUM_LINKS-1:0][LANES-1:0][WORD_W-1:0]       link_word,
   input  logic [NUM_CHANNELS-1:0][WINDOW-1:0][SAMPLE_W-1:0] win_sample,
@@ -38,7 +40,6 @@ module fit_request
   output logic [PIPELINES-1:0][NUM_CHANNELS-1:0]            first_select,
   output logic [PIPELINES-1:0][NUM_CHANNELS-1:0]            mid_select,
   output record_t [NUM_CHANNELS-1:0]                        request,
-  output logic [XING_W-1:0]                                 crossing,
   output logic [1:0]                                        phase,
 
   // towers of the window being rounded that are forced to 4095
@@ -61,8 +62,9 @@ module fit_request
   logic [SLOT_COUNT-1:0][XING_W-1:0]      slot_crossing;
   logic [PIPELINES-1:0][NUM_CHANNELS-1:0] kept_select;
 
-  // local crossing phase, loaded during the loss reset
-
+  // Local crossing phase, loaded during the loss reset. It trails xphase for
+  // one cycle after the aligner loads xphase, which is done well before
+  // rst_loss is released, so both agree whenever requests are taken.
   always_ff @(posedge clk)
     if (rst_loss)
       phase <= (xphase == 2'd2) ? 2'd0 : xphase + 2'd1;
@@ -71,13 +73,6 @@ module fit_request
 
   logic boundary;
   assign boundary = (phase == 2'd2);
-
-  // input crossing of the words presented in phase 0
-  always_ff @(posedge clk)
-    if (rst_cfg)
-      crossing <= '0;
-    else if (boundary)
-      crossing <= crossing + 1'b1;
 
   logic [2:0] fill;
 

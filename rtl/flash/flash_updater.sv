@@ -259,6 +259,7 @@ module flash_updater
   logic [7:0]  flash_status;
   logic        done, refused, id_ok;
   logic [15:0] commands_done, commands_refused;
+  logic [NUM_LINKS-1:0][4:0] cal_read;
   logic [2:0]  last_command;
   logic        next_hit, answer;
   logic [31:0] next_rdata;
@@ -301,7 +302,7 @@ module flash_updater
             for (int n = 0; n < NUM_LINKS; n++)
               if (addr_q == ADDR_CAL + 20'(n)) begin
                 next_hit   = !write_q;
-                next_rdata = {26'd0, cal_valid[n], cal_phase[n]};
+                next_rdata = {26'd0, cal_valid[n], cal_read[n]};
               end
         endcase
       end else if (in_buffer) begin
@@ -514,18 +515,28 @@ module flash_updater
     end
   end
 
-  // calibration words, marker 0xCA, link number, phase, complement of the phase
+  // Calibration words, marker 0xCA, link number, phase, complement of the
+  // phase. FLASH_CAL shows the phase byte as read, but only a valid word
+  // gives the links a phase other than 0.
+  logic [NUM_LINKS-1:0] word_valid;
+
+  always_comb
+    for (int n = 0; n < NUM_LINKS; n++)
+      word_valid[n] = id_ok && cal_bytes[4*n] == 8'hCA && cal_bytes[4*n+1] == 8'(n) &&
+                      cal_bytes[4*n+3] == ~cal_bytes[4*n+2] && cal_bytes[4*n+2] <= 8'd13;
+
   always_ff @(posedge eth_clk) begin
     cal_done <= start_done;
     if (!cal_done && start_done)
       for (int n = 0; n < NUM_LINKS; n++) begin
-        cal_valid[n] <= id_ok && cal_bytes[4*n] == 8'hCA && cal_bytes[4*n+1] == 8'(n) &&
-                        cal_bytes[4*n+3] == ~cal_bytes[4*n+2] && cal_bytes[4*n+2] <= 8'd13;
-        cal_phase[n] <= id_ok ? cal_bytes[4*n+2][4:0] : 5'd0;
+        cal_valid[n] <= word_valid[n];
+        cal_read[n]  <= id_ok ? cal_bytes[4*n+2][4:0] : 5'd0;
+        cal_phase[n] <= word_valid[n] ? cal_bytes[4*n+2][4:0] : 5'd0;
       end
     if (eth_rst) begin
       cal_done  <= 1'b0;
       cal_valid <= '0;
+      cal_read  <= '0;
       cal_phase <= '0;
     end
   end

@@ -8,6 +8,7 @@ module sdram_unit
   input  logic                                       rst_cfg,
   input  logic                                       rst_loss,
   input  logic [1:0]                                 xphase,
+  input  logic [47:0]                                crossing,
   input  logic                                       clock_lost,
   input  logic [NUM_LINKS-1:0][LANES-1:0][WORD_W-1:0] link_word,
 
@@ -69,16 +70,6 @@ module sdram_unit
 
   assign core_clear = !ready;
   assign port_ready = ready;
-
-  // crossing count
-  logic [47:0] crossing;
-
-  always_ff @(posedge core_clk) begin
-    if (xphase == 2'd0)
-      crossing <= crossing + 1'b1;
-    if (rst_cfg)
-      crossing <= '0;
-  end
 
   // register decode
   logic reg_write, reg_read;
@@ -152,10 +143,12 @@ module sdram_unit
   // The link words stay in place for the whole crossing, so channel A goes
   // through the lane and link multiplexers in phases 0 and 1, and channel B
   // one cycle behind it. Each multiplexer has a register stage of its own,
-  // as the link words come from both sides of the die. The channels are
-  // those set at the start of the crossing, and the pair is pushed in
-  // phase 0 of the next one.
+  // as the link words come from both sides of the die. The channels and the
+  // run state are taken together at the edge that starts the crossing, so a
+  // write that takes effect at that edge changes both from the next crossing.
+  // The pair is pushed in phase 0 of the next one.
   logic [4:0]                          next_a, next_b, channel, sample_channel_a, sample_channel_b;
+  logic                                next_run;
   logic [NUM_LINKS-1:0][WORD_W-1:0]    lane_word;
   logic [1:0]                          link;
   logic                                link_valid;
@@ -182,7 +175,7 @@ module sdram_unit
     case (xphase)
       2'd0: begin
         channel         <= next_b;
-        sample_start    <= capturing && ready && !rst_loss;
+        sample_start    <= next_run && ready && !rst_loss;
         sample_crossing <= crossing;
       end
       2'd1:
@@ -194,11 +187,13 @@ module sdram_unit
         sample_channel_b <= next_b;
         next_a           <= channel_a;
         next_b           <= channel_b;
+        next_run         <= capturing;
         channel          <= channel_a;
       end
     endcase
 
     if (rst_cfg) begin
+      next_run     <= 1'b0;
       sample_start <= 1'b0;
       sample_valid <= 1'b0;
     end

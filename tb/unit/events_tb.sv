@@ -49,8 +49,17 @@ module events_tb;
   logic                                  busy;
   logic [1:0]                            derand_tags;
 
+  // crossing count as calo_core keeps it
+  logic [63:0] crossing_count = '0;
+
+  always @(posedge core_clk)
+    if (rst_cfg)
+      crossing_count <= '0;
+    else if (xphase == 2'd2)
+      crossing_count <= crossing_count + 64'd1;
+
   event_core dut (
-    .clk(core_clk), .rst_cfg, .rst_loss, .xphase,
+    .clk(core_clk), .rst_cfg, .rst_loss, .xphase, .crossing(crossing_count),
     .row_valid, .row_sample, .row_gain, .l1a,
     .result_valid, .result_slot, .result_bank, .result_amp, .result_peak_gain, .result_flags,
     .fit_valid, .fit_channel, .fit_window, .fit_request, .fit_amp, .fit_time,

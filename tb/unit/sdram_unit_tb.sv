@@ -73,8 +73,17 @@ module sdram_unit_tb;
   wire  [12:0] sd_a;
   wire  [15:0] sd_dq;
 
+  // crossing count as calo_core keeps it
+  logic [63:0] crossing_count = '0;
+
+  always @(posedge core_clk)
+    if (rst_cfg)
+      crossing_count <= '0;
+    else if (xphase == 2'd2)
+      crossing_count <= crossing_count + 64'd1;
+
   sdram_unit #(.INIT_WAIT(INIT_WAIT), .READ_DELAY(READ_DELAY)) dut (
-    .core_clk, .rst_cfg, .rst_loss, .xphase, .clock_lost, .link_word,
+    .core_clk, .rst_cfg, .rst_loss, .xphase, .crossing(crossing_count[47:0]), .clock_lost, .link_word,
     .load_req, .load_addr, .load_count, .load_ack, .load_word, .load_word_valid, .load_word_ready,
     .bus_valid, .bus_write, .bus_addr, .bus_wdata, .bus_hit, .bus_rdata,
     .sdram_clk, .sdram_rst,
