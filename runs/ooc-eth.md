@@ -28,21 +28,33 @@ I/O registers are therefore timed only on the board. The block RAMs are real.
 
 ## Result
 
+Commit 7da1adf, where status and reply datagrams go to the MAC that the
+session table keeps and the status client takes no part in address
+resolution:
+
 | Seed | `eth_clk` (MHz) | `rgmii_rx_clk` (MHz) |
 |---|---|---|
-| 1 | 178.19 | 170.36 |
-| 2 | 183.25 | 203.33 |
-| 3 | 175.19 | 178.70 |
+| 1 | 168.89 | 209.69 |
+| 2 | 175.56 | 206.06 |
+| 3 | 188.71 | 213.63 |
 
 ```
-seed 1: Info: Max frequency for clock 'rgmii_rx_clk': 170.36 MHz (PASS at 166.69 MHz)
-        Info: Max frequency for clock      'eth_clk': 178.19 MHz (PASS at 166.69 MHz)
-seed 3: Info: Max frequency for clock      'eth_clk': 175.19 MHz (PASS at 166.69 MHz)
+seed 1: Info: Max frequency for clock 'rgmii_rx_clk': 209.69 MHz (PASS at 166.69 MHz)
+        Info: Max frequency for clock      'eth_clk': 168.89 MHz (PASS at 166.69 MHz)
+seed 3: Info: Max frequency for clock      'eth_clk': 188.71 MHz (PASS at 166.69 MHz)
 ```
 
-Synthesis: 5,345 LUT4, 719 CCU2C, 6,017 TRELLIS_FF, 5 DP16KD, no LUT RAM.
-The worst `eth_clk` path of seed 3 (5.71 ns) runs from the captured IPv4
-header through the total-length compare into the UDP form flag.
+Synthesis: 4,554 LUT4, 719 CCU2C, 5,907 TRELLIS_FF, 5 DP16KD, 15
+TRELLIS_DPR16X4. The worst `eth_clk` path of seed 1 (5.92 ns, 1.58 ns of
+logic and 3.19 ns of routing after the clock-to-output) runs from the
+client pick of `eth_tx` into the enable of its general state. It was there
+before the change, and the margin of seed 1 is 2.2 MHz.
+
+Before the change (commit bf5ce51) the unit had 5,345 LUT4 and no LUT RAM
+and reached 178.19, 183.25 and 175.19 MHz in `eth_clk` and 170.36, 203.33
+and 178.70 MHz in `rgmii_rx_clk` on seeds 1 to 3. The worst `eth_clk` path
+of seed 3 then ran from the captured IPv4 header through the total-length
+compare into the UDP form flag.
 
 ## Runs
 

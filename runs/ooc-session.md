@@ -21,29 +21,33 @@ either clock misses 166.67 MHz.
 
 ## Result
 
-The final unit meets both clocks on seeds 1 to 3:
+Commit 7da1adf, where each table entry keeps its host's MAC in LUT RAM,
+meets both clocks on seeds 1 to 3:
 
 ```
-seed 1: Max frequency for clock 'core_clk': 260.08 MHz (PASS at 166.67 MHz)
-        Max frequency for clock  'eth_clk': 181.36 MHz (PASS at 166.67 MHz)
-seed 2: Max frequency for clock 'core_clk': 262.81 MHz (PASS at 166.67 MHz)
-        Max frequency for clock  'eth_clk': 175.41 MHz (PASS at 166.67 MHz)
-seed 3: Max frequency for clock 'core_clk': 267.45 MHz (PASS at 166.67 MHz)
-        Max frequency for clock  'eth_clk': 170.36 MHz (PASS at 166.67 MHz)
+seed 1: Max frequency for clock 'core_clk': 301.39 MHz (PASS at 166.67 MHz)
+        Max frequency for clock  'eth_clk': 181.72 MHz (PASS at 166.67 MHz)
+seed 2: Max frequency for clock 'core_clk': 268.89 MHz (PASS at 166.67 MHz)
+        Max frequency for clock  'eth_clk': 175.28 MHz (PASS at 166.67 MHz)
+seed 3: Max frequency for clock 'core_clk': 249.50 MHz (PASS at 166.67 MHz)
+        Max frequency for clock  'eth_clk': 170.04 MHz (PASS at 166.67 MHz)
 ```
 
 | Resource | Count |
 |---|---|
-| LUT4 | 3,856 |
+| LUT4 | 3,878 |
 | CCU2C | 532 |
-| TRELLIS_FF | 3,163 |
+| TRELLIS_FF | 3,259 |
 | DP16KD | 5 |
-| TRELLIS_DPR16X4 | 3 |
+| TRELLIS_DPR16X4 | 15 |
 
-nextpnr counts 4,938 LUT4 with the carry cells. The five block RAMs are the
-request buffer and one reply cache of 512 words per entry. The worst
-`eth_clk` path on seed 3 runs from the registered `expired` vector through
-the choice of the entry for an `OPEN` into `evicted_id`.
+The five block RAMs are the request buffer and one reply cache of 512 words
+per entry. Twelve of the LUT RAMs hold the four entries' MAC addresses.
+Before the change (run 12 below, commit bf5ce51) the unit had 3,856 LUT4,
+3,163 flip-flops and 3 LUT RAMs, 4,938 LUT4 with the carry cells in
+nextpnr's count, and its worst `eth_clk` path on seed 3 ran from the
+registered `expired` vector through the choice of the entry for an `OPEN`
+into `evicted_id`.
 
 ## Runs
 
