@@ -45,10 +45,10 @@ seed 3: Info: Max frequency for clock      'eth_clk': 188.71 MHz (PASS at 166.69
 ```
 
 Synthesis: 4,554 LUT4, 719 CCU2C, 5,907 TRELLIS_FF, 5 DP16KD, 15
-TRELLIS_DPR16X4. The worst `eth_clk` path of seed 1 (5.92 ns, 1.58 ns of
-logic and 3.19 ns of routing after the clock-to-output) runs from the
-client pick of `eth_tx` into the enable of its general state. It was there
-before the change, and the margin of seed 1 is 2.2 MHz.
+TRELLIS_DPR16X4. The worst `eth_clk` path of seed 1 (1.12 ns of logic and
+4.81 ns of routing) runs from the client pick of `eth_tx` into the job it
+selects. It was there before the change, and the margin of seed 1 is
+2.2 MHz.
 
 Before the change (commit bf5ce51) the unit had 5,345 LUT4 and no LUT RAM
 and reached 178.19, 183.25 and 175.19 MHz in `eth_clk` and 170.36, 203.33
