@@ -1017,7 +1017,7 @@ Test plan
    * - ``crossing_labels``
      - one crossing number for the event timestamp, the fit label and the
        capture crossing count
-     - fails, see below
+     - pass
    * - register access to a stopped link through the UDP protocol
      - a register access to a link whose clock has stopped returns an
        error and does not hang
@@ -1391,36 +1391,33 @@ first cycles of ``sdram_clk`` before ``sdram_rst`` was first asserted.
 
 The cases ``second_stop`` and ``crossing_labels`` were run in Verilator
 (``make board-vsim-second_stop`` and ``make board-vsim-crossing_labels``)
-on a tree based on commit bf5ce51, and both fail there.
+at commit ac8fe12, and both pass.
 
-In ``second_stop`` (742 µs simulated, 29 to 32 s on one core) ``ol_clk`` paused
-16 times, twice per relock, for 358 to 366 ns each. The monitor's word
-boundary moved 13 times. The five moves across a pause were two bits
-later, as the manual allows. The eight others came in relocks 3, 4, 5, 6
-and 8, less than 0.7 µs after the pause of the move back to the bunch
-PLL, with no pause of their own, by 2, 4 or 8 bits:
-
-.. code-block:: text
-
-   293646885 ol_clk paused for 361.172 ns
-   294054063 word boundary moved from bit 1 to bit 3, 0 pauses of ol_clk since the last good word
-   294270660 word boundary moved from bit 3 to bit 11, 0 pauses of ol_clk since the last good word
-   742106612 8 relocks: 16 pauses of ol_clk, 13 word boundary moves, 8 of them wrong, 0 words with the clock-lost bit that are not the clock-lost frame
-
-A run of 16 relocks, made by hand with ``+second_stop_relocks=16``, found
-wrong moves in 13 of them and one spliced word, 0xCA0 with zero towers,
-which passes header and parity. The same 16 relocks without the second
-stop, a variant tried once and not kept, found wrong moves in 13 as well,
-so the move back at every relock can show the fault.
-
-In ``crossing_labels`` (3,691 µs simulated, 151 to 168 s on one core with
-the machine loaded) the towers and the 70 fit registers matched the
-model, and the frozen ring of 3,094 words and 7 records was placed. Taken
-less the pin crossing, the three counts differ:
+In ``second_stop`` (742 µs simulated, about 30 s on one core) ``ol_clk``
+paused 22 times in 8 relocks, for 200 to 365 ns each: the two edge-clock
+switches of every relock and, in 6 of them, the alignment pause. The
+monitor's word boundary moved 9 times, each across a pause, and no word
+with the clock-lost bit differed from the clock-lost frame.
 
 .. code-block:: text
 
-   crossing numbers less the pin crossing: event timestamps -834 -834 -834 -834, fit label -835, capture count -836
+   742431530 8 relocks: 22 pauses of ol_clk, 9 word boundary moves, 0 of them wrong, 0 words with the clock-lost bit that are not the clock-lost frame
+
+Before the output-link mend the same case found 8 moves with no pause of
+their own, less than 0.7 µs after the pause of the move back to the bunch
+PLL, by 2, 4 or 8 bits, in relocks 3, 4, 5, 6 and 8, and a run of 16
+relocks made by hand found one spliced word, 0xCA0 with zero towers, which
+passes header and parity.
+
+In ``crossing_labels`` (3,691 µs simulated) the towers and the 70 fit
+registers matched the model, and the frozen ring of 3,094 words and 7
+records was placed. Taken less the pin crossing, the three counts agree:
+
+.. code-block:: text
+
+   crossing numbers less the pin crossing: event timestamps -834 -834 -834 -834, fit label -834, capture count -834
+
+Before the single crossing count they gave -834, -835 and -836.
 
 
 Unit testbenches of the event path and the flash
