@@ -75,7 +75,7 @@ commit's CI run unless a line names another.
 | SDRAM efficiency with capture, a bin load and host reads at once | 0.783 useful words per cycle against 0.70, a bin loads in 280 µs against the budget's 420 µs, worst capture FIFO fill 43 of 511 entries (`make sdram-rate`, `runs/sdram-rate.md`, earlier commit) |
 | Ethernet: RGMII at 1 Gb/s, ARP, IPv4, ICMP echo, UDP, MDIO | built in `board_top`, `make eth-unit` and `make hostlink-unit` |
 | register protocol with sessions (DR-4, DR-19, DR-20) | built in `board_top`; each Murphi counterexample, loss, copies, reordering, two hosts, a full table, core reset and a stopped `core_clk` pass in `make hostlink-unit`; every board case reaches the registers over UDP |
-| clock-loss status packet (DR-5) | built; status SFD 274 ns after the clock-loss edge in `eth_clk` against the derived 290 ns, frame in flight cut and resent (`make hostlink-unit`); the board case from the bunch-clock pins is not written |
+| clock-loss status packet (DR-5) | built; status SFD 274 ns after the clock-loss edge in `eth_clk` against the derived 290 ns, frame in flight cut and resent, and every table entry served within 2.46 µs when a session host has been pushed out of the ARP cache (`make hostlink-unit`, case status_arp); the board case from the bunch-clock pins is not written |
 | flash updater, golden region, calibration at power-up, boot control (DR-12) | built in `board_top`; unit cases with the SPI flash model (`make flash-unit flashboot-unit`); the board case dr12_boot is not written |
 | time and quality, results buffer, derandomizer, event builder, event shipper (DR-3, DR-13) | built in `board_top`, bit for bit with the model's event stream alone (`make events-unit accept-unit`, the DR-3 burst at latency 493) and at board level in case events (two events of the smoke vectors over UDP); the fit results do not reach the events (known issue 5) |
 | latency exactly 16 crossings at the pins, also after a reset and a relock | met in simulation, every compared word in every board case, and in dr17 with two links at their phase boundaries over six relocks |
@@ -196,12 +196,15 @@ commit's CI run unless a line names another.
    board case that writes the sector, powers up and relocks is not
    written.
 17. The output link pauses for up to 0.4 µs while its edge clock moves
-    between the PLLs through ECLKBRIDGECS. The lanes stay at a fixed level
-    during the pause, and after it the word boundary is sometimes two bits
-    (one `ol_clk` period) later than before, so a receiver must find it
-    again. Cases dr8, relock, dr17 and dr6 check that the clock-lost frame
-    is back within 10 µs of the last bunch-clock edge (0.72 µs at most) and
-    is held until the bunch PLL has locked again.
+    between the PLLs through ECLKBRIDGECS, and at the relock once more for
+    0.20 to 0.25 µs while the crossing alignment slips `CLKDIVF`. The
+    lanes stay low or at a fixed level during a pause. After the switch
+    pause the word boundary can be two bits (one `ol_clk` period) later,
+    and after the alignment pause any even number of bits away, so a
+    receiver must find it again. Cases dr8, relock, dr17 and dr6 check
+    that the clock-lost frame is back within 10 µs of the last bunch-clock
+    edge (0.72 µs at most) and is held until the bunch PLL has locked
+    again, and second_stop that the boundary moves only across a pause.
 18. The read in the first cycle after a link hold (`link_hold` case) is
     found by measurement: the hold count is corrected from request to
     request, and the case needed 7, 3 and 4 requests for links 0, 1 and 2.
