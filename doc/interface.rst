@@ -382,13 +382,14 @@ power-up reset, so a ring frozen by a clock loss keeps its freeze record.
      - ``LINK_STATUS``
      - RO
      - bit 0 aligned, 1 link clock running, 2 FIFO read error, 3 link domain
-       reset requested, bits 14:8 frame-lane delay tap, bits 19:16 measured
-       arrival phase in bit periods (0 to 13), bits 26:24 presented crossing
-       less the measured arrival crossing
+       reset requested, bits 14:8 frame-lane delay tap, bits 20:16 arrival
+       phase, the bit period of its crossing at the pins in which the last
+       bit of the word is centred (0 to 13), bits 26:24 presented crossing
+       less the judged crossing of arrival
    * - 0x00102 + 0x80·n
      - ``LINK_CAL_PHASE``
      - RW
-     - calibrated arrival phase in bit periods, bits 3:0
+     - calibrated arrival phase in bit periods, bits 4:0 (0 to 13)
    * - 0x00108 + 0x80·n + m
      - ``LANE_OFFSET``
      - RW

@@ -38,6 +38,8 @@ The figures below follow from the link rates.
      - 4
    * - ``link_clk`` cycles per crossing
      - 3.5, so two words per seven cycles
+   * - third of a bit period, the step of the arrival measurement
+     - 0.595 ns, 12 per ``link_clk`` cycle, 14 per ``core_clk`` cycle
    * - taps per bit period
      - 71.4 (25 ps per tap, assumed)
    * - taps per half bit, the largest lane skew
@@ -137,79 +139,101 @@ crossing. ``gain_error[m]`` is set when bits 13:12 of lane m are 11.
 Latency and arrival phase
 -------------------------
 
-The eight words whose last bits arrive at the pins in crossing j are
-presented from phase 0 of core crossing j+4. The unit measures where each
-word is written against the core crossing grid and chooses the FIFO read
-offset from that measurement.
+The eight words whose last bits are centred at the pins in crossing j are
+presented from phase 0 of core crossing j+4. The unit places the last bit
+of the word that completes alignment against the core crossing grid to a
+fraction of a bit period, refers that place to the pins, and sets the FIFO
+read offset from the crossing in which it falls.
 
-The core side keeps a 3-bit crossing count and sends it in Gray code to
-``link_clk``. At each change to an even count the link side restarts a
-cycle counter ``since``. For the word that completes alignment the arrival
-phase is
+The core side runs a 3-bit Johnson count over the six ``core_clk`` cycles
+of two crossings (000, 001, 011, 111, 110, 100), with 000 in phase 0 of an
+even crossing. One bit changes per ``core_clk`` edge, and the edges are
+8.33 ns apart, more than a ``link_clk`` cycle. Each bit therefore passes
+through its own two-register synchronizer, and every sample in ``link_clk``
+is the old or the new state. The link side restarts a cycle count ``since``
+when it sees 000 and adds up the values of ``since`` at which it first sees
+the other five states. The six ``core_clk`` edges fall on offsets 0, 2, 4,
+6, 8 and 10 thirds into a ``link_clk`` cycle, so this sum s (10 to 15)
+changes by one for every two thirds that the core grid moves against
+``link_clk``. The 3-bit crossing count, in Gray code through its own
+synchronizer, is taken where 011 is first seen, at least 14 thirds from its
+own change. When 100 is seen, the sum, the crossing and a count ``age`` of
+the cycles since the 000 that began the sum are kept together, so a
+metastable sample can move the count and the sum only together.
 
-``r = 4 · since − left`` (bit periods)
+For the word that completes alignment, its last bit was sampled
 
-where ``left`` is the number of bits that the gearbox received after the
-word's last bit in the cycle that emitted it. The arrival phase is r modulo
-14 (0 to 13), and the measured crossing is the even count, one less when r
-is negative, one more when r is 14 or above. Because the reference is the
-even crossing, whose marker keeps a fixed place in the seven-cycle pattern,
-the measurement does not depend on which word of a pair the gearbox emits
-first. The measurement resolves the link clock against the core grid only
-to one ``link_clk`` cycle (4 bits). A different ``CLKDIVF`` start phase
-moves ``link_clk`` by 3.57 ns and can move the arrival phase by 2 with the
-word unchanged at the pins.
+``Δ = 3 · (4 · age − left) + 34 − 2 · s`` (thirds of a bit period)
 
-The pin crossing of the measured word is judged by ``ARRIVAL_OFFSET``
-(``A``, bit periods, 0 to 111). With ``p`` the judged phase and ``x`` the
-measured crossing,
+after the start of the even crossing, where ``age`` is taken while the
+gearbox output holds the word and ``left`` is the number of bits that the
+gearbox received after the word's last bit. The constant holds the
+latencies of ``IDDRX2F`` and of the synchronizers, and places Δ at the
+centre of the two thirds that s allows, so Δ is within one third (0.60 ns)
+of the true offset. A different ``CLKDIVF`` start phase moves ``link_clk``
+by six thirds, a whole number of steps, and leaves Δ unchanged. A
+metastable sample only chooses between two neighbouring steps.
 
-``lag = floor(A / 14) + (p < A mod 14) − 2``
+The sampling edge lies the frame lane's delay (``centre_tap`` × 25 ps,
+assumed) after the centre of the bit at the pins. With ``ARRIVAL_OFFSET``
+(A, ps) the start of the core crossing after the bunch-clock edge, the
+centre of the last bit lies
 
-``presented crossing = x − u − lag + 4``
+``F = Δ · 0.595 ns − centre_tap · 25 ps + A``
 
-and the read offset makes the entry of that word appear there. ``u`` is
-zero without calibration, and ``p`` is the measured phase.
+after the bunch-clock edge of the even crossing. With
+``P = floor(F / 1.786 ns)``, the judged crossing is the even crossing plus
+``floor(P / 14)``, and the arrival phase is ``P mod 14``, the bit period
+of that crossing in which the last bit is centred. The unit computes F in
+units of 1/42 ps and compares the delay in whole taps, so only Δ and the
+eye centre (one tap) add error, 0.62 ns in all. A word whose last bit is
+centred at least half a bit period (0.893 ns) from a bunch-clock edge, so
+that the whole bit lies inside one crossing, is therefore judged into that
+crossing at every alignment, with or without calibration. A last bit that
+spans an edge can be judged into either crossing.
+
+The read offset makes the entry of that word appear in
+
+``presented crossing = x − u + 4``
+
+where x is the judged crossing and u is zero without calibration.
 
 Calibration
 ~~~~~~~~~~~
 
-Near the boundary set by ``ARRIVAL_OFFSET`` the judged crossing depends on
-the ``CLKDIVF`` start phase, so one relock can present a word one crossing
-later than the previous one. Once the latency at the pins has been seen to
-be right, the host writes the reported arrival phase to ``LINK_CAL_PHASE``
-and sets bit 1 of ``LINK_CTRL``. Both are configuration registers and are
-kept through the loss reset. At every later alignment the measured phase is
+For a last bit that spans a bunch-clock edge, the judged crossing rests on
+where the core grid lies within its two-third step, and two alignments can
+differ by a crossing. Once the latency at the pins has been seen to be
+right, the host writes the reported arrival phase to ``LINK_CAL_PHASE`` and
+sets bit 1 of ``LINK_CTRL``. Both are configuration registers and are kept
+through the loss reset. At every later alignment the measured phase is
 unwrapped to the value nearest the calibrated one,
 
 ``u = −1`` if the measured phase exceeds the calibrated one by more than 7,
-``u = +1`` if it is lower by more than 7, and ``u = 0`` otherwise,
+``u = +1`` if it is lower by more than 7, and ``u = 0`` otherwise.
 
-and ``p`` is the calibrated phase. The boundary is then effectively half a
-crossing away from the calibrated phase, so a move of 3.57 ns, or of up to
-7 bit periods, keeps the crossing that was calibrated. A change of the
-calibration takes effect at the next alignment.
+The reported phase is the whole-bit part of the same F that sets the judged
+crossing, so writing it back keeps the crossing that was judged, and a later
+alignment keeps it while the word moves by less than 7 bit periods. A
+change of the calibration takes effect at the next alignment.
 
 Choice of ARRIVAL_OFFSET
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-``ARRIVAL_OFFSET`` depends on the offset D between a bunch-clock edge at
-the pins and the start of the core crossing, and on the insertion delays of
-the link clock. With the primitive models of this unit (no insertion delay)
+``ARRIVAL_OFFSET`` is the offset D, in picoseconds, between a bunch-clock
+edge at the pins and the start of the core crossing, as seen by the link
+unit. With the primitive models of this unit (no insertion delay) it equals
+D, 2083 at the 2.083 ns of the clock unit. On the device it also holds the
+difference between the insertion delay of the bit clock to the
+``IDDRX2F`` cells and that of the lanes, and the offset between
+``link_clk`` and ``core_clk`` at the synchronizers. These are fixed by
+placement. The value must lie within ±51 ns, because the arithmetic in
+1/42 ps is done in 32 bits at elaboration.
 
-``ARRIVAL_OFFSET = 20 − round((D − 3 ns) / 1.786 ns)``
-
-The rule was checked at D = −5, 2.08, 3, 12 and 20 ns. At the 2.08 ns of
-the clock unit it gives 20 or 21, which behave the same because the
-measured phase is odd there. The board testbench measures exactly 16
-crossings with 20, and on the board the calibration absorbs what remains.
-
-The boundary cannot follow the pin crossing boundary exactly, because the
-measurement steps by two bit periods. At D = 2.08 ns a word is judged into
-the wrong crossing for some ``CLKDIVF`` phases when it arrives between
-2.5 ns before and 0.5 ns after a bunch-clock edge at the pins. Such words
-need the calibration to keep their crossing. A word judged one crossing
-early still leaves the FIFO enough time, as given above.
+The rule was checked in simulation of the unit at D = −5, 2.083, 3, 12 and
+20 ns, with the last bit moved across a bunch-clock edge. The judged
+crossing changed within one third of a bit period of the edge, and at the
+same arrival for both ``CLKDIVF`` phases.
 
 Clock monitor and resets
 ------------------------
@@ -301,7 +325,7 @@ address in the block is unmapped and gives no ``bus_hit``.
      - bit 0 aligned, bit 1 link clock running, bit 2 FIFO read error,
        bit 3 link domain reset requested, bits 14:8 centre tap of the
        frame lane, bits 20:16 arrival phase (0 to 13), bits 26:24
-       presented crossing minus measured crossing
+       presented crossing minus judged crossing
    * - 0x02
      - ``LINK_CAL_PHASE``
      - RW
@@ -395,42 +419,42 @@ with D = 3 ns is set in one place in ``mk/link.mk``.
      - Expected
    * - ``link_grid3``
      - 3 ns
-     - 20
+     - 3000
      - all, 1
      - PASS
    * - ``link_grid12``
      - 12 ns
-     - 15
+     - 12000
      - last bit near the pin boundary only, 2
      - PASS, unwrap across the phase wrap
    * - ``link_sweep1_even``
      - 3 ns
-     - 20
+     - 3000
      - sweep at −2.8, −2.0, −1.2, +0.9, +1.4 and −6.0 ns, parity 0, 3
      - PASS
    * - ``link_sweep1_odd``
      - 3 ns
-     - 20
+     - 3000
      - the same points, parity 1, 7
      - PASS
    * - ``link_sweep2_even``
      - 3 ns
-     - 20
+     - 3000
      - sweep at −2.4, −1.6, −0.9, +1.2, +2.0 and +12.5 ns, parity 0, 5
      - PASS
    * - ``link_sweep2_odd``
      - 3 ns
-     - 20
+     - 3000
      - the same points, parity 1, 6
      - PASS
    * - ``link_bad_offset``
      - 3 ns
-     - 6
+     - 28000
      - all, 1
      - FAIL (latency one crossing off)
    * - ``link_no_unwrap``
      - 12 ns
-     - 15
+     - 12000
      - as ``link_grid12``, with the unwrap removed from ``link_rx``
      - FAIL (calibrated relocks one crossing off)
 
@@ -468,8 +492,8 @@ Two board cases of the testbench manual cover this unit at the pins. In
 ``link_hold`` each link in turn is held through ``LINK_CTRL`` bit 3 in
 traffic while the other two stay aligned, and a read of its
 ``LINK_STATUS`` reaches the unit in the first cycle after the hold. In
-``dr17`` link 1 arrives where its measured phase wraps and link 2 1 ns
-before a bunch-clock edge, and both are calibrated. Link 0 is left without
-calibration with its last bit centred 1.5 ns before a bunch-clock edge.
-Six relocks must keep the latency at 16 crossings on all three links. The
-unit testbench does not exercise the hold.
+``dr17`` the last bit of link 1 ends 14.2 ns and that of link 2 24.0 ns
+after a bunch-clock edge, and both links are calibrated. Link 0 is left
+without calibration with its last bit centred 1.5 ns before a bunch-clock
+edge. Six relocks must keep the latency at 16 crossings on all three links.
+The unit testbench does not exercise the hold.

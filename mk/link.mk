@@ -38,11 +38,11 @@ $(LINK_MUTANT): rtl/link/link_rx.sv mk/link.mk
 	sed "s/unwrap <= 3'd[17];/unwrap <= 3'd0;/" $< > $@
 	@test $$(diff $< $@ | grep -c '^>') -eq 2 || { echo "unwrap mutant not planted"; exit 1; }
 
-# ARRIVAL_OFFSET by the rule of the link manual for the core crossing 3 ns and
-# 12 ns after the bunch-clock edge, and one crossing early at 3 ns
-LINK_OFFSET_3   := 20
-LINK_OFFSET_12  := 15
-LINK_BAD_OFFSET := 6
+# ARRIVAL_OFFSET in ps by the rule of the link manual for the core crossing
+# 3 ns and 12 ns after the bunch-clock edge, and one crossing off at 3 ns
+LINK_OFFSET_3   := 3000
+LINK_OFFSET_12  := 12000
+LINK_BAD_OFFSET := 28000
 
 LINK_GRID3  := -Plink_rx_tb.CORE_OFFSET=3.0 -Plink_rx_tb.ARRIVAL_OFFSET=$(LINK_OFFSET_3)
 LINK_GRID12 := -Plink_rx_tb.CORE_OFFSET=12.0 -Plink_rx_tb.ARRIVAL_OFFSET=$(LINK_OFFSET_12)

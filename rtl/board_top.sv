@@ -2,7 +2,7 @@ module board_top
   import board_pkg::*;
 #(
   parameter int RELOCK_WAIT     = 25_000,
-  parameter int ARRIVAL_OFFSET  = 20,
+  parameter int ARRIVAL_OFFSET  = 2083,
   parameter int OUT_TRIM_CYCLES = 14
 ) (
   // bunch clock and trigger

@@ -1,6 +1,8 @@
 module link_align
   import board_pkg::*;
-(
+#(
+  parameter int ARRIVAL_OFFSET = 2083
+) (
   input  logic                           clk,
   input  logic                           rst,
 
@@ -8,9 +10,10 @@ module link_align
   input  logic [3:0]                     frame_bits,
   input  logic [LANES-1:0][3:0]          lane_bits,
 
-  // quasi-static configuration and core crossing count
+  // quasi-static configuration, core crossing count and grid state
   input  logic [LANES-1:0][6:0]          lane_offset,
   input  logic [2:0]                     crossing,
+  input  logic [2:0]                     johnson,
 
   // delay lines, index LANES is the frame lane
   output logic                           delay_loadn,
@@ -116,9 +119,11 @@ module link_align
 
   // gearbox, 4 bits in and 14 bits out, shared word boundary
 
-  // bit_count already holds this cycle's four bits, so the word select comes
-  // straight from a register, and a slip lands one cycle after its request
+  // bit_count already holds this cycle's four bits, and the emit flag and
+  // word select are registered beside it, so the 126 word multiplexers are
+  // driven straight from registers. A slip lands one cycle after its request.
   logic [4:0]                    bit_count;
+  logic [4:0]                    count_next;
   logic                          slip;
   logic [LANES:0][16:0]          history;
   logic [LANES:0][16:0]          history_next;
@@ -126,21 +131,26 @@ module link_align
   logic                          gear_valid;
   logic [1:0]                    gear_left;
   logic                          emit;
+  logic [1:0]                    word_select;
   logic [4:0]                    bit_rest;
 
-  assign emit     = (bit_count >= 5'd14);
-  assign bit_rest = emit ? bit_count - 5'd14 : bit_count;
+  assign bit_rest   = emit ? bit_count - 5'd14 : bit_count;
+  assign count_next = bit_rest + (slip ? 5'd3 : 5'd4);
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      bit_count  <= 5'd4;
-      gear_valid <= 1'b0;
-      gear_left  <= '0;
+      bit_count   <= 5'd4;
+      emit        <= 1'b0;
+      word_select <= '0;
+      gear_valid  <= 1'b0;
+      gear_left   <= '0;
     end else begin
-      bit_count  <= bit_rest + (slip ? 5'd3 : 5'd4);
-      gear_valid <= emit;
+      bit_count   <= count_next;
+      emit        <= (count_next >= 5'd14);
+      word_select <= count_next[1:0] + 2'd2;
+      gear_valid  <= emit;
       if (emit)
-        gear_left <= bit_rest[1:0];
+        gear_left <= word_select;
     end
   end
 
@@ -153,10 +163,10 @@ module link_align
     always_ff @(posedge clk) begin
       history[i] <= history_next[i];
       if (emit)
-        case (bit_count)
-          5'd15:   gear_word[i] <= history_next[i][14:1];
-          5'd16:   gear_word[i] <= history_next[i][15:2];
-          5'd17:   gear_word[i] <= history_next[i][16:3];
+        case (word_select)
+          2'd1:    gear_word[i] <= history_next[i][14:1];
+          2'd2:    gear_word[i] <= history_next[i][15:2];
+          2'd3:    gear_word[i] <= history_next[i][16:3];
           default: gear_word[i] <= history_next[i][13:0];
         endcase
     end
@@ -189,47 +199,127 @@ module link_align
   assign fifo_addr  = write_ptr;
   assign fifo_data  = {~frame_ok, gear_word[LANES-1:0]};
 
-  // arrival phase against the even core crossings
-  logic [2:0] crossing_last;
-  logic [2:0] mark_crossing;
-  logic [2:0] since_mark;
+  // core grid vernier
+  //
+  // The six Johnson states of two core crossings change 14 thirds of a bit
+  // apart and the link clock samples them every 12, so their six changes
+  // land on six different offsets into a link cycle. The sum of the cycles
+  // at which states 1 to 5 are first seen after state 0 then places the
+  // start of the even crossing to two thirds of a bit, whatever the CLKDIVF
+  // phase. The sum, its mark and its crossing are kept together, because a
+  // metastable sample moves the mark and the sum at once.
+  logic [2:0] johnson_last;
+  logic [2:0] since;
+  logic [3:0] since_sum;
+  logic [2:0] even_crossing;
+  logic [3:0] grid_age;
+  logic [3:0] grid_sum;
+  logic [2:0] grid_crossing;
 
   always_ff @(posedge clk) begin
-    crossing_last <= crossing;
-    if (crossing != crossing_last && !crossing[0]) begin
-      since_mark    <= '0;
-      mark_crossing <= crossing;
-    end else if (since_mark != 3'd7) begin
-      since_mark <= since_mark + 3'd1;
-    end
+    johnson_last <= johnson;
+    if (since != 3'd7)
+      since <= since + 3'd1;
+    if (grid_age != 4'd15)
+      grid_age <= grid_age + 4'd1;
+
+    if (johnson != johnson_last)
+      case (johnson)
+        3'b000: begin
+          since     <= '0;
+          since_sum <= '0;
+        end
+        3'b011: begin
+          even_crossing <= crossing;
+          since_sum     <= since_sum + {1'b0, since};
+        end
+        3'b100: begin
+          grid_sum      <= since_sum + {1'b0, since};
+          grid_age      <= {1'b0, since} + 4'd1;
+          grid_crossing <= even_crossing;
+        end
+        default:
+          since_sum <= since_sum + {1'b0, since};
+      endcase
   end
 
-  // phase and crossing step for each {since_mark, gear_left}, as a table to
-  // keep carry chains out of this path
-  function automatic logic [5:0] arrival_entry(input int index);
-    int bits;
-    bits = 4 * (index / 4) - index % 4;
-    if (bits < 0)
-      return {2'b11, 4'(bits + 14)};
-    else if (bits < 14)
-      return {2'b00, 4'(bits)};
-    return {2'b01, 4'(bits - 14)};
-  endfunction
-
-  logic [5:0] arrival_code;
-  logic [3:0] arrival_phase;
+  // bits from the grid mark to the last bit of the word
+  logic [5:0] arrival_bits;
+  logic [3:0] arrival_sum;
   logic [2:0] arrival_crossing;
 
-  always_comb begin
-    arrival_code = '0;
-    for (int i = 0; i < 32; i++)
-      if ({since_mark, gear_left} == 5'(i))
-        arrival_code = arrival_entry(i);
+  always_ff @(posedge clk) begin
+    arrival_bits     <= {grid_age, 2'b00} - {4'd0, gear_left};
+    arrival_sum      <= grid_sum;
+    arrival_crossing <= grid_crossing;
   end
 
+  // Fine judgement, in 1/42 ps. The last bit is sampled the centre tap's
+  // delay after its centre at the pins, so that delay is taken off before
+  // the position is cut into crossings at the pins.
+  localparam int THIRD    = 25_000;
+  localparam int BIT      = 3 * THIRD;
+  localparam int CROSSING = 14 * BIT;
+  localparam int TAP      = 25 * 42;
+
+  function automatic int floor_div(input int a, input int b);
+    return (a < 0) ? -((-a + b - 1) / b) : a / b;
+  endfunction
+
+  localparam int OFFSET        = 42 * ARRIVAL_OFFSET;
+  localparam int OFFSET_WHOLE  = floor_div(OFFSET, CROSSING);
+  localparam int OFFSET_PART   = OFFSET - OFFSET_WHOLE * CROSSING;
+
+  // Bits from the mark to the centre at the pins, plus 14, for each grid
+  // sum. The 34 thirds hold the IDDRX2F and synchronizer latencies and take
+  // the centre of the two-third step that the sum allows.
+  function automatic logic [5:0] grid_bits(input logic [3:0] sum, input logic [6:0] tap);
+    int position;
+    int whole;
+    int part;
+    grid_bits = '0;
+    for (int s = 10; s <= 15; s++)
+      if (sum == 4'(s)) begin
+        position  = (34 - 2 * s) * THIRD + OFFSET_PART;
+        whole     = position / BIT;
+        part      = position - whole * BIT;
+        grid_bits = 6'(whole + 14 - ((int'(tap) > part / TAP) ? 1 : 0)
+                                   - ((int'(tap) > (part + BIT) / TAP) ? 1 : 0));
+      end
+  endfunction
+
+  logic [5:0] capture_bits;
+  logic [3:0] capture_sum;
+  logic [2:0] capture_crossing;
+  logic [5:0] static_bits;
+  logic [6:0] position;
+  logic [2:0] whole_crossings;
+  logic [3:0] aligned_age;
+
+  // Every word is taken until the state is aligned, which leaves the word
+  // that completed the alignment, and keeps the hunt decision off these
+  // enables.
+  always_ff @(posedge clk)
+    if (word_valid && state != S_ALIGNED) begin
+      meas_entry       <= write_ptr;
+      capture_bits     <= arrival_bits;
+      capture_sum      <= arrival_sum;
+      capture_crossing <= arrival_crossing;
+    end
+
+  // Crossings are taken off the position one per cycle after the capture,
+  // at most six of them, and aligned waits until they are done.
   always_ff @(posedge clk) begin
-    arrival_phase    <= arrival_code[3:0];
-    arrival_crossing <= mark_crossing + {arrival_code[5], arrival_code[5:4]};
+    static_bits <= grid_bits(capture_sum, centre_tap);
+    if (aligned_age < 4'd2) begin
+      position        <= {1'b0, capture_bits} + {1'b0, static_bits};
+      whole_crossings <= '0;
+    end else if (position >= 7'd14) begin
+      position        <= position - 7'd14;
+      whole_crossings <= whole_crossings + 3'd1;
+    end
+    meas_phase    <= position[3:0];
+    meas_crossing <= capture_crossing + whole_crossings + 3'(OFFSET_WHOLE - 1);
   end
 
   // training
@@ -311,11 +401,26 @@ module link_align
 
   logic [2:0] error_next;
 
-  // aligned follows the state a cycle later, after the result registers
-  always_ff @(posedge clk)
-    aligned <= !rst && state == S_ALIGNED;
+  // aligned after the judged crossing has settled, low with the state
+  always_ff @(posedge clk) begin
+    if (rst || state != S_ALIGNED)
+      aligned_age <= '0;
+    else if (aligned_age != 4'd10)
+      aligned_age <= aligned_age + 4'd1;
+    aligned <= !rst && state == S_ALIGNED && aligned_age == 4'd10;
+  end
 
   assign error_next = error_count + {2'b00, ~frame_ok} - {2'b00, error_history[63]};
+
+  // the window counts only while aligned and is empty on entry
+  always_ff @(posedge clk)
+    if (state != S_ALIGNED) begin
+      error_history <= '0;
+      error_count   <= '0;
+    end else if (word_valid) begin
+      error_history <= {error_history[62:0], ~frame_ok};
+      error_count   <= error_next;
+    end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -333,8 +438,6 @@ module link_align
       good_count    <= '0;
       slip_count    <= '0;
       skip_words    <= '0;
-      error_history <= '0;
-      error_count   <= '0;
       good_full     <= 1'b0;
       centre_tap    <= '0;
     end else begin
@@ -430,12 +533,7 @@ module link_align
                 state     <= S_SWEEP_MOVE;
               end
             end else if (good_full) begin
-              meas_entry       <= write_ptr;
-              meas_crossing    <= arrival_crossing;
-              meas_phase       <= arrival_phase;
-              error_history    <= '0;
-              error_count      <= '0;
-              state            <= S_ALIGNED;
+              state <= S_ALIGNED;
             end else begin
               good_count <= good_count + 7'd1;
               good_full  <= (good_count == 7'(GOOD_WORDS - 2));
@@ -444,10 +542,6 @@ module link_align
         end
 
         S_ALIGNED: begin
-          if (word_valid) begin
-            error_history <= {error_history[62:0], ~frame_ok};
-            error_count   <= error_next;
-          end
           if (error_count == 3'(BAD_WORDS)) begin
             sweep_tap <= '0;
             in_run    <= 1'b0;

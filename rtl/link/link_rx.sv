@@ -2,9 +2,10 @@ module link_rx
   import board_pkg::*;
 #(
   parameter int LINK = 0,
-  // boundary of the arrival phase in bit periods (14 per crossing), set at
-  // the top level so that the board latency is exactly 16 crossings
-  parameter int ARRIVAL_OFFSET = 20
+  // core crossing start after the bunch-clock edge at the pins, in ps, as
+  // seen by the link clock, set at the top level so that the board latency
+  // is exactly 16 crossings
+  parameter int ARRIVAL_OFFSET = 2083
 ) (
   // pads
   input  logic                      bit_clk_pad,
@@ -38,10 +39,7 @@ module link_rx
   output logic [31:0]               bus_rdata
 );
 
-  localparam int XING_BITS    = 14;
-  localparam int OFFSET_WHOLE = ARRIVAL_OFFSET / XING_BITS;
-  localparam int OFFSET_PART  = ARRIVAL_OFFSET % XING_BITS;
-  localparam int FIFO_W       = LANES * WORD_W + 1;
+  localparam int FIFO_W = LANES * WORD_W + 1;
 
   localparam logic [19:0] BASE = REG_LINK_BASE + REG_LINK_STRIDE * 20'(LINK);
 
@@ -113,6 +111,7 @@ module link_rx
   logic [1:0] phase;
   logic [2:0] crossing;
   logic [2:0] crossing_gray;
+  logic [2:0] johnson;
 
   always_ff @(posedge core_clk) begin
     if (rst_loss)
@@ -128,6 +127,19 @@ module link_rx
       crossing <= crossing + 3'd1;
     crossing_gray <= to_gray(crossing);
   end
+
+  // Johnson count of the six cycles of two crossings, 000 in phase 0 of an
+  // even crossing. One bit changes per edge, so each bit is synchronized on
+  // its own.
+  always_ff @(posedge core_clk)
+    if (rst_loss)
+      case (xphase)
+        2'd0:    johnson <= 3'b001;
+        2'd1:    johnson <= 3'b011;
+        default: johnson <= 3'b000;
+      endcase
+    else
+      johnson <= {johnson[1:0], ~johnson[2]};
 
   // link clock monitor
   logic [1:0] beat;
@@ -203,9 +215,11 @@ module link_rx
   logic                  offset_toggle_seen;
   logic [LANES-1:0][6:0] lane_offset_link;
   logic [2:0]            crossing_sync;
+  logic [2:0]            johnson_sync;
 
   link_sync u_offset_sync (.clk(link_clk), .d(offset_toggle), .q(offset_toggle_sync));
   link_sync #(.WIDTH(3)) u_crossing_sync (.clk(link_clk), .d(crossing_gray), .q(crossing_sync));
+  link_sync #(.WIDTH(3)) u_johnson_sync (.clk(link_clk), .d(johnson), .q(johnson_sync));
 
   always_ff @(posedge link_clk) begin
     if (rst_link || offset_toggle_sync != offset_toggle_seen)
@@ -223,13 +237,16 @@ module link_rx
   logic [3:0]            meas_phase;
   logic [6:0]            centre_tap;
 
-  link_align u_align (
+  link_align #(
+    .ARRIVAL_OFFSET  (ARRIVAL_OFFSET)
+  ) u_align (
     .clk             (link_clk),
     .rst             (rst_link),
     .frame_bits      (deser[LANES]),
     .lane_bits       (deser[LANES-1:0]),
     .lane_offset     (lane_offset_link),
     .crossing        (from_gray(crossing_sync)),
+    .johnson         (johnson_sync),
     .delay_loadn     (delay_loadn),
     .delay_move      (delay_move),
     .delay_direction (delay_direction),
@@ -296,21 +313,20 @@ module link_rx
     end
   end
 
-  // read offset from the arrival phase, two register stages
+  // read offset from the judged crossing, two register stages
   logic [4:0]        cal_phase;
   logic              cal_valid;
   logic signed [5:0] phase_diff;
-  logic [3:0]        judged_phase;
   logic [2:0]        unwrap;
-  logic [2:0]        lag;
   logic              offset_new;
   logic [2:0]        present_crossing;
   logic [2:0]        read_offset;
   logic [2:0]        read_delay;
 
-  assign phase_diff   = $signed({2'b00, result_phase}) - $signed({1'b0, cal_phase});
-  assign judged_phase = cal_valid ? cal_phase[3:0] : result_phase;
+  assign phase_diff = $signed({2'b00, result_phase}) - $signed({1'b0, cal_phase});
 
+  // The judged crossing changes where the phase wraps, so a calibrated
+  // phase moves that boundary to half a crossing from itself.
   always_ff @(posedge core_clk) begin
     offset_new <= result_new;
     if (result_new) begin
@@ -320,11 +336,10 @@ module link_rx
         unwrap <= 3'd1;
       else
         unwrap <= 3'd0;
-      lag <= 3'(OFFSET_WHOLE) + ((judged_phase < 4'(OFFSET_PART)) ? 3'd1 : 3'd0) - 3'd2;
     end
   end
 
-  assign present_crossing = result_crossing - unwrap - lag + 3'(LINK_XINGS);
+  assign present_crossing = result_crossing - unwrap + 3'(LINK_XINGS);
 
   always_ff @(posedge core_clk)
     if (offset_new) begin
