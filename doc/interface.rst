@@ -389,7 +389,9 @@ power-up reset, so a ring frozen by a clock loss keeps its freeze record.
    * - 0x00102 + 0x80·n
      - ``LINK_CAL_PHASE``
      - RW
-     - calibrated arrival phase in bit periods, bits 4:0 (0 to 13)
+     - calibrated arrival phase in bit periods, bits 4:0 (0 to 13). A value
+       above 13 must not be written, because the unwrap compares all five
+       bits with the measured phase
    * - 0x00108 + 0x80·n + m
      - ``LANE_OFFSET``
      - RW

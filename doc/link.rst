@@ -329,7 +329,9 @@ address in the block is unmapped and gives no ``bus_hit``.
    * - 0x02
      - ``LINK_CAL_PHASE``
      - RW
-     - calibrated arrival phase, bits 4:0 (0 to 13)
+     - calibrated arrival phase, bits 4:0 (0 to 13). A value above 13 must
+       not be written, because the unwrap compares all five bits with the
+       measured phase
    * - 0x08 + m
      - ``LANE_OFFSET``
      - RW
