@@ -288,10 +288,12 @@ reach core crossing j+4. The per-link read delay takes up the difference.
 The latency is fixed only if the crossing phase is found again after every
 lock. A 40 MHz output of the bunch PLL closes its feedback loop and is
 sampled after each lock to set the CLKDIVF and crossing phases. Each link's
-read delay follows from a calibrated arrival phase held in configuration
-(``LINK_CAL_PHASE``), and the measured phase is unwrapped to the value
-nearest to it, so a phase near a crossing boundary cannot move a link by a
-whole crossing.
+read delay follows from the arrival of the last bit, placed against the
+core crossing grid to 0.6 ns and judged at the pins (link manual, Latency
+and arrival phase), so a word whose last bit lies inside a crossing keeps
+that crossing at every lock. A calibrated arrival phase can also be held in
+configuration (``LINK_CAL_PHASE``), and the measured phase is then
+unwrapped to the value nearest to it.
 
 Template fit
 ------------

@@ -182,11 +182,15 @@ test exists and passes.
        one crossing apart at two relocks, and its latency moves by a whole
        crossing.
      - serious
-     - A calibrated arrival phase per link is kept in configuration, and the
-       measured phase is unwrapped to the value nearest to it.
-     - unit test link_rx_tb, and board case dr17 with one link at the
-       phase wrap and one 1 ns before a bunch-clock edge, six relocks at
-       exactly 16 crossings
+     - The arrival of the last bit is placed against the core crossing grid
+       to 0.6 ns by a Johnson-count vernier, independent of the CLKDIVF
+       start phase, and judged at the pins. A calibrated arrival phase per
+       link can be kept in configuration, and the measured phase is then
+       unwrapped to the value nearest to it.
+     - unit test link_rx_tb with sweeps from 2.8 ns before to 2.0 ns after a
+       bunch-clock edge over resets and relocks, and board case dr17 with
+       link 0 uncalibrated 1.5 ns before an edge and two calibrated links,
+       six relocks at exactly 16 crossings
      - pass
    * - DR-18
      - A fit holds its context for about 11 crossings. Channels 0 to 5 clip

@@ -52,6 +52,8 @@ shows how far the placement alone moves the result.
 | 11 | FIFO written from the word stage, Gray pointer moved at the write | 197.32 | 226.40 |
 | 12 | eye centre and one-edge fallback registered | 209.25 | 210.75 |
 | 13 | sweep settles 8 cycles and compares two periods per tap | 198.29 | 214.92 |
+| 14 | arrival placed by the Johnson vernier (commit c3eadcf), first version | 164.9 to 211.6 on seeds 1 to 5 | 205.3 to 220.9 |
+| 15 | gearbox word select and emit flag registered, frame-error window cleared outside the aligned state | 225.43 | 232.61 |
 
 Run 1 went from the frame-lane goal through the 9-bit offset adder, the
 clamp and the goal comparison into `DIRECTION`, through three carry chains.
@@ -79,36 +81,46 @@ passed after every change that touched the RTL.
 
 ## Result
 
+Run 15, commit c3eadcf, where the arrival is placed by the Johnson vernier
+of the link manual (Latency and arrival phase). Seed 1 is `make ooc-link`,
+seeds 2 to 5 were run by hand.
+
 | Seed | `link_clk` (MHz) | `core_clk` (MHz) |
 |---|---|---|
-| 1 | 198.29 | 214.92 |
-| 2 | 212.68 | 194.86 |
-| 3 | 206.83 | 216.22 |
-| 4 | 214.96 | 207.68 |
-| 5 | 221.34 | 204.62 |
+| 1 | 225.43 | 232.61 |
+| 2 | 249.5 | 217.2 |
+| 3 | 241.4 | 220.8 |
+| 4 | 228.6 | 210.7 |
+| 5 | 226.2 | 235.8 |
 
 | Resource | Count |
 |---|---|
-| LUT4 (logic) | 1,402 |
-| CCU2C (two LUTs each) | 247 |
+| LUT4 (logic) | 1,212 |
+| CCU2C (two LUTs each) | 270 |
 | TRELLIS_DPR16X4 (link FIFO) | 29 |
-| TRELLIS_FF | 1,066 |
-| TRELLIS_COMB after packing | 2,292 |
+| TRELLIS_FF | 1,165 |
+| TRELLIS_COMB after packing | 2,176 |
 
-The worst `link_clk` path of seed 1 is now the gearbox's word select, from
-the bit count to the 14-bit word registers, and the worst `core_clk` path is
-the phase comparison that sets the unwrap:
+The first version of the vernier missed `link_clk` on three of five seeds.
+Its worst paths ran through the gearbox's word select and into the
+frame-error window, which run 15 registers and clears outside the aligned
+state. The worst `link_clk` path of seed 1 is now a training enable, from
+the sweep tap into the frame-lane goal (1.24 ns of logic, 3.19 ns of
+routing), and the worst `core_clk` path an error counter enable (1.12 ns of
+logic, 3.18 ns of routing):
 
 ```
-Info:   clk-to-q  0.40  0.40 Source u_align.bit_count_TRELLIS_FF_Q_3.Q
-Info:      setup  0.00  5.04 Source u_align.gear_word_TRELLIS_FF_Q_90.M
-Info:   clk-to-q  0.40  0.40 Source result_phase_TRELLIS_FF_Q_3.Q
-Info:      setup  0.00  4.65 Source unwrap_TRELLIS_FF_Q.DI
-Info: Max frequency for clock 'bit_clk_pad': 198.29 MHz (PASS at 187.02 MHz)
-Info: Max frequency for clock    'core_clk': 214.92 MHz (PASS at 160.00 MHz)
+Info:   clk-to-q  0.40  0.40 Source u_align.sweep_tap_TRELLIS_FF_Q_1.Q
+Info:                          Sink u_align.frame_goal_TRELLIS_FF_Q_3.CE
+Info:   clk-to-q  0.40  0.40 Source lane_errors_TRELLIS_FF_Q_46.Q
+Info:                          Sink lane_errors_TRELLIS_FF_Q_60.CE
+Info: Max frequency for clock 'bit_clk_pad': 225.43 MHz (PASS at 187.02 MHz)
+Info: Max frequency for clock    'core_clk': 232.61 MHz (PASS at 160.00 MHz)
 ```
 
-The stand-in clock ports carry global
+Run 13 (commit bf5ce51, before the vernier) gave 198.3 to 221.3 MHz in
+`link_clk` and 194.9 to 216.2 MHz in `core_clk` over the five seeds, with
+1,402 LUT4 and 1,066 flip-flops. The stand-in clock ports carry global
 clocks, and there are no cross-clock paths in the report, because the two
 clocks are unrelated and nextpnr does not time between them.
 
