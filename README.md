@@ -78,10 +78,10 @@ commit's CI run unless a line names another.
 | clock-loss status packet (DR-5) | built; status SFD 274 ns after the clock-loss edge in `eth_clk` against the derived 290 ns, frame in flight cut and resent, and every table entry served within 2.46 µs when a session host has been pushed out of the ARP cache (`make hostlink-unit`, case status_arp); the board case from the bunch-clock pins is not written |
 | flash updater, golden region, calibration at power-up, boot control (DR-12) | built in `board_top`; unit cases with the SPI flash model (`make flash-unit flashboot-unit`); the board case dr12_boot is not written |
 | time and quality, results buffer, derandomizer, event builder, event shipper (DR-3, DR-13) | built in `board_top`, bit for bit with the model's event stream alone (`make events-unit accept-unit`, the DR-3 burst at latency 493) and at board level in case events (two events of the smoke vectors over UDP); the fit results do not reach the events (known issue 5) |
-| latency exactly 16 crossings at the pins, also after a reset and a relock | met in simulation, every compared word in every board case, and in dr17 with two links at their phase boundaries over six relocks |
+| latency exactly 16 crossings at the pins, also after a reset and a relock | met in simulation, every compared word in every board case, in dr17 over six relocks with link 0 uncalibrated 1.5 ns before a bunch-clock edge, and in `make link-unit` for last bits centred 0.9 to 2.8 ns before and 0.9 to 2.0 ns after an edge, without calibration, over resets and relocks |
 | clock-lost frame at the output pins within 10 µs | met in simulation, 0.20 µs after the last bunch clock edge, and re-found within 0.72 µs after the edge-clock switch (board cases dr8, relock, dr17, dr6) |
 | relock and resume without host action | met in simulation with a shortened relock wait (10 µs instead of 1 ms) and PLL lock time; dr6 and dr6_loaded stop the bunch clock for 2 ms with bank 1 active, dr6_loaded with a bin loaded by the weight loader |
-| board cases | 22 board cases in Verilator pass in CI, among them dr1, dr2, dr6, dr7, dr8, dr10, dr11, dr17, dr18, bin_auto, dr6_loaded and events |
+| board cases | 24 board cases in Verilator pass in CI, among them dr1, dr2, dr6, dr7, dr8, dr10, dr11, dr17, dr18, bin_auto, dr6_loaded, events, second_stop (the output word boundary across repeated stops at the relock) and crossing_labels (one crossing number in events, fit registers and capture) |
 | each clock domain reset alone in traffic | pass for core, each link alone (`LINK_CTRL` bit 3), Ethernet, fit and SDRAM domains at board level, and the Ethernet receive domain in `make hostlink-unit` |
 | model: fixed-point resolution within 2% of double precision, every bin | met, worst ratio 1.00056, and 1.00074 with the tracker's own bin choice (commit fb532ab, `runs/model-statistics.md`) |
 | model: clipped pulses with three clean samples to 2% rms | met on the judged range, worst 0.208% (commit fb532ab) |
@@ -321,3 +321,18 @@ commit's CI run unless a line names another.
    −0.7 to −2.2 ns. A PHY with its delay off would fit only an insertion of
    0.9 to 2.7 ns and fails in simulation, where the delay is zero. The
    figures are assumed, and no routed figure of the clock path exists.
+36. The link receiver's placement of the last bit to 0.6 ns (link manual,
+   Latency and arrival phase) rests on the primitive models (IDDRX2F
+   latency, 25 ps taps, no insertion delay); on the device
+   `ARRIVAL_OFFSET` must also absorb the insertion delays of the bit clock
+   and the lanes, which are not known, and only 0.27 ns of the half bit is
+   left for them. Metastability of the Johnson-count synchronizers is
+   argued in that section, not simulated. Nothing checks at elaboration
+   that `ARRIVAL_OFFSET` lies within the ±51 ns that the arithmetic allows.
+37. The 64-bit crossing count goes from `calo_core` to the event unit and
+   to the SDRAM unit without a register stage of its own, and its routed
+   delay is not known, because the design has not been placed since it was
+   added. The output link's pause relies on `calo_core`'s copy of
+   `xphase` following the aligner during `rst_loss`, and its `QUIET` of 4
+   cycles leaves two cycles over the assumed one-cycle `ODDRX2F` latency
+   of the model.
