@@ -399,7 +399,22 @@ its centre, a signed distance from the edge. Every point lies at least half
 a bit period (0.893 ns) from the edge, so the last bit lies wholly inside
 one pin crossing c, and the words must be presented in core crossing c + 4
 at every alignment, without calibration. Each such alignment is judged over 20
-crossings as right, early or late. In the sweep runs all nine lanes are
+crossings as right, early or late.
+
+The calibrated case then writes the phase of such an alignment to
+``LINK_CAL_PHASE`` and sets bit 1 of ``LINK_CTRL``. Every calibrated relock
+must report that phase and present the same crossing. To exercise the
+unwrap the front end is switched off, all lanes and the bit clock are moved
+by two bit periods, and the link aligns again when the front end returns.
+A last bit centred 1 ns before the pin boundary (phase 13) moves 2.57 ns
+past it into pin crossing c + 1 (phase 1), and one centred 1 ns after the
+boundary (phase 0), calibrated afresh, moves 2.57 ns before it into pin
+crossing c − 1 (phase 12). The testbench numbers the words as before, so
+the calibrated crossing c + 4 is still the one expected. After each move
+the measured phase must lie more than 7 from the calibrated one, and the
+alignment and three relocks must present crossing c + 4.
+
+In the sweep runs all nine lanes are
 placed alike, without skew, and the bit clock parity is fixed. Each point
 starts with both resets and the hold released as at power-up, followed by
 at least three relocks through ``link_hold``, and by up to three more until
@@ -427,8 +442,8 @@ with D = 3 ns is set in one place in ``mk/link.mk``.
    * - ``link_grid12``
      - 12 ns
      - 12000
-     - last bit near the pin boundary only, 2
-     - PASS, unwrap across the phase wrap
+     - last bit near the pin boundary and the calibrated case only, 2
+     - PASS
    * - ``link_sweep1_even``
      - 3 ns
      - 3000
@@ -458,7 +473,7 @@ with D = 3 ns is set in one place in ``mk/link.mk``.
      - 12 ns
      - 12000
      - as ``link_grid12``, with the unwrap removed from ``link_rx``
-     - FAIL (calibrated relocks one crossing off)
+     - FAIL (calibrated crossing not kept across the phase wrap)
 
 .. list-table::
    :header-rows: 1
@@ -485,7 +500,15 @@ with D = 3 ns is set in one place in ``mk/link.mk``.
      - the right crossing at every alignment
    * - the same after calibration with the phase of a right alignment, six
        relocks
-     - the arrival phase moves, the presentation crossing does not
+     - the calibrated phase and the right crossing at every alignment
+   * - calibrated at phase 13, lanes moved two bit periods later, an
+       alignment and three relocks
+     - the calibrated crossing at every alignment, the phase more than 7
+       from the calibrated one
+   * - calibrated at phase 0, lanes moved two bit periods earlier, an
+       alignment and three relocks
+     - the calibrated crossing at every alignment, the phase more than 7
+       from the calibrated one
    * - sweep, at each point a reset and three to six relocks without
        calibration
      - the right crossing at every alignment
@@ -498,4 +521,7 @@ traffic while the other two stay aligned, and a read of its
 after a bunch-clock edge, and both links are calibrated. Link 0 is left
 without calibration with its last bit centred 1.5 ns before a bunch-clock
 edge. Six relocks must keep the latency at 16 crossings on all three links.
-The unit testbench does not exercise the hold.
+Every one of these last bits lies wholly inside its crossing, so the three
+links keep their latency without calibration, and the unwrap is exercised
+only by the calibrated case of the unit testbench. The unit testbench does
+not exercise the hold.

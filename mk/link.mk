@@ -63,7 +63,7 @@ $(eval $(call link_run,link_sweep2_odd,$(LINK_SOURCES),$(LINK_GRID3),+mode=3 +se
 $(eval $(call link_run,link_grid3,$(LINK_SOURCES),$(LINK_GRID3),+seed=1 +clkdivf_seed=1,pass))
 $(eval $(call link_run,link_grid12,$(LINK_SOURCES),$(LINK_GRID12),+seed=2 +clkdivf_seed=2 +mode=2,pass))
 $(eval $(call link_run,link_bad_offset,$(LINK_SOURCES),-Plink_rx_tb.CORE_OFFSET=3.0 -Plink_rx_tb.ARRIVAL_OFFSET=$(LINK_BAD_OFFSET),+seed=1 +clkdivf_seed=1,fault,ERROR crossing))
-$(eval $(call link_run,link_no_unwrap,$(filter-out rtl/link/link_rx.sv,$(LINK_RTL)) $(LINK_MUTANT) $(LINK_MODELS),$(LINK_GRID12),+seed=2 +clkdivf_seed=2 +mode=2,fault,ERROR crossing))
+$(eval $(call link_run,link_no_unwrap,$(filter-out rtl/link/link_rx.sv,$(LINK_RTL)) $(LINK_MUTANT) $(LINK_MODELS),$(LINK_GRID12),+seed=2 +clkdivf_seed=2 +mode=2,fault,ERROR calibrated crossing not kept across the phase wrap))
 
 link-unit: $(LINK_OK)
 

@@ -13,10 +13,7 @@ import sys
 
 ROOT = pathlib.Path(__file__).resolve().parents[1]
 
-# name, file, pattern, replacement, case, plusargs, expected message, and
-# the number of places the pattern must match when it is not one
-COUNTS = {"no_unwrap": 2}
-
+# name, file, pattern, replacement, case, plusargs, expected message
 FAULTS = [
     ("hold_ignored", "rtl/link/link_rx.sv",
      r"reset_request <= host_hold;", "reset_request <= 1'b0;",
@@ -33,9 +30,6 @@ FAULTS = [
      r"    if \(rst_cfg\) begin\n      bank_active <= 1'b0;",
      "    if (rst_cfg || rst_loss) begin\n      bank_active <= 1'b0;",
      "dr6", "", "during the loss"),
-    ("no_unwrap", "rtl/link/link_rx.sv",
-     r"unwrap <= 3'd[17];", "unwrap <= 3'd0;",
-     "dr17", "", "ERROR latency"),
     ("bank_lost", "rtl/core/bank_select.sv",
      r"      swap_count  <= '0;\n    end else if \(!rst_loss",
      "      swap_count  <= '0;\n    end else if (rst_loss) begin\n      bank_active <= 1'b0;\n"
@@ -78,7 +72,6 @@ EXTRA = {
 }
 
 STIMULI = [
-    ("no_calibration", "dr17", "+dr17_no_calibration", "ERROR latency"),
     ("late_release", "rst_core", "+rst_core_late_release",
      "ERROR first record at the core -1 cycles after its loss reset"),
     ("loss_limit", "dr8", "+loss_limit_us=0.5", "ERROR clock-lost frame seen again only"),
@@ -125,7 +118,7 @@ def plant(name, file, pattern, replacement, folder):
     path = copy / file
     text = path.read_text()
     text, count = re.subn(pattern, lambda _: replacement, text)
-    if count != COUNTS.get(name, 1):
+    if count != 1:
         return None, f"pattern found {count} times in {file}"
     if name in EXTRA:
         text, count = re.subn(EXTRA[name][0], lambda _: EXTRA[name][1], text)

@@ -450,9 +450,9 @@ module board_tb #(
 
   // Lane skews lie within +/-400 ps of the frame lane and include both ends
   // on link 0. The last bit of every link lands at least 3 ns inside its crossing.
-  // In dr17 link 1 arrives where its measured phase wraps from 13 to 0,
-  // link 2 1 ns before a bunch-clock edge at the pins, and link 0, which is
-  // never calibrated, with its last bit centred 1.5 ns before one.
+  // In dr17 the last bit of link 1 ends 14.2 ns after a bunch-clock edge at
+  // the pins and that of link 2 1 ns before the next one. Link 0, which is
+  // never calibrated, has its last bit centred 1.5 ns before an edge.
   initial begin
     string name;
     link_enable = 3'b111;
@@ -1553,14 +1553,9 @@ module board_tb #(
 
   // DR-17: links 1 and 2 are calibrated once the latency has been seen
   // right, link 0 is not, and every relock must keep the latency.
-  localparam int JUDGED_PHASE = 20 % 14;
-
   task automatic dr17_case(input int disturb_line);
     int          relocks;
     int          calibrated [1:2];
-    int          phase [0:2];
-    int          across;
-    int          beside;
     string       phases [0:2];
 
     if (!$value$plusargs("dr17_relocks=%d", relocks))
@@ -1585,12 +1580,10 @@ module board_tb #(
       request("the calibration of links 1 and 2");
     end
 
-    across = 0;
-    beside = 0;
     for (int r = 0; r < relocks; r++) begin
-      // The drift moves link 2 across the boundary only in part of its
-      // 20 us period, so each relock starts 3.3 us later in that period than
-      // the one before, whatever time the configuration took.
+      // Each relock starts 3.3 us later in the 20 us drift period than the
+      // one before, whatever time the configuration took, so the relocks
+      // meet the drift at different points.
       #(longint'(r) * 3300000);
       start_pass();
       wait (seq_line >= disturb_line);
@@ -1599,23 +1592,11 @@ module board_tb #(
       check_loss_frame();
       recover_and_rerun($sformatf("relock %0d", r + 1));
       read_link_status($sformatf("after relock %0d", r + 1));
-      for (int n = 0; n <= 2; n++) begin
-        phase[n] = link_status[n][20:16];
-        phases[n] = {phases[n], $sformatf(" %0d", phase[n])};
-      end
-      if (phase[1] - calibrated[1] > 7 || calibrated[1] - phase[1] > 7)
-        across++;
-      if ((phase[2] < JUDGED_PHASE) != (calibrated[2] < JUDGED_PHASE))
-        beside++;
+      for (int n = 0; n <= 2; n++)
+        phases[n] = {phases[n], $sformatf(" %0d", link_status[n][20:16])};
     end
     $display("%t arrival phase at power-up and after each relock: link 0 %s, link 1 %s, link 2 %s",
              $realtime, phases[0], phases[1], phases[2]);
-    $display("%t link 1 across the wrap in %0d relocks, link 2 across the judged boundary in %0d of %0d",
-             $realtime, across, beside, relocks);
-    if (across == 0)
-      fail("the arrival phase of link 1 never crossed the wrap");
-    if (beside == 0)
-      fail("the arrival phase of link 2 never crossed the judged boundary");
   endtask
 
   task automatic read_bank(input string what, output logic [31:0] active, output logic [31:0] swaps);

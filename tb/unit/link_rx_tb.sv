@@ -3,7 +3,7 @@
 module link_rx_tb;
   import board_pkg::*;
 
-  parameter int  ARRIVAL_OFFSET = 20;
+  parameter int  ARRIVAL_OFFSET = 3000;
   parameter real CORE_OFFSET    = 3.0;
 
   localparam real XING    = 25.0;
@@ -413,6 +413,46 @@ module link_rx_tb;
       shift = 98;
   endtask
 
+  // Alignments of a calibrated link, the first one already made. After a
+  // move the phase must lie more than 7 from the calibrated one, or the
+  // unwrap is not needed and the case proves nothing.
+  task automatic calibrated_alignments(input int count, input int calibration, input int move);
+    int shift;
+    int phase;
+    for (int k = 0; k < count; k++) begin
+      if (k > 0)
+        relock("calibrated relock");
+      judge(shift);
+      phase = status[20:16];
+      if (move == 0 && phase != calibration)
+        fail($sformatf("calibrated alignment %0d, phase %0d moved from the calibrated %0d", k, phase,
+                       calibration));
+      if (move != 0 && phase - calibration <= 7 && calibration - phase <= 7)
+        fail($sformatf("move of %0d bit periods, phase %0d against the calibrated %0d: the phase wrap is not crossed",
+                       move, phase, calibration));
+      if (shift != 0 && move != 0)
+        fail($sformatf("calibrated crossing not kept across the phase wrap, move of %0d bit periods, alignment %0d, phase %0d, calibrated %0d: %s",
+                       move, k, phase, calibration, shift_text(shift)));
+      else if (shift != 0)
+        fail($sformatf("calibrated alignment %0d, phase %0d, link clock %0d: %s", k, phase, link_clock_phase(),
+                       shift_text(shift)));
+      $display("%0t phase %0d, calibrated %0d, link clock %0d, %s", $time, phase, calibration,
+               link_clock_phase(), shift_text(shift));
+    end
+  endtask
+
+  // Lanes and bit clock moved by whole bit periods with the front end off,
+  // so the words keep their index and the checks their crossing.
+  task automatic move_lanes(input int bits);
+    checking = 0;
+    front_end(0);
+    #(1000.0);
+    set_timing(arrival + bits * BIT);
+    front_end(1);
+    $display("%0t lanes moved by %0d bit periods, arrival %0.3f ns", $time, bits, arrival);
+    wait_aligned(200.0, "after the move");
+  endtask
+
   int          seed;
   int          mode;
   logic [31:0] value;
@@ -443,7 +483,6 @@ module link_rx_tb;
   initial begin : main
     int  good_phase;
     int  wrong;
-    int  moves;
     int  start_checked;
     int  shift;
     real centre;
@@ -682,23 +721,41 @@ module link_rx_tb;
         $display("%0t phase %0d, link clock %0d, %s", $time, status[20:16], link_clock_phase(), shift_text(shift));
       end
 
-      // with the calibrated phase every relock presents in the same crossing
+      // with the calibrated phase every relock gives that phase and crossing
       if (good_phase < 0) begin
         fail("no uncalibrated alignment presented the right crossing, calibration not tried");
       end else begin
         checking = 0;
         reg_write(BASE + 20'h2, good_phase);
         reg_write(BASE + 20'h0, 32'h2);
-        moves = 0;
-        for (int k = 0; k < 6; k++) begin
-          relock("calibrated relock");
-          checking = 1;
-          if (status[20:16] != good_phase)
-            moves++;
-          run_crossings(30);
-        end
-        if (moves == 0)
-          fail("the arrival phase never moved in 6 calibrated relocks");
+        relock("calibrated relock");
+        calibrated_alignments(6, good_phase, 0);
+
+        // unwrap with the last bit moved into the next pin crossing
+        move_lanes(2);
+        calibrated_alignments(4, good_phase, 2);
+
+        // and from the start of a crossing into the one before
+        reg_write(BASE + 20'h0, 32'h0);
+        centre = 1.0;
+        front_end(0);
+        #(1000.0);
+        set_timing(arrival_of(centre));
+        front_end(1);
+        $display("%0t last bit centred %0.2f ns from the bunch edge, arrival %0.3f ns", $time, centre, arrival);
+        wait_aligned(200.0, "near the crossing start");
+        judge(shift);
+        if (shift != 0)
+          fail($sformatf("uncalibrated alignment, phase %0d, link clock %0d: %s", status[20:16],
+                         link_clock_phase(), shift_text(shift)));
+        $display("%0t phase %0d, link clock %0d, %s", $time, status[20:16], link_clock_phase(), shift_text(shift));
+        good_phase = status[20:16];
+        reg_write(BASE + 20'h2, good_phase);
+        reg_write(BASE + 20'h0, 32'h2);
+        relock("calibrated relock");
+        calibrated_alignments(2, good_phase, 0);
+        move_lanes(-2);
+        calibrated_alignments(4, good_phase, -2);
       end
     end
 

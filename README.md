@@ -297,17 +297,13 @@ commit's CI run unless a line names another.
    only, and the model tries the tracker's unknown start count at every
    eighth value. The event quality check is weakly exercised (most records
    of the long unit case saturate Q), and no planted fault covers β.
-33. The link unit's boundary case and board case dr17 still expect the
-   arrival phase to move from one relock to the next with the word
-   unchanged at the pins. It no longer moves, because the arrival is judged
-   to 0.62 ns at the pins whatever the `CLKDIVF` phase. `link_grid3` fails
-   on both checks of that (a late crossing without calibration, a moved
-   phase with it) and `link_grid12` on the first. dr17 fails on its two
-   phase checks (link 1 reads 7 and link 2 reads 13 at power-up and after
-   all six relocks) while its latency stays at 16 crossings. The planted
-   faults no_unwrap and no_calibration of `make board-sim-faults` rest on
-   those relocks and are not caught, and `link_no_unwrap` is caught only
-   through the failing boundary case.
+33. The link calibration and its unwrap are exercised only in the unit
+   testbench, which moves the lanes two bit periods through a clock stop
+   after calibrating, in both directions. The threshold of the unwrap
+   (more than 7) is not probed, a calibration kept through `rst_loss` is
+   not exercised in the calibrated case, and no board case writes
+   `LINK_CAL_PHASE`, because dr17 keeps its latency with or without
+   calibration.
 34. The self-test of the board testbench (`make board-sim-selftest`) runs
    against the behavioural `board_ideal`, which has no UDP stack, with the
    raw-frame host `board_rgmii_host` in place of `board_udp_host`. The UDP
