@@ -1383,8 +1383,9 @@ ALL at 0.303 µs (``command inside the power-up wait``), issued in the
 first cycles of ``sdram_clk`` before ``sdram_rst`` was first asserted.
 
 The cases ``second_stop`` and ``crossing_labels`` were run in Verilator
-(``make board-vsim-second_stop`` and ``make board-vsim-crossing_labels``)
-at commit ac8fe12, and both pass.
+(``make board-vsim-second_stop`` and ``make board-vsim-crossing_labels``),
+``second_stop`` at commit c1d0469 and ``crossing_labels`` at commit
+ac8fe12, and both pass.
 
 In ``second_stop`` (742 µs simulated, about 30 s on one core) ``ol_clk``
 paused 22 times in 8 relocks, for 200 to 365 ns each: the two edge-clock
