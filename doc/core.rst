@@ -251,9 +251,11 @@ zero.
 The output link loads the four towers and the frame word once per
 crossing and sends them most significant bit first, four bits per
 ``core_clk`` cycle, through one ODDRX2F per lane (SCLK ``core_clk``, ECLK
-``eclk``). ``ol_clk`` is an ODDRX2F with the constant pattern 1, 0, 1, 0,
-so its rising edge falls at the start of every even bit. The serializers
-have no reset, and ``clock_lost`` is applied at the load. While it is
+``eclk``). ``ol_clk`` is an ODDRX2F with the pattern 1, 0, 1, 0, so its
+rising edge falls at the start of every even bit. Whenever the copy of
+``xphase`` breaks its sequence, ``ol_clk`` and the lanes are held low until
+a whole word can follow (clocks manual, Output serializers). The
+serializers have no reset, and ``clock_lost`` is applied at the load. While it is
 asserted the frame word is 0xC81 and the towers are zero, even when the
 pipelines are held in the loss reset. The busy bit of the frame word is
 the derandomizer's ``busy`` output of ``event_core``, registered once in

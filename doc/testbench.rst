@@ -188,7 +188,9 @@ pin crossing in which its first bit left, counted in rising edges of
 ``bunch_clk``.
 
 The edge clock of the output link is stopped and moved from the bunch PLL
-to the local PLL during a clock loss, and again at the relock. In ``dr8``
+to the local PLL during a clock loss, and again at the relock, after which
+the crossing alignment can pause ``ol_clk`` once more (interface manual,
+Output link). In ``dr8``
 ``ol_clk`` stops from 0.21 to 0.57 µs after the last bunch-clock edge, and
 the five lanes stay at a fixed level during the stop. The clock-lost frame
 reaches the pins within a few nanoseconds of the start of the stop, so in
@@ -576,9 +578,11 @@ Every pause of ``ol_clk`` longer than 20 ns is counted, and every word
 that the monitor delivers is judged against the interface manual, section
 Output link:
 
-* A change of the monitor's word boundary must lie two bits later, and an
-  ``ol_clk`` pause must lie between the last good word at the old boundary
-  and the new one.
+* An ``ol_clk`` pause must lie between the last good word at the old
+  boundary and the first at the new one. Across a pause of an edge-clock
+  switch (300 ns or longer) the boundary must lie two bits later, and
+  across a shorter pause of the crossing alignment an even number of bits
+  away.
 * A word that passes header and parity with the clock-lost bit set must be
   the clock-lost frame with zero towers.
 * There must be at least two pauses per relock, one for each move of the
