@@ -128,8 +128,9 @@ module session_status #(
       loss_time  <= microseconds;
     end
 
+    // a level still high when eth_rst ends counts as one loss
     if (eth_rst) begin
-      lost_seen      <= 1'b1;
+      lost_seen      <= 1'b0;
       owed           <= '0;
       loss_count     <= '0;
       loss_time      <= '0;
