@@ -10,7 +10,7 @@ import sys
 
 CASES = ["ping", "arp", "regs", "block", "held_open", "no_session_id", "switch_at_open", "shared_session",
          "two_hosts", "table_full", "pending_taken", "core_reset", "core_stopped", "clock_lost", "status_bound", "status_arp",
-         "eth_reset", "rx_reset"]
+         "lost_at_release", "eth_reset", "rx_reset"]
 
 # name, file, [(text, replacement), ...], cases that must catch it; a text must occur exactly once
 MUTANTS = [
@@ -35,6 +35,8 @@ MUTANTS = [
     ("no_hold_after_cut", "eth_tx.sv",
      [("      hold        <= 1'b1;\n      hold_timer  <= 16'(STATUS_WAIT);",
        "      hold        <= 1'b0;\n      hold_timer  <= 16'(STATUS_WAIT);")], ["clock_lost"]),
+    ("loss_at_release_dropped", "session_status.sv",
+     [("lost_seen      <= 1'b0;", "lost_seen      <= 1'b1;")], ["lost_at_release"]),
 ]
 
 # name, case, plusarg that spoils the testbench's own expectation, message that must appear

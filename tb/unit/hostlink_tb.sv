@@ -1128,6 +1128,59 @@ module hostlink_tb;
     end
   endtask
 
+  // STATUS counts a clock_lost that is high when eth_rst ends as one loss
+  // (Protocols, Status datagrams), so the first loss after it reports 2.
+  // The table is still empty at the release, and no datagram goes out for it.
+  task automatic case_lost_at_release();
+    real edge_time;
+    int  messages [0:3];
+
+    // eth_rst ends with clock_lost high
+    clock_lost = 1'b1;
+    #1000000;
+    @(negedge eth_clk);
+    eth_rst = 1'b1;
+    repeat (20) @(negedge eth_clk);
+    eth_rst = 1'b0;
+    eth_release_time = $realtime;
+    #2000000;
+
+    for (int id = 3; id >= 0; id--)
+      write_request(id, $sformatf("host %0d opens", id));
+
+    // relock
+    clock_lost = 1'b0;
+    #5000000;
+    if (host.status_message_words.size() != 0)
+      fail($sformatf("%0d STATUS messages before the first loss after eth_rst", host.status_message_words.size()));
+
+    // one loss with the line idle
+    edge_time = $realtime;
+    clock_lost = 1'b1;
+    while (host.status_message_words.size() < 4 && $realtime - edge_time < STATUS_TIMEOUT_US * 1.0e6)
+      #100000;
+    #5000000;
+    if (host.status_message_words.size() != 4)
+      fail($sformatf("%0d STATUS messages for four open sessions", host.status_message_words.size()));
+    for (int id = 0; id < 4; id++)
+      messages[id] = 0;
+    for (int k = 0; k < host.status_sfd_time.size(); k++) begin
+      int id;
+      id = host.status_identity[k];
+      $display("%t status message %0d to host %0d, SFD %0.1f ns after the clock_lost edge", $realtime, k, id,
+               (host.status_sfd_time[k] - edge_time) / 1000.0);
+      if (id < 0 || id > 3)
+        fail($sformatf("STATUS to host %0d, which has no table entry", id));
+      else
+        messages[id]++;
+      check_status(k, id, 2, edge_time);
+    end
+    for (int id = 0; id < 4; id++)
+      if (messages[id] != 1)
+        fail($sformatf("%0d STATUS messages to host %0d, one expected", messages[id], id));
+    clock_lost = 1'b0;
+  endtask
+
   // resets in mid-traffic
 
   logic traffic_on = 1'b0;
@@ -1346,6 +1399,8 @@ module hostlink_tb;
       case_clock_lost(1'b1);
     else if (case_name == "status_arp")
       case_status_arp();
+    else if (case_name == "lost_at_release")
+      case_lost_at_release();
     else if (case_name == "eth_reset")
       case_eth_reset();
     else if (case_name == "rx_reset")
