@@ -2072,6 +2072,11 @@ Each case is one run, selected with ``+case=``.
        ARP request of the board must be for one of them. After the fall,
        an echo request of host 4 and a write and read of host 1 must be
        answered within 200 µs
+   * - ``lost_at_release``
+     - ``eth_rst`` ends with ``clock_lost`` high, four hosts open, and
+       ``clock_lost`` falls and rises once. No ``STATUS`` may come before
+       that rise, and after it exactly one reaches each host, with the
+       contents checked as in ``clock_lost`` and a loss count of 2
    * - ``eth_reset``
      - ``eth_rst`` for 40 cycles while a request is on the pins, in a
        stream of requests. No grant, ``tx_ready``, ``rx_valid``, register
@@ -2141,6 +2146,9 @@ and 45 to 55 s with three cores. ``+start_ps=`` moves the start of a run against
    * - ``no_hold_after_cut``
      - the general slots are not held after a clock loss
      - ``clock_lost``
+   * - ``loss_at_release_dropped``
+     - a ``clock_lost`` level at the end of ``eth_rst`` is taken as seen
+     - ``lost_at_release``
    * - ``hit_during_reset``
      - the network registers answer during ``eth_rst``
      - ``eth_reset``
@@ -2164,7 +2172,7 @@ and 45 to 55 s with three cores. ``+start_ps=`` moves the start of a run against
 Results
 ~~~~~~~
 
-``make hostlink-unit`` passes all 18 of its cases in Icarus Verilog. In
+``make hostlink-unit`` passes all 19 of its cases in Icarus Verilog. In
 ``status_bound`` every ``STATUS`` SFD lies within the bound of the Ethernet
 manual (Clock loss), and in ``status_arp``, with host 0 pushed out of the
 ARP cache, the four SFDs came 276.6, 1,004.6, 1,732.6 and 2,460.6 ns after
@@ -2201,7 +2209,8 @@ again whole after the four ``STATUS`` messages. In ``eth_reset`` the
 first edge after the receive domain's reset was answered, and the request
 lost on the pins got ``NO_SESSION`` with status 1, was found not to have
 run and ran once after a new ``OPEN``. In ``rx_reset`` the lost request
-ran once after one time-out. ``make hostlink-mutants`` caught all nine
+ran once after one time-out. In ``lost_at_release`` each of the four
+``STATUS`` messages carried a loss count of 2. ``make hostlink-mutants`` caught all ten
 planted faults and all 12 spoiled expectations. ``status_arp`` and
 ``status_bound`` also passed with the start of the run moved by 1.0, 4.3
 and 7.7 ns (``+start_ps=``), a sweep run once outside CI.

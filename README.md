@@ -75,7 +75,7 @@ commit's CI run unless a line names another.
 | SDRAM efficiency with capture, a bin load and host reads at once | 0.783 useful words per cycle against 0.70, a bin loads in 280 µs against the budget's 420 µs, worst capture FIFO fill 43 of 511 entries (`make sdram-rate`, `runs/sdram-rate.md`, earlier commit) |
 | Ethernet: RGMII at 1 Gb/s, ARP, IPv4, ICMP echo, UDP, MDIO | built in `board_top`, `make eth-unit` and `make hostlink-unit`; every frame received with the PHY's receive data valid only 1.2 ns either side of each clock edge, for a clock insertion d of 1.5, 2.25 and 3.0 ns (`make eth-unit`); the receive budget closes over the assumed range of d with 0.05 ns at either end (known issue 35) |
 | register protocol with sessions (DR-4, DR-19, DR-20) | built in `board_top`; each Murphi counterexample, loss, copies, reordering, two hosts, a full table, core reset and a stopped `core_clk` pass in `make hostlink-unit`; every board case reaches the registers over UDP |
-| clock-loss status packet (DR-5) | built; status SFD 274 ns after the clock-loss edge in `eth_clk` against the derived 290 ns, frame in flight cut and resent, and every table entry served within 2.46 µs when a session host has been pushed out of the ARP cache (`make hostlink-unit`, case status_arp); the board case from the bunch-clock pins is not written |
+| clock-loss status packet (DR-5) | built; status SFD 274 ns after the clock-loss edge in `eth_clk` against the derived 290 ns, frame in flight cut and resent, and every table entry served within 2.46 µs when a session host has been pushed out of the ARP cache (`make hostlink-unit`, case status_arp); a `clock_lost` still high when `eth_rst` ends counted as one loss in the `STATUS` loss count (case lost_at_release); the board case from the bunch-clock pins is not written |
 | flash updater, golden region, calibration at power-up, boot control (DR-12) | built in `board_top`; unit cases with the SPI flash model (`make flash-unit flashboot-unit`); the board case dr12_boot is not written |
 | time and quality, results buffer, derandomizer, event builder, event shipper (DR-3, DR-13) | built in `board_top`, bit for bit with the model's event stream alone (`make events-unit accept-unit`, the DR-3 burst at latency 493) and at board level in case events (two events of the smoke vectors over UDP); the fit results do not reach the events (known issue 5) |
 | latency exactly 16 crossings at the pins, also after a reset and a relock | met in simulation, every compared word in every board case, in dr17 over six relocks with link 0 uncalibrated 1.5 ns before a bunch-clock edge, and in `make link-unit` for last bits centred 0.9 to 2.8 ns before and 0.9 to 2.0 ns after an edge, without calibration, over resets and relocks |
