@@ -106,7 +106,7 @@ commit's CI run unless a line names another.
    best routed result remains run K, before the new units, which met every
    clock on four seeds with `core_clk` at 126.9 to 145.3 MHz. The Ethernet,
    session, flash and event units entered `board_top` after run N, which
-   takes the design to 66,658 LUT (80 %) in the synthesis of this
+   takes the design to 66,748 LUT (80 %) in the synthesis of this
    landing's CI run, and were not placed.
 2. The template fit synthesizes to 17,693 LUT (run N), 14 DP16KD and 34
    MULT18X18D against the budget's 5,000, 9 and 32. The four operand
@@ -138,7 +138,7 @@ commit's CI run unless a line names another.
    no register, and its power-up reset needs `eth_clk` running during
    `rst_cfg`. core_top_tb now drains the event FIFO and sends an L1A every
    97 crossings instead of 17. The unit synthesizes to 10,798 LUT and 6
-   MULT18X18D against 5,000 and 4, which takes the design to 66,658 LUT
+   MULT18X18D against 5,000 and 4, which takes the design to 66,748 LUT
    (80 % of the device). It keeps its own 10-DP16KD sample buffer,
    because `raw_buffer` stops while the host has frozen it, takes a fixed 75 crossings per event, gives 494 and not 493
    as the longest L1A latency by its own arithmetic, and misses its
